@@ -12,7 +12,7 @@ RTL = $(sort $(wildcard rtl/*.v))
 SYNTH_OUT = $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth_syncs.txt
 PLACE_SCRIPTS = $(CONFIG) $(RULES) flow/scripts/place.tcl flow/scripts/scan.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan pdn global_place place ci-flow
+.PHONY: synth floorplan pdn global_place place ci-flow place-netlist
 
 synth:
 	$(STAGE) synth "$(SYNTH_OUT)" "$(RTL) $(CONFIG) flow/scripts/synth.tcl" \
@@ -44,13 +44,19 @@ place: global_place
 
 ci-flow: place
 
+# the placed netlist, for the scan shift simulation in CI
+place-netlist: place
+	$(STAGE) place_netlist "$(FLOW_BUILD)/4_place.v" "$(FLOW_BUILD)/4_place.odb flow/scripts/netlist.tcl" \
+		env NETLIST_DB=$(FLOW_BUILD)/4_place.odb NETLIST_OUT=$(FLOW_BUILD)/4_place.v $(OPENROAD) flow/scripts/netlist.tcl
+
 include flow/route.mk
+include flow/checks.mk
 
 # sign-off and project checks
 SIGNOFF = signoff run signoff/vdp.toml -j $(NUM_THREADS)
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci function early floorplan-check model signoff
+.PHONY: ci ci-checks function early floorplan-check model signoff
 
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
@@ -61,7 +67,12 @@ early: place
 floorplan-check: place
 	env CHECK_DB=$(FLOW_BUILD)/4_place.odb CHECK_CHAINS=$(FLOW_BUILD)/scan_chains.txt $(OPENROAD) scripts/check_floorplan.tcl
 
-ci: function ci-flow early floorplan-check
+ci: function ci-flow early floorplan-check ci-checks
+
+# the scan shift simulation on the placed netlist, the four-state reset check, and both on their bad inputs
+ci-checks: place-netlist
+	$(MAKE) scan-sim own-check-cases SCAN_NETLIST=$(FLOW_BUILD)/4_place.v
+	$(MAKE) xcheck
 
 model:
 	murphi/run.sh

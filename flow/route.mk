@@ -1,6 +1,6 @@
 ROUTE_SCRIPTS = $(CONFIG) $(RULES) $(FLOW_SDC)
 GUI = env QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
-FINAL = $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds
+FINAL = $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v
 CHECK_DB ?= $(FLOW_BUILD)/6_final.odb
 export CHECK_DB
 
@@ -32,9 +32,10 @@ finish: detail_route
 	$(STAGE) finish "$(FINAL)" \
 		"$(FLOW_BUILD)/5_route.odb $(ROUTE_SCRIPTS) flow/scripts/finish.tcl" \
 		env FINISH_STEP=database $(OPENROAD) flow/scripts/finish.tcl
-	$(STAGE) layout_image "$(FLOW_BUILD)/reports/layout.png" \
-		"$(FLOW_BUILD)/6_final.odb flow/scripts/finish.tcl" \
-		env FINISH_STEP=image $(GUI) flow/scripts/finish.tcl
+	scripts/check_flow_log.sh $(FLOW_BUILD)/logs/finish.log
+	$(STAGE) gds "$(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/layout.png" \
+		"$(FLOW_BUILD)/6_final.def $(CONFIG) flow/scripts/finish.tcl" \
+		env FINISH_STEP=gds $(OPENROAD) flow/scripts/finish.tcl
 
 # the ECO round works on the finished database, or on ECO_DB; ECO_SPEF_slow and ECO_SPEF_fast
 # name sign-off's parasitics when they are to be used

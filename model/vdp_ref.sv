@@ -1330,6 +1330,27 @@ package vdp_ref_pkg;
       instr.pending &= ~lanes;
     endfunction
 
+    // the replay channel idles in cycle t although it has been ready: no lane may have been releasable for long
+    function void replay_idle(longint t);
+      foreach (holding[i]) begin
+        vdp_ref_instr instr = holding[i];
+        bit [7:0] due = instr.pending;
+        if (instr.squashed >= 0 || instr.issued < 0 || !instr.stage2_done)
+          continue;
+        foreach (replay_instr[k])
+          if (replay_instr[k] == instr)
+            due &= ~replay_lanes[k];
+        for (int l = 0; l < 8; l++)
+          if (due[l]) begin
+            longint lo;
+            longint hi;
+            lane_release(instr, l, lo, hi);
+            if (hi <= t - 4)
+              fail($sformatf("replay channel idle with rob %h lane %0d releasable from cycle %0d", instr.rob, l, hi));
+          end
+      end
+    endfunction
+
     function void check_full(vdp_ref_instr instr, longint t);
       int busy = 0;
       foreach (holding[i]) begin

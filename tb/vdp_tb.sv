@@ -179,6 +179,8 @@ module vdp_tb;
   bit strict_all = 0;
   longint last_iss_low = -1000;
   longint last_vio_accept = -1000;
+  longint last_sqh_accept = -1000;
+  int rpl_ready_run = 0;
   int iss_ready_pct = 100;
   int rpl_ready_pct = 100;
   int iss_force = -1;
@@ -338,6 +340,7 @@ module vdp_tb;
     end
     accepted_count = 0;
     replay_count = 0;
+    rpl_ready_run = 0;
   endfunction
 
   function automatic void check_reset_outputs();
@@ -543,6 +546,7 @@ module vdp_tb;
     end
     if (lsu_sqh_valid && lsu_sqh_ready) begin
       model.squash(lsu_sqh_first, lsu_sqh_last, cycle);
+      last_sqh_accept = cycle;
       for (int i = live.size() - 1; i >= 0; i--)
         if (live[i].accepted <= cycle && in_range(live[i].rob, lsu_sqh_first, lsu_sqh_last)) begin
           tb_instr t = live[i];
@@ -759,6 +763,9 @@ module vdp_tb;
           cleanup_replay_owners();
           check_readies();
           model.tick(cycle);
+          rpl_ready_run = lsu_rpl_ready ? rpl_ready_run + 1 : 0;
+          if (!lsu_rpl_valid && rpl_ready_run >= 8 && cycle > last_sqh_accept + 8)
+            model.replay_idle(cycle);
           if (model.failures != model_failures_seen) begin
             errors += model.failures - model_failures_seen;
             model_failures_seen = model.failures;
@@ -801,6 +808,7 @@ module vdp_tb;
   longint core_fall_apb = -1000;
   longint core_rise_apb = -1000;
   bit apb_side_was_reset = 0;
+  bit apb_on_clk = 0;
 
   always @(negedge rst_n)
     core_fall_apb = apb_cycle;
@@ -965,7 +973,7 @@ module vdp_tb;
       apb_side_was_reset = 1;
     end else begin
       apb_cycle++;
-      if (checks_on) begin
+      if (checks_on && !apb_on_clk) begin
         if (apb_side_was_reset) begin
           apb_side_was_reset = 0;
           prev_prdata = 0;
@@ -1039,6 +1047,32 @@ module vdp_tb;
     apb_access(0, addr, 0, op);
     if (op.rdata !== want || op.error)
       fail($sformatf("read of %h gave %h (error %b), expected %h", addr, op.rdata, op.error, want));
+  endtask
+
+  // one access driven on clk, for test mode, where clk also clocks the APB registers
+  task automatic apb_clk_access(bit write, bit [11:0] addr, bit [31:0] data, bit [31:0] want);
+    int waits = 0;
+    @(negedge clk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = data;
+    @(negedge clk);
+    apb_penable = 1;
+    @(negedge clk);
+    while (!apb_pready && waits < 64) begin
+      waits++;
+      @(negedge clk);
+    end
+    if (!apb_pready)
+      fail($sformatf("APB access to %h on clk in test mode not complete after 64 wait states", addr));
+    else if (apb_pslverr || (!write && apb_prdata !== want))
+      fail($sformatf("APB %s of %h on clk in test mode gave %h (error %b), expected %h", write ? "write" : "read", addr,
+                     apb_prdata, apb_pslverr, want));
+    @(negedge clk);
+    apb_psel = 0;
+    apb_penable = 0;
   endtask
 
   task automatic apb_check(bit [11:0] addr);
@@ -1527,6 +1561,7 @@ module vdp_tb;
     bit [15:0] s5 = 16'h3866;
     bit [15:0] shared_g = 16'h3d4e;
     bit [15:0] shared_s = 16'h414e;
+    bit [15:0] spare = 16'h4c3a;
     tb_instr s;
     tb_instr g;
     apb_write(TUNE, 32'h0000_0004);
@@ -1719,6 +1754,8 @@ module vdp_tb;
     wait_presented(g);
     report(g1, s1);
     cycles(30);
+    report(g1, spare);
+    cycles(30);
     report(g1, s1);
     cycles(30);
     g = make(0, g1, 8'hff);
@@ -1741,8 +1778,66 @@ module vdp_tb;
     wait_presented(g);
     s.commit_hold = 0;
     drain();
+
+    // the report with a new scatter took no new ID, so the last of the 128 sets shares the ID of g1 and s1
+    s = make(1, s1, 8'hff);
+    s.commit_hold = 1;
+    push(s);
+    g = make(0, 16'h8000 | 16'(127 * 8 + 4), 8'hff);
+    expect_hold(g, 8'hff);
+    push(g);
+    g = make(0, 16'h8000 | 16'(126 * 8 + 4), 8'hff);
+    expect_hold(g, 8'h00);
+    push(g);
+    wait_presented(g);
+    s.commit_hold = 0;
+    drain();
+
+    // every store-set entry with its scatter in every slot: the window is kept full, so each scatter evicts the
+    // oldest and the slots are taken in turn; five extra scatters per pass move every set on by one slot
+    for (int pass = 0; pass < 6; pass++)
+      for (int k = -5; k < 128; k++) begin
+        tb_instr t;
+        if (k < 0) begin
+          t = make(1, 16'h6000 + 16'(pass * 8 - k), 8'hff);
+          t.commit_delay = 150;
+          store_set_step(t);
+          continue;
+        end
+        t = make(1, 16'h8000 | 16'(k * 8 + 5), 8'hff);
+        t.commit_delay = 150;
+        t.mask = 8'($urandom) | 8'h01;
+        store_set_step(t);
+        if (k >= 1) begin
+          t = make(0, 16'h8000 | 16'((k - 1) * 8 + 4), 8'hff);
+          t.mask = 8'($urandom) | 8'h80;
+          expect_hold(t, t.mask);
+          store_set_step(t);
+        end
+        if (k >= 9) begin
+          t = make(0, 16'h8000 | 16'((k - 9) * 8 + 4), 8'hff);
+          expect_hold(t, 8'h00);
+          store_set_step(t);
+        end
+      end
+    drain();
+
+    // a scatter's entry, at none, reported as a gather moves up to per element
     apb_write(CTRL, 32'h07);
+    cycles(8);
+    report(16'h4d3e, 16'h4e3f);
+    cycles(30);
+    report(16'h4e3f, 16'h4f36);
+    cycles(30);
+    probe(16'h4e3f, 8'h04);
     check_counters();
+  endtask
+
+  task automatic store_set_step(tb_instr t);
+    while (agu_queue.size() > 2)
+      @(posedge clk);
+    t.not_before = cycle + $urandom % 3;
+    push(t);
   endtask
 
   task automatic test_review();
@@ -1841,8 +1936,9 @@ module vdp_tb;
     push(s);
     for (int i = 0; i < 32; i++) begin
       h = make(0, 16'h1300 + 16'(i), 8'hff);
-      set_lane(h, i % 8, granule_of(s, i % 8), 3);
-      expect_hold(h, 8'h1 << (i % 8));
+      for (int l = 0; l < 8; l++)
+        set_lane(h, l, granule_of(s, l), (i + l) % 4);
+      expect_hold(h, 8'hff);
       held.push_back(h);
       push(h);
     end
@@ -1865,6 +1961,71 @@ module vdp_tb;
     s.commit_hold = 0;
     drain();
     iss_ready_pct = 100;
+
+    // a squash of every sequencer entry but the oldest
+    s = make(1, 16'h1210, 8'hff);
+    s.commit_hold = 1;
+    push(s);
+    held.delete();
+    for (int i = 0; i < 32; i++) begin
+      h = make(0, 16'h1310 + 16'(i), 8'hff);
+      for (int l = 0; l < 8; l++)
+        set_lane(h, l, granule_of(s, l), l % 4);
+      expect_hold(h, 8'hff);
+      held.push_back(h);
+      push(h);
+    end
+    wait_presented(held[31]);
+    cycles(4);
+    squash_wanted = 31;
+    while (squash_wanted != 0 || squash_busy)
+      @(posedge clk);
+    if (held[0].squashed >= 0 || held[1].squashed < 0)
+      fail("squash of the 31 youngest held gathers named the wrong range");
+    cycles(10);
+    s.commit_hold = 0;
+    drain();
+
+    // waits that end while the instruction queues behind a stalled issue channel, in every sequencer entry
+    apb_write(CTRL, 32'h37);
+    cycles(8);
+    for (int k = 0; k < 31; k++) begin
+      x = make(1, 16'h1220 + 16'(k), 8'hff);
+      x.commit_hold = 1;
+      push(x);
+      s = make(1, 16'h1260 + 16'(k), 8'hff);
+      s.commit_hold = 1;
+      push(s);
+      for (int i = 0; i <= k; i++) begin
+        h = make(0, 16'h1320 + 16'(i), 8'hff);
+        set_lane(h, i % 8, granule_of(s, (i + k) % 8), 3);
+        expect_hold(h, 8'h1 << (i % 8));
+        if (i == k) begin
+          while (s.issued < 0 || (held.size() > 0 && held[0].issued < 0))
+            @(posedge clk);
+          iss_force = 0;
+        end
+        held.push_front(h);
+        push(h);
+      end
+      g = make(0, 16'h1360 + 16'(k), 8'hff);
+      set_lane(g, (k + 3) % 8, granule_of(x, (k + 5) % 8), k % 4);
+      expect_hold(g, 8'h1 << ((k + 3) % 8));
+      push(g);
+      wait_presented(h);
+      cycles(6);
+      iss_force = 1;
+      @(posedge clk);
+      iss_force = 0;
+      wait_presented(g);
+      x.commit_hold = 0;
+      cycles(12 + k % 3);
+      iss_force = -1;
+      wait_delivered(g);
+      s.commit_hold = 0;
+      drain();
+      held.delete();
+    end
 
     // finding 6: S3 held while training reads the same bank
     apb_write(CTRL, 32'h07);
@@ -1923,6 +2084,26 @@ module vdp_tb;
     join
     wait_agu_ready();
     apb_expect(CTRL, 32'h7);
+    apb_expect(TUNE, 32'hc04);
+
+    // with test_mode high the APB registers run on clk, and apb_clk is not needed
+    apb_on_clk = 1;
+    apb_reset_low();
+    repeat (5) @(posedge apb_clk);
+    test_mode = 1;
+    cycles(8);
+    apb_rst_n = 1;
+    cycles(8);
+    apb_clk_access(0, CTRL, 0, 32'h7);
+    apb_clk_access(1, TUNE, 32'hc04, 0);
+    apb_clk_access(0, TUNE, 0, 32'hc04);
+    apb_clk_access(0, STATUS, 0, 32'h0);
+    apb_reset_low();
+    cycles(8);
+    test_mode = 0;
+    apb_reset_high(0);
+    repeat (4) @(posedge apb_clk);
+    apb_on_clk = 0;
     apb_expect(TUNE, 32'hc04);
     probe(16'h1601, 8'h00);
     check_counters();
@@ -2214,6 +2395,47 @@ module vdp_tb;
     check_counters();
   endtask
 
+  // gathers wait on one of the three newest held scatters, which are released one at a time; the sequencer stays
+  // full, its entries are reused in a shuffled order, and each release makes a batch of entries releasable at once
+  task automatic age_shuffle(int count);
+    tb_instr keys[$];
+    int made = 0;
+    apb_write(CTRL, 32'h37);
+    cycles(8);
+    for (int i = 0; i < 4; i++) begin
+      tb_instr k = make(1, 16'h7000 + 16'(i), 8'hff);
+      k.commit_hold = 1;
+      keys.push_back(k);
+      push(k);
+    end
+    fork
+      while (made < count) begin
+        tb_instr key = keys[keys.size() - 1 - $urandom % 3];
+        tb_instr g = make(0, 16'h7100 + 16'(made % 64), 8'hff);
+        while (agu_queue.size() > 2)
+          @(posedge clk);
+        for (int l = 0; l < 8; l++)
+          set_lane(g, l, granule_of(key, l), $urandom % 4);
+        push(g);
+        made++;
+        if (($urandom % 300) == 0 && squash_wanted == 0)
+          squash_wanted = 1 + $urandom % 8;
+      end
+      while (made < count) begin
+        tb_instr k = make(1, 16'h7000 + 16'(made % 64), 8'hff);
+        cycles(12 + $urandom % 8);
+        keys[0].commit_hold = 0;
+        void'(keys.pop_front());
+        k.commit_hold = 1;
+        keys.push_back(k);
+        push(k);
+      end
+    join
+    foreach (keys[i])
+      keys[i].commit_hold = 0;
+    drain();
+  endtask
+
   task automatic test_random();
     int count = 3000;
     int squash_every = 250;
@@ -2256,6 +2478,11 @@ module vdp_tb;
     drain();
     apb_check(STATUS);
     check_counters();
+    if (stress) begin
+      age_shuffle(3000);
+      apb_check(STATUS);
+      check_counters();
+    end
   endtask
 
   initial begin

@@ -54,14 +54,17 @@ if {[dict size $macro_clocks] == 0} {
 puts "cts: [dict size $macro_clocks] macros taken off the clock for the tree"
 
 # tree
-# clock buffers are LVT; the tree builder's dummy loads are left out because it cannot find the
-# physical cell of a Liberty cell from the second corner
+# Clock buffers are LVT. The tree builder's dummy loads are left out because it cannot find the
+# physical cell of a Liberty cell from the second corner. Its non-default rule on the root nets is
+# left out too, because the congested global route gave up those rules one phase of 50 iterations
+# at a time; the clock layers and the reserved tracks already keep the trunk apart.
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 clock_tree_synthesis \
     -buf_list BUFx12_ASAP7_75t_L \
     -root_buf BUFx24_ASAP7_75t_L \
     -sink_clustering_enable \
+    -apply_ndr none \
     -dont_use_dummy_load \
     -repair_clock_nets
 unset_dont_use $slvt_cells
@@ -206,9 +209,9 @@ set register_clock_pins {}
 foreach pin [all_registers -clock_pins] {
     dict set register_clock_pins $pin 1
 }
+# the register tree starts on the net that the macro clock pins left
 set source_net [lindex [dict get $macro_clocks [lindex [dict keys $macro_clocks] 0]] 0 1]
 set tree [register_tree $source_net $clock_name]
-set tree_nets [lmap node $tree {lindex $node 0}]
 
 # each macro's clock pins get a buffer of their own beside the pin edge
 set dbu [$block getDbUnitsPerMicron]

@@ -56,10 +56,21 @@ if errors:
 merged.write(gds_out)
 print(f"gds: wrote {gds_out}")
 
+# the picture shows the top cell's wiring below M8, without the outline layers that would cover it
 view = lay.LayoutView()
 view.load_layout(gds_out)
 view.load_layer_props(lyp)
-view.max_hier()
+hidden_layers = {80, 85, 90, 95, 100, 235}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    if properties.source_layer in hidden_layers:
+        properties.visible = False
+        view.set_layer_properties(layer, properties)
+    layer.next()
+view.max_hier_levels = 1
+for key in ("cell-box-visible", "grid-visible", "text-visible"):
+    view.set_config(key, "false")
 view.zoom_fit()
 view.save_image(png_out, 1200, 800)
 print(f"gds: wrote {png_out}")

@@ -5,15 +5,21 @@ set step $::env(ROUTE_STEP)
 set force_detail [expr {[info exists ::env(FORCE_DETAIL)] && $::env(FORCE_DETAIL) eq "1"}]
 set overflow_file $report_dir/global_route_overflow.txt
 
-# congestion map, in a session of its own because save_image needs the gui
+# congestion map, in a session of its own because save_image needs the gui; the global router
+# stores every overflowing gcell as a marker
 if {$step eq "image"} {
     read_db $build_dir/5_1_grt.odb
+    set block [ord::get_db_block]
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/Macro" visible true
-    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    gui::set_display_controls "Instances/StdCells/*" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    set die [[ord::get_db_block] getDieArea]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set markers [$block findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        gui::select_marker_category $markers
+    }
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
     save_image -width 1600 -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
         expr {double($value) / $dbu}
     }] $report_dir/congestion.png
@@ -92,8 +98,16 @@ if {$reserved_obstructions == 0} {
 apply_clock_layers
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
+# the router writes the report only when it leaves congestion, and then also keeps its markers
 proc global_route_overflow {report} {
     set overflow 0
+    if {![file exists $report]} {
+        set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+        if {$markers ne "NULL" && [$markers getMarkerCount] > 0} {
+            error "global route left congestion markers but no report $report"
+        }
+        return 0
+    }
     set file [open $report]
     foreach line [split [read $file] \n] {
         if {[regexp {overflow:(-?\d+)} $line -> value] && $value > 0} {
@@ -104,12 +118,17 @@ proc global_route_overflow {report} {
     return $overflow
 }
 
+# reports of an earlier run would read as this run's
+foreach report {congestion_first.rpt congestion_repair_design.rpt congestion.rpt} {
+    file delete -force $report_dir/$report
+}
+
 pin_access
 global_route \
-    -congestion_report_file $report_dir/congestion.rpt \
+    -congestion_report_file $report_dir/congestion_first.rpt \
     -allow_congestion \
     -verbose
-set first_overflow [global_route_overflow $report_dir/congestion.rpt]
+set first_overflow [global_route_overflow $report_dir/congestion_first.rpt]
 puts "route: global route overflow $first_overflow"
 
 # repair on global-route parasitics; every legalisation keeps the padding
