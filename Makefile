@@ -51,6 +51,7 @@ place-netlist: place
 
 include flow/route.mk
 include flow/checks.mk
+include flow/views.mk
 
 # sign-off and project checks
 SIGNOFF = signoff run signoff/vdp.toml -j $(NUM_THREADS)
@@ -59,7 +60,7 @@ SIGNOFF_OUT = build/signoff
 .PHONY: ci ci-checks function early floorplan-check model signoff
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 early: place
 	$(SIGNOFF) --early $(FLOW_BUILD)/4_place.odb --out $(SIGNOFF_OUT)/early
@@ -77,6 +78,12 @@ ci-checks: place-netlist
 model:
 	murphi/run.sh
 
-signoff: finish
-	$(MAKE) route-checks
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/vdp
+# every own check runs even when an earlier one fails, and so does the sign-off run
+OWN_CHECKS = route-checks route-check-cases scan-sim xcheck own-check-cases floorplan-check
+signoff: finish views
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/vdp || status=1; \
+	exit $$status

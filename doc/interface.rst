@@ -305,7 +305,9 @@ set, the report updates both entries: the gather's entry (named by ``lsu_vio_gat
 
 - A PC that misses is given an entry in its set: the invalid way if there is one (way 0 first), otherwise the way
   with the lower confidence (way 0 on a tie). A new gather entry starts at per element, a new scatter entry at none.
-  When both PCs miss in the same set, the gather is allocated first and the scatter takes the other way.
+  When both PCs miss in the same set, the gather is allocated first and the scatter takes the other way. When the
+  two PCs fall in one set and only one of them hits, the one that misses takes the way that the other does not
+  hold, whatever the confidences.
 - A gather entry that hit with confidence at or above the threshold moves one step up (none, per element, whole) and
   saturates at whole. A gather entry that hit below the threshold keeps its granularity. This rule stops a decayed
   entry from escalating.
@@ -317,8 +319,9 @@ set, the report updates both entries: the gather's entry (named by ``lsu_vio_gat
 - When the two PCs are equal, the one entry gets the gather's update and the store-set ID.
 
 A report accepted while the training queue is empty takes effect for every instruction accepted 24 or more cycles
-later. Reports are applied in the order they were accepted. The training queue holds four reports, and
-``lsu_vio_ready`` is low while it is full.
+later. Reports are applied in the order they were accepted, and a report that waits behind ``k`` others takes
+effect within ``24(k+1)`` cycles of its acceptance. The training queue holds four reports, and ``lsu_vio_ready`` is
+low while it is full.
 
 Decay
 ~~~~~
@@ -400,7 +403,7 @@ reads zero and has no effect.
      - 0
      - start (write), busy (read)
      - 0
-     - writing 1 starts a sweep; reads 1 while a sweep runs
+     - writing 1 starts a sweep; reads 1 while any sweep runs, the one after a core reset included
    * - 0x00C
      - STATUS
      - 0
@@ -432,7 +435,8 @@ reads zero and has no effect.
      - 0
      - event counters; a write sets the counter to the written value
 
-Unlisted bits read zero. The counters wrap at 2^32 and count only while ``CTRL.count`` is 1. An event is counted
+Unlisted bits read zero. A read returns the register as it was in one ``clk`` cycle between the start of its setup
+phase and its completion. The counters wrap at 2^32 and count only while ``CTRL.count`` is 1. An event is counted
 one cycle after it happens, and a write to a counter in the cycle an event is counted wins over the event. Reads that
 complete with an error return zero.
 
@@ -455,7 +459,8 @@ complete with an error return zero.
    * - COUNT5
      - window eviction
    * - COUNT6
-     - commit that matched no slot
+     - commit that matched no slot; a commit is matched against the slots as they stand in the cycle after its
+       acceptance, so one whose slot is evicted at the end of that cycle is matched and not counted
    * - COUNT7
      - squash accepted
 

@@ -135,7 +135,7 @@ Runs
        20 cycles after delivery and both LSU channels always ready; every instruction must be presented exactly
        five cycles after acceptance
    * - ``+test=apb``
-     - STATUS and FLUSH read during the sweep after reset; reset values of every register; every writable bit,
+     - STATUS and FLUSH read well inside the sweep after reset and inside a flush sweep; reset values of every register; every writable bit,
        read-only bits and the aliases of ``apb_paddr[1:0]``; nine addresses outside the table, read and written;
        every counter against the model after traffic that makes each event; ``CTRL.count`` off; wrap of a counter
        at 2^32; a CTRL write in the middle of a stream of instructions; a flush with a held gather across it
@@ -145,13 +145,19 @@ Runs
        report; ``CTRL.train``, ``CTRL.enable`` and the override; replacement on equal and on lower confidence;
        decay for 3.5 walks at N = 1 probed with the threshold at 5 and 3; a decayed entry below the threshold
        trained again (design review, row 7); a full training queue; a flush that clears entries and store sets,
-       followed by 128 new store sets so that a record left from before the flush would be found
+       followed by 128 new store sets so that a record left from before the flush would be found; a report where
+       only the gather has a store-set ID, with a check of which set shares the wrapped ID; all 128 store sets, each
+       with its scatter in every one of the six slots; an entry at none stepping up to per element; the way choice
+       when both PCs fall in one set, in both directions
    * - ``+test=review``
      - rows 1, 2, 3, 5 and 6 of the design review: 200 scatters in 200 cycles with commits ten cycles after issue;
        a waited-on scatter evicted and its late commit counted; a scatter held in each stage by issue back-pressure
        under whole granularity, which must not wait on itself or take two slots; the waited-on scatter committed
        during a 17-cycle issue stall; a full sequencer holding an instruction in S4 while an all-go instruction
-       passes; S2 and S3 held while training reads the same bank; a spell in shift mode followed by both resets
+       passes, with all eight lanes held in every entry; S2 and S3 held while training reads the same bank; a squash
+       of the 31 youngest held entries; waits that end behind a stalled issue channel in entries 1 to 31; a commit
+       accepted in the same cycle as the scatter that evicts its slot; APB accesses with ``test_mode`` high and
+       ``scan_en`` low, when the APB registers run on ``clk``; a spell in shift mode followed by both resets
    * - ``+test=squash``
      - row 13 of the design review: a scatter in slot 0 and a gather held on it, squashed with no commit ever, and
        the squashed tag reused at once; a squash of the instruction waiting on a stalled issue channel; squashed
@@ -172,10 +178,12 @@ Runs
    * - ``+test=random +seed=1``, ``+seed=2``
      - 3,000 random instructions with back-pressure phases on both LSU channels, commits up to 50 cycles after
        delivery, violation reports, squashes, random override settings and random STATUS and counter reads; with
-       the even seed the sequencer may fill up
+       the even seed the sequencer may fill up, and a last phase of 2,000 gathers shuffles the sequencer's age
+       order
    * - ``+test=random +seed=4 +stress=1 +count=6000``
      - 6,000 random instructions with commits up to 120 cycles after delivery, conflicts on 60% of the lanes and
-       a squash about every 60 instructions, so that the sequencer is full for long stretches
+       a squash about every 60 instructions, so that the sequencer is full for long stretches, and a last phase of
+       5,000 gathers that shuffles the age order
 
 The minimum reset lengths are applied by counting edges: ``rst_n`` is released just after both 32 ``clk`` edges and
 4 ``apb_clk`` edges have passed while it was low, and ``apb_rst_n`` after 4 ``apb_clk`` edges.
@@ -318,20 +326,33 @@ more than one allowed outcome is one where stalls left the verdict cycle or a sl
      -
      - 2,558
 
+Coverage and mutants
+--------------------
+
+Sign-off's coverage and mutant checks run in CI. In the run of ``make function`` on the commit that added this
+section, all twelve runs together reach every one of the RTL's 551 lines and 279 branches, with no exclusion, and
+catch 30 of 30 mutants over all modules (one more was proved equivalent and replaced) and 19 of 20 in control logic.
+
+The one survivor holds the reset of the core-side request synchroniser (``u_csr.u_request_sync``) released. No reset
+of the specified minimum length shows it, because the APB side sees the core go down and drops its request at least
+one ``apb_clk`` cycle before the core reset ends, so the synchroniser holds zero at the release whether or not it was
+reset. Only a core reset shorter than the minimum would expose it, and the bench applies none.
+
+One mutant in the sequencer's age order is caught only by the random runs' last phase, which shuffles the age
+order. With another seed or a later bench edit it can slip again.
+
 Not checked
 -----------
 
 - ``scan_out`` and scan shifting. The RTL leaves ``scan_out`` tied low until the chains are stitched, and shift mode
   is covered by the scan shift simulation. The review run only checks that the block works after a spell in shift
   mode and both resets.
-- Work conservation of the replay channel is checked only through the workload figure and the drain at the end of
-  each run, not cycle by cycle.
+- Work conservation of the replay channel is checked in a bounded form: a run fails when the channel has been ready
+  and idle for eight cycles while a lane has been releasable for four.
 - Under back-pressure the model accepts every outcome that some placement of the stalls allows, so a stall-related
   fault that stays inside those bounds is not seen. The random runs print how many verdicts had more than one
   allowed outcome.
 - The exact cycle of a decay visit, of a training update inside its 24-cycle bound and of a counter increment.
 - The number of wait states of an APB access beyond the limit of 64.
-- A commit accepted in the same cycle as the eviction of its slot may or may not be counted in COUNT6; both are
-  accepted.
 - Decay of a confidence down to 0, and training while ``CTRL.train`` changes.
 - ``WINDOW_SCATTERS`` other than the default, since the bench does not override parameters.

@@ -4,7 +4,7 @@ FINAL = $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_fina
 CHECK_DB ?= $(FLOW_BUILD)/6_final.odb
 export CHECK_DB
 
-.PHONY: cts global_route detail_route finish eco route-checks route-check-cases
+.PHONY: cts global_route detail_route hold_eco finish eco route-checks route-check-cases
 
 cts: place
 	$(STAGE) cts "$(FLOW_BUILD)/5_cts.odb" \
@@ -28,16 +28,29 @@ detail_route: global_route
 		env ROUTE_STEP=detail $(OPENROAD) flow/scripts/route.tcl
 	scripts/check_flow_log.sh $(FLOW_BUILD)/logs/detail_route.log
 
-finish: detail_route
+# hold repair on the routed database with extracted parasitics, as an ECO round
+hold_eco: detail_route
+	$(STAGE) route_extract "$(FLOW_BUILD)/5_route.spef" \
+		"$(FLOW_BUILD)/5_route.odb $(CONFIG) flow/scripts/extract.tcl" \
+		env EXTRACT_DB=$(FLOW_BUILD)/5_route.odb EXTRACT_SPEF=$(FLOW_BUILD)/5_route.spef \
+		$(OPENROAD) flow/scripts/extract.tcl
+	$(STAGE) hold_eco "$(FLOW_BUILD)/5_2_route.odb" \
+		"$(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(ROUTE_SCRIPTS) flow/scripts/eco.tcl" \
+		env ECO_DB=$(FLOW_BUILD)/5_route.odb ECO_OUT=$(FLOW_BUILD)/5_2_route.odb \
+		ECO_SPEF_slow=$(FLOW_BUILD)/5_route.spef ECO_SPEF_fast=$(FLOW_BUILD)/5_route.spef \
+		$(OPENROAD) flow/scripts/eco.tcl
+	scripts/check_flow_log.sh $(FLOW_BUILD)/logs/hold_eco.log
+
+finish: hold_eco
 	$(STAGE) finish "$(FINAL)" \
-		"$(FLOW_BUILD)/5_route.odb $(ROUTE_SCRIPTS) flow/scripts/finish.tcl" \
+		"$(FLOW_BUILD)/5_2_route.odb $(ROUTE_SCRIPTS) flow/scripts/finish.tcl" \
 		env FINISH_STEP=database $(OPENROAD) flow/scripts/finish.tcl
 	scripts/check_flow_log.sh $(FLOW_BUILD)/logs/finish.log
 	$(STAGE) gds "$(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/layout.png" \
 		"$(FLOW_BUILD)/6_final.def $(CONFIG) flow/scripts/finish.tcl" \
 		env FINISH_STEP=gds $(OPENROAD) flow/scripts/finish.tcl
 
-# the ECO round works on the finished database, or on ECO_DB; ECO_SPEF_slow and ECO_SPEF_fast
+# a later ECO round works on the finished database, or on ECO_DB; ECO_SPEF_slow and ECO_SPEF_fast
 # name sign-off's parasitics when they are to be used
 ECO_DB ?= $(FLOW_BUILD)/6_final.odb
 ECO_SPEF = $(foreach corner,slow fast,$(ECO_SPEF_$(corner)))

@@ -568,12 +568,12 @@ package vdp_ref_pkg;
       found.f_hi = lmin(found.f_hi, t + 1);
     endfunction
 
-    // a slot freed at the end of c+1 by eviction may or may not still match
+    // A commit matches a slot that is still valid in c+1, so an eviction at the end of c+1 does not make it
+    // unmatched. Only a departure that may have come earlier leaves the count open.
     function void commit_match(vdp_ref_instr found, longint t, longint f_lo_before);
-      longint f_lo = lmin(found.f_lo, f_lo_before);
       if (found.f_hi <= t)
         count(6, t + 1, t + 1, 0);
-      else if (lmin(f_lo, found.evicted_lo) <= t + 1)
+      else if (lmin(f_lo_before, found.evicted_lo) <= t)
         count(6, t + 1, t + 1, 1);
     endfunction
 
@@ -794,6 +794,7 @@ package vdp_ref_pkg;
       pentry_t se;
       bit [6:0] id;
       bit gather_new;
+      int scatter_way;
       if (op_kind[j] == 1) begin
         if (use_overlay) begin
           overlay.delete();
@@ -845,15 +846,23 @@ package vdp_ref_pkg;
         return;
       end
       gather_new = !((gs.way0.valid && gs.way0.tag == g[15:10]) || (gs.way1.valid && gs.way1.tag == g[15:10]));
-      if (!train_entry(gs, g, 1, lo, hi, thresholds, gw, -1)) begin
+      // in one set a PC that misses takes the way that the other PC does not hold
+      scatter_way = -1;
+      if (g[9:0] == p[9:0]) begin
+        if (gs.way0.valid && gs.way0.tag == p[15:10])
+          scatter_way = 0;
+        else if (gs.way1.valid && gs.way1.tag == p[15:10])
+          scatter_way = 1;
+      end
+      if (!train_entry(gs, g, 1, lo, hi, thresholds, gw, (gather_new && scatter_way >= 0) ? 1 - scatter_way : -1)) begin
         mark_unknown(g[9:0]);
         mark_unknown(p[9:0]);
         return;
       end
-      // in one set the gather is allocated first, and a scatter that also missed takes the other way
+      // in one set the gather is allocated first, and a scatter that missed takes the other way
       if (g[9:0] == p[9:0])
         ss = gs;
-      if (!train_entry(ss, p, 0, lo, hi, thresholds, sw, (g[9:0] == p[9:0] && gather_new) ? 1 - gw : -1)) begin
+      if (!train_entry(ss, p, 0, lo, hi, thresholds, sw, (g[9:0] == p[9:0] && scatter_way < 0) ? 1 - gw : -1)) begin
         mark_unknown(g[9:0]);
         mark_unknown(p[9:0]);
         return;
@@ -883,13 +892,11 @@ package vdp_ref_pkg;
       else
         ss.way1 = se;
       if (g[9:0] == p[9:0]) begin
-        // one set holds both; a scatter that replaced the gather's way leaves the gather without an entry
-        if (gw != sw) begin
-          if (gw == 0)
-            ss.way0 = ge;
-          else
-            ss.way1 = ge;
-        end
+        // one set holds both, in different ways
+        if (gw == 0)
+          ss.way0 = ge;
+        else
+          ss.way1 = ge;
         put_set(p[9:0], ss);
       end else begin
         put_set(g[9:0], gs);
@@ -1330,7 +1337,7 @@ package vdp_ref_pkg;
       instr.pending &= ~lanes;
     endfunction
 
-    // the replay channel idles in cycle t although it has been ready: no lane may have been releasable for long
+    // the replay channel is idle although it has been ready, so no lane may have been releasable for long
     function void replay_idle(longint t);
       foreach (holding[i]) begin
         vdp_ref_instr instr = holding[i];

@@ -23,6 +23,7 @@ package vdp_tb_pkg;
     int commit_delay;
     bit commit_hold;
     bit committed;
+    longint committed_at = -1;
     bit done;
     bit check_hold;
     bit [7:0] want_hold;
@@ -530,6 +531,7 @@ module vdp_tb;
       model.commit(lsu_cmt_rob, cycle);
       if (commit_current != null) begin
         commit_current.committed = 1;
+        commit_current.committed_at = cycle;
         foreach (commit_queue[i])
           if (commit_queue[i] == commit_current) begin
             commit_queue.delete(i);
@@ -851,8 +853,8 @@ module vdp_tb;
       end
       10'h002: begin
         sweep_bounds(lo, hi, must, may);
-        // FLUSH.busy during the sweep after a core reset may read either way
-        if (op.rdata[31:1] != 0 || (op.rdata[0] && !may) || (!op.rdata[0] && must && (lo > reset_release + 200)))
+        // FLUSH.busy reads 1 during the sweep after a core reset as well, as STATUS.sweep does
+        if (op.rdata[31:1] != 0 || (op.rdata[0] && !may) || (!op.rdata[0] && must))
           fail($sformatf("FLUSH read %h (sweep must %b may %b)", op.rdata, must, may));
       end
       10'h003: begin
@@ -1537,6 +1539,19 @@ module vdp_tb;
     drain();
     probe(16'h0808, 8'h00);
     check_counters();
+
+    // FLUSH.busy read well inside a flush sweep and inside the sweep after a core reset
+    apb_write(FLUSH, 32'h1);
+    @(posedge apb_clk);
+    apb_check(FLUSH);
+    cycles(200);
+    apb_expect(FLUSH, 32'h0);
+    core_reset_low();
+    core_reset_high(0);
+    repeat (9) @(posedge apb_clk);
+    apb_check(FLUSH);
+    wait_agu_ready();
+    apb_expect(FLUSH, 32'h0);
   endtask
 
   task automatic test_train();
@@ -1793,8 +1808,8 @@ module vdp_tb;
     s.commit_hold = 0;
     drain();
 
-    // every store-set entry with its scatter in every slot: the window is kept full, so each scatter evicts the
-    // oldest and the slots are taken in turn; five extra scatters per pass move every set on by one slot
+    // Every store-set entry is tried with its scatter in every slot. The window stays full, so each scatter evicts
+    // the oldest and the slots are taken in turn, and five extra scatters per pass move every set on by one slot.
     for (int pass = 0; pass < 6; pass++)
       for (int k = -5; k < 128; k++) begin
         tb_instr t;
@@ -1830,6 +1845,39 @@ module vdp_tb;
     report(16'h4e3f, 16'h4f36);
     cycles(30);
     probe(16'h4e3f, 8'h04);
+
+    // one PC hits and the other misses in one full set, and the missing one takes the other way
+    report(16'h15f6, 16'h16f7);
+    cycles(30);
+    report(16'h1af7, 16'h19f6);
+    cycles(30);
+    report(16'h1ef7, 16'h16f7);
+    cycles(30);
+    probe(16'h1ef7, 8'h04);
+    probe(16'h1af7, 8'h00);
+    report(16'h26ef, 16'h25ee);
+    cycles(30);
+    report(16'h2aef, 16'h29ee);
+    cycles(30);
+    report(16'h26ef, 16'h2eef);
+    cycles(30);
+    probe(16'h26ef, 8'hff);
+    probe(16'h2aef, 8'h00);
+    apb_write(CTRL, 32'h57);
+    cycles(8);
+    s = make(1, 16'h16f7, 8'hff);
+    s.commit_hold = 1;
+    push(s);
+    g = make(0, 16'h15f6, 8'hff);
+    expect_hold(g, 8'hff);
+    push(g);
+    g = make(0, 16'h1ef7, 8'hff);
+    expect_hold(g, 8'hff);
+    push(g);
+    wait_presented(g);
+    s.commit_hold = 0;
+    drain();
+    apb_write(CTRL, 32'h07);
     check_counters();
   endtask
 
@@ -1883,6 +1931,33 @@ module vdp_tb;
     s.commit_hold = 0;
     drain();
     check_counters();
+
+    // A commit accepted with the scatter that evicts its slot is matched in the eviction cycle, so it is not
+    // counted as unmatched, and the slot then holds the new scatter.
+    for (int i = 0; i < 6; i++) begin
+      h = make(1, 16'h0c10 + 16'(i), 8'hff);
+      h.commit_hold = 1;
+      held.push_back(h);
+      push(h);
+    end
+    wait_delivered(held[5]);
+    cycles(4);
+    x = make(1, 16'h0c20, 8'hff);
+    g = make(0, 16'h0c21, 8'hff);
+    set_lane(g, 3, granule_of(x, 3), 3);
+    expect_hold(g, 8'h08);
+    held[0].commit_hold = 0;
+    push(x);
+    push(g);
+    wait_presented(g);
+    if (held[0].committed_at != x.accepted)
+      fail($sformatf("commit accepted in cycle %0d, evicting scatter in cycle %0d", held[0].committed_at, x.accepted));
+    check_counters();
+    foreach (held[i])
+      held[i].commit_hold = 0;
+    drain();
+    check_counters();
+    held.delete();
 
     // finding 2: a scatter held in each stage by issue back-pressure, whole granularity
     report(16'h0d01, 16'h0e02);
@@ -2395,8 +2470,8 @@ module vdp_tb;
     check_counters();
   endtask
 
-  // gathers wait on one of the three newest held scatters, which are released one at a time; the sequencer stays
-  // full, its entries are reused in a shuffled order, and each release makes a batch of entries releasable at once
+  // Gathers wait on one of the three newest held scatters, which are released one at a time. The sequencer stays
+  // full and reuses its entries in a shuffled order, and each release makes a batch of entries releasable at once.
   task automatic age_shuffle(int count);
     tb_instr keys[$];
     int made = 0;
@@ -2410,10 +2485,11 @@ module vdp_tb;
     end
     fork
       while (made < count) begin
-        tb_instr key = keys[keys.size() - 1 - $urandom % 3];
+        tb_instr key;
         tb_instr g = make(0, 16'h7100 + 16'(made % 64), 8'hff);
         while (agu_queue.size() > 2)
           @(posedge clk);
+        key = keys[keys.size() - 1 - $urandom % 3];
         for (int l = 0; l < 8; l++)
           set_lane(g, l, granule_of(key, l), $urandom % 4);
         push(g);
@@ -2439,9 +2515,12 @@ module vdp_tb;
   task automatic test_random();
     int count = 3000;
     int squash_every = 250;
+    int shuffle_count;
     bit stress = 0;
     void'($value$plusargs("count=%d", count));
     void'($value$plusargs("stress=%d", stress));
+    shuffle_count = stress ? 5000 : 2000;
+    void'($value$plusargs("shuffle=%d", shuffle_count));
     apb_write(TUNE, 32'h0000_0004);
     cycles(8);
     make_pools();
@@ -2478,8 +2557,8 @@ module vdp_tb;
     drain();
     apb_check(STATUS);
     check_counters();
-    if (stress) begin
-      age_shuffle(3000);
+    if (stress || !seed[0]) begin
+      age_shuffle(shuffle_count);
       apb_check(STATUS);
       check_counters();
     end

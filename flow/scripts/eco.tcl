@@ -145,16 +145,17 @@ detailed_route \
     -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
-write_db $build_dir/7_eco.odb
+set output [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build_dir/7_eco.odb"}]
+write_db $output
 check_placement -verbose -report_file_name $report_dir/eco_placement.json
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_eco.spef
+set spef [file rootname $output].spef
+write_spef $spef
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/7_eco.spef
+    read_spef -corner $corner $spef
 }
 set after [slack_summary]
 set file [open $report_dir/eco_summary.txt w]

@@ -139,11 +139,11 @@ apply_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
+# Hold is repaired after detailed routing, on extracted parasitics, because hold repair on the
+# global route's parasitics had not finished its first iteration over 2,187 endpoints in 25 minutes.
 estimate_parasitics -global_routing
 set setup_margin 0
-set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 apply_padding
 detailed_placement
@@ -166,6 +166,10 @@ report_checks -path_delay max -corner slow -format full_clock_expanded -fields {
 report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     > $report_dir/global_route_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/global_route_electrical.txt
+foreach corner $corners {
+    report_clock_skew -setup -scenes $corner > $report_dir/global_route_skew_$corner.txt
+    report_clock_skew -hold -scenes $corner >> $report_dir/global_route_skew_$corner.txt
+}
 set file [open $report_dir/global_route_summary.txt w]
 foreach corner $corners {
     puts $file [format "%s setup_wns_ps %.1f hold_wns_ps %.1f" $corner \
