@@ -53,16 +53,23 @@ include flow/route.mk
 include flow/checks.mk
 include flow/views.mk
 
+# the register files' timing views for sign-off, without the kit's power
+MACRO_LIBS = $(foreach macro,fakeregfile_128x64 fakeregfile_32x46,$(FLOW_BUILD)/macros/$(macro).lib)
+macro-libs: $(MACRO_LIBS)
+$(FLOW_BUILD)/macros/%.lib: flow/scripts/macro_lib.py
+	mkdir -p $(dir $@)
+	flow/scripts/macro_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
 # sign-off and project checks
 SIGNOFF = signoff run signoff/vdp.toml -j $(NUM_THREADS)
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-checks function early floorplan-check model signoff
+.PHONY: macro-libs ci ci-checks function early floorplan-check model signoff
 
-function:
+function: macro-libs
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-early: place
+early: place macro-libs
 	$(SIGNOFF) --early $(FLOW_BUILD)/4_place.odb --out $(SIGNOFF_OUT)/early
 
 floorplan-check: place
@@ -80,7 +87,7 @@ model:
 
 # every own check runs even when an earlier one fails, and so does the sign-off run
 OWN_CHECKS = route-checks route-check-cases scan-sim xcheck own-check-cases floorplan-check
-signoff: finish views
+signoff: finish views macro-libs
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \

@@ -50,7 +50,8 @@ runs are named by their plusargs (chapter Verification). A second reading of the
      - medium
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free so shift paths get hold repair; only the
        sign-off constraints of each mode set them.
-     - sign-off mode ``shift``; scan shift simulation through all chains
+     - mode ``shift`` of sign-off run ``signoff-1`` (hold timed with both test controls set, open at -81 ps with
+       the shift paths unrepaired); ``make scan-sim`` on the netlists of runs ``place-w6`` and ``route-1``
    * - 6
      - A gather stalled in S3 lost its bank word when training or another lookup read the same bank, and got a miss
        or another PC's prediction.
@@ -70,13 +71,13 @@ runs are named by their plusargs (chapter Verification). A second reading of the
      - high
      - The array gets about 9,200 µm² (south half of the west arm, the inner corner and the west end of the south
        arm), and the verdict moves east of it.
-     - placement density map and global-route congestion of the first placed run
+     - run ``route-1``: first global route without overflow, M6 at 41% and M7 at 16% of their capacity
    * - 9
      - 9,554 scan flops take 3,482 µm² and the XNORs another 2,486 µm², so the planned 7,000 µm² of cells could not
        hold.
      - medium
      - The budget was rebuilt from kit areas at about 9,000 µm² and the box derived from it.
-     - first synthesis area report; utilisation check on the first floorplan
+     - run ``place-w6``: 45.9% over the L at the floorplan and 48.9% placed, by the floorplan check
    * - 10
      - The sizing rule used 256 comparators per slot and left out the hold buffers on the SRAM inputs, so a design
        placing at 58,000 instances would have kept eight slots.
@@ -90,13 +91,15 @@ runs are named by their plusargs (chapter Verification). A second reading of the
      - medium
      - A via rule of the project's own with single staggered cuts between reserved tracks, and a drop estimate at
        the floorplan before the strap pitch is fixed.
-     - reserved-track check on the power grid; floorplan drop estimate
+     - floorplan drop estimate (0.88% and 0.98%); ``check_reserved_tracks`` clean on the routed database of run
+       ``route-1``; sign-off ``ir`` of run ``signoff-1`` open, and ``drc`` rule M8.A.1 open at the westmost stacks
    * - 12
      - Facing the lane banks south needed R90, which makes eight banks 134 µm wide against a 130 µm edge and turns
        their M4 supply pins parallel to the M5 straps.
      - medium
      - R0 and MY pairs facing a shared channel of entry logic; no macro is turned by 90 degrees.
-     - floorplan check (macro orientation); sign-off macros and grid checks
+     - floorplan check in CI (16 macros, R0 and MY only); sign-off ``macros`` and ``grid`` pass in run
+       ``signoff-1``
    * - 13
      - A scatter squashed by an older branch never commits. A gather held on it reaches the ROB head with fewer than
        eight younger scatters behind it, so the slot is never evicted and the core hangs. Squashed gathers in the

@@ -16,19 +16,26 @@ Views
    * - GDS
      - the routed block with fill; the register-file macros are black boxes and come from the memory team
    * - LEF abstract
-     - the L outline, with the notch as an obstruction on every layer, the pins and the reserved M6 and M7 tracks
+     - the 236.52 µm by 157.68 µm box, covered on every layer but for the reserved M6 and M7 tracks, with the notch
+       (94.608 µm to 236.52 µm by 78.84 µm to 157.68 µm) obstructed on every layer, 1,248 signal pins on M4, M5
+       and M6, and VDD and VSS on the M9 straps
    * - Liberty
-     - one file for each corner (SS, TT, FF), written each in a session of its own
+     - one file for each corner (SS, TT, FF), written each in a session of its own with only that corner and its
+       parasitics loaded, from the functional constraints without the driving cell; setup, hold and
+       clock-to-output arcs, without the 5% derates
    * - netlist
      - the final netlist with scan chains and the clock tree
    * - SPEF
-     - extracted parasitics for each corner
+     - one extracted file, because the kit has one rule set for every corner
    * - SDC
-     - ``constraints/vdp_func.sdc`` and ``constraints/vdp_shift.sdc``
+     - ``vdp.sdc`` and ``vdp_shift.sdc``, written from ``constraints/vdp_func.sdc`` and ``vdp_shift.sdc`` on the
+       final database, with the reference pins resolved; the reasons for the exceptions stay in ``constraints/``
    * - pin order
-     - the west and east edges, in the flow's pin files
+     - ``vdp_pin_order_west.txt`` and ``vdp_pin_order_east.txt``, south to north, each pin with its layer and
+       height, read back from the final database
 
-``make views`` builds them from the final database.
+``make views`` builds them into ``build/vdp/views/`` from the final database. The first set was written from the
+routed database of run ``route-1``, which is not signed off.
 
 Placement in the core
 ---------------------

@@ -341,8 +341,11 @@ Floorplan
 The outline is an L. Its bounding box is 1.5:1 and the L1 data-TLB takes a notch of 0.6 of the width by 0.5 of the
 height in the northeast corner. The floorplan script derives the box from the synthesised cell area, counted with
 the scan flop's size, and the macro area at 46% utilisation over the L, and rounds each side up to two rows (0.54
-µm) so that the notch edge falls on a row boundary. The core sits 1.08 µm inside the die on every edge. The box is
-frozen at RTL freeze.
+µm) so that the notch edge falls on a row boundary. The core sits 1.08 µm inside the die on every edge.
+
+The RTL is frozen at ``WINDOW_SCATTERS`` = 6, and with it the outline below, which the 46% starting utilisation
+gave at the first synthesis. From the freeze on, the floorplan takes the box from ``frozen_outline`` in the flow's
+settings instead of deriving it, and an RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -351,9 +354,10 @@ frozen at RTL freeze.
    * - item
      - value
    * - bounding box
-     - 236.52 µm x 157.68 µm (``WINDOW_SCATTERS`` = 6)
+     - 236.52 µm x 157.68 µm, 37,294 µm² (``WINDOW_SCATTERS`` = 6)
    * - notch
-     - 141.91 µm x 78.84 µm, a placement blockage and a routing blockage on every layer
+     - 141.912 µm x 78.84 µm, 11,188 µm² (30.0% of the box), a placement blockage and a routing blockage on every
+       layer
    * - core area over the L
      - 25,259 µm²
    * - utilisation after detailed placement

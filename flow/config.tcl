@@ -52,6 +52,10 @@ set dont_use {
     DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL*
 }
 
+# floorplan
+# the outline fixed at RTL freeze, width and height of the bounding box in um
+set frozen_outline {236.52 157.68}
+
 # placement
 set place_density 0.60
 

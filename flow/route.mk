@@ -49,6 +49,8 @@ finish: hold_eco
 	$(STAGE) gds "$(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/layout.png" \
 		"$(FLOW_BUILD)/6_final.def $(CONFIG) flow/scripts/finish.tcl" \
 		env FINISH_STEP=gds $(OPENROAD) flow/scripts/finish.tcl
+	$(STAGE) route_image "$(FLOW_BUILD)/reports/route.png" "$(FLOW_BUILD)/6_final.odb flow/scripts/layout_image.tcl" \
+		$(GUI) -exit flow/scripts/layout_image.tcl
 
 # a later ECO round works on the finished database, or on ECO_DB; ECO_SPEF_slow and ECO_SPEF_fast
 # name sign-off's parasitics when they are to be used

@@ -32,3 +32,37 @@ placed database of run ``place-w6``.
 
 The last three rows were run on trial copies that are not kept; the first two can be repeated from
 ``tests/cases/``.
+
+The checks of the routed database and of the netlist were run on their cases with the routed database and netlist
+of run ``route-1`` (``make route-check-cases`` and ``make own-check-cases``, which fail unless the check fails):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - check
+     - bad input
+     - result
+   * - ``scripts/check_clock_layers.tcl``
+     - ``tests/cases/clock_trunk_low.tcl`` adds a 20 µm M4 run to ``clknet_0_clk``
+     - trunk wire below M6 rises from 3,174.9 µm to 3,194.9 µm, exit 1; the check fails on the routed database as
+       well, so this case shows only that the added wire is counted
+   * - ``scripts/check_padding.tcl``
+     - ``tests/cases/padding_abutted.tcl`` moves a cell against a padded flop
+     - ``FAIL 1 cells within one site of a padded cell``, exit 1 (the routed database passes)
+   * - ``scripts/check_reserved_tracks.tcl``
+     - ``tests/cases/reserved_track_wire.tcl`` adds a signal wire on a reserved M6 track
+     - ``on a reserved track: signal 1``, exit 1 (the routed database passes)
+   * - ``scripts/check_skew.tcl``
+     - ``tests/cases/skew_late_leaf.tcl`` delays one leaf
+     - the routed database fails the check too (116.8 ps), so the case was also run on the database after the
+       clock tree, which passes at 58.3 ps: its copy reads ``FAIL clk skew slow 130.4 ps``, exit 1
+   * - ``scripts/check_vt.tcl``
+     - ``tests/cases/vt_slvt_heavy.tcl`` swaps a third of the cells to SLVT
+     - ``FAIL SLVT 33.3% of 74830 instances``, exit 1 (the routed database passes at 0.03%)
+   * - ``scripts/scan_sim.py``
+     - ``tests/cases/scan_link_skipped.py`` reconnects one flop's SI past its neighbour on chain 3
+     - ``chain 3 FAIL ... 124 of 256 bits wrong``, exit 1; the routed netlist passes on all eight chains
+   * - ``scripts/xcheck.sh``
+     - ``tests/cases/xcheck_reset_removed.sh`` removes the reset of ``iss_live`` in a copy of ``vdp_out.v``
+     - ``FAIL 3363 unknown output values in 640 cycles after reset``, exit 1; the RTL passes

@@ -39,8 +39,24 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - not routed
      - 9,294
 
+   * - ``route-1``
+     - 30cc2e2
+     - detailed route, fill, GDS; sign-off ``signoff-1``
+     - 74,814
+     - -49
+     - -99
+     - -81 (FF)
+     - 0
+     - 0 router, 13 deck
+     - 10,701
+
+The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
+
 Records
 -------
 
 - ``window_size.rst``: the first synthesis and placement, and the choice of ``WINDOW_SCATTERS``.
 - ``own_checks.rst``: the project's own checks run on bad inputs.
+- ``route_1.rst``: the first clock tree, route and whole sign-off runs, and what the next run must change.
+- ``signoff.csv``: the main figures of run ``signoff-2``, written by ``signoff run --record``, against which the
+  ``record`` check holds later runs.

@@ -2,10 +2,14 @@ include = "signoff/vdp.limits.toml"
 design = "design.json"
 patience = 4
 
+# the finished database and GDS come from make finish; final = build/... names another build's
+[vars]
+final = "build/vdp"
+
 [files]
 synth = "build/vdp/1_synth.v"
-odb = "build/vdp/6_final.odb"
-gds = "build/vdp/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,10 +22,12 @@ sdc = ["constraints/vdp_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
+lib = "build/vdp/macros/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.v"]
+lib = "build/vdp/macros/fakeregfile_32x46.lib"
 
 
 [[inserted]]

@@ -82,8 +82,9 @@ read_db $build_dir/5_2_route.odb
 set block [ord::get_db_block]
 
 # fill
-# plain LVT fillers only, because decap cells added after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# plain fillers only, because decap cells added after routing can break spacing to the wires; the SLVT
+# fillers serve the gaps beside SLVT cells, whose implant the placer matches
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose -report_file_name $report_dir/finish_placement.json
 

@@ -110,6 +110,11 @@ proc add_stacks {net_name} {
     set half7 [expr {[$m7 getWidth] / 2}]
     set m5_enclosure [expr {round(0.012 * $::dbu)}]
     set m8_enclosure [expr {round(0.020 * $::dbu)}]
+    foreach box [$via78 getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M8"} {
+            set m8_pad [expr {max(-[$box xMin], [$box xMax])}]
+        }
+    }
     set stacks 0
     set crossings 0
     foreach m5 [strap_boxes $net M5] {
@@ -135,7 +140,8 @@ proc add_stacks {net_name} {
                 lassign $row index y
                 set x [expr {$index % $::reserved_track_period == [lindex $::stack_tracks 0] ? \
                     $column_a : $column_b}]
-                if {[info exists placed($x,$y)]} {
+                # a stack past the end of the M8 strap would leave its M8 pad below the minimum area
+                if {[info exists placed($x,$y)] || $x - $m8_pad < $u1 || $x + $m8_pad > $u2} {
                     continue
                 }
                 set placed($x,$y) 1

@@ -20,7 +20,8 @@ if {$net eq ""} {
     error "case: no routed clknet_0_* net in $source"
 }
 
-set box [[$net getWire] getBBox]
+# the run starts on the driver's output pin and leaves the pin's stub reach after a micron
+set box [[$net getFirstOutput] getBBox]
 set x [expr {([$box xMin] + [$box xMax]) / 2}]
 set y [expr {([$box yMin] + [$box yMax]) / 2}]
 set encoder [odb::dbWireEncoder]

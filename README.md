@@ -6,59 +6,78 @@ youngest uncommitted scatters, decides from a PC-indexed predictor which lanes m
 lanes to the load-store unit once their scatters commit. The block is flat, on ASAP7 at 800 MHz, with 16
 register-file macros, in an L-shaped outline around the core's L1 data-TLB.
 
-![placed layout](doc/images/vdp_place.png)
+![routed layout](doc/images/vdp_route.png)
 
-The picture is the detailed placement of run `place-w6` (commit fa8350a): predictor banks in the northwest, lane
-banks under the notch, the notch itself in purple.
+The picture is the routed database of run `route-1` (scripts of commit 30cc2e2), signal wiring on M2 to M7:
+predictor banks in the northwest, lane banks under the notch, the notch itself in purple.
 
 ## Status
 
-The design is not signed off. The RTL, bench, protocol models, constraints and the flow through detailed placement
-are in place and run in CI. The clock tree, routing, the hand-off views and the full sign-off run are open, and so
-is the RTL freeze. Open sign-off items are listed in `signoff/pending`.
+The design is not signed off. It has been taken through the clock tree, routing, fill and GDS, and one whole
+`signoff run` has been made on the routed database in both modes. Timing, clock slew, slew and one DRC rule are
+open in sign-off, and the clock-layer and skew targets in the project's own checks; each miss is listed in
+`signoff/pending` and analysed in `runs/route_1.rst`. RTL freeze is declared: the outline below is fixed, and an RTL
+change now needs a reason from a report, a review or a failing test.
+
+| outline at RTL freeze | value |
+|---|---|
+| bounding box | 236.52 µm x 157.68 µm, 37,294 µm² |
+| notch (northeast) | 141.912 µm x 78.84 µm, 11,188 µm² |
+| core area over the L | 25,259 µm² |
 
 | target | limit | measured | source |
 |---|---|---|---|
-| element checks per cycle | at least 8.0 | 8.000 | bench run `test=workload`, sign-off `bench` and `mutants` on commit 4aa296b |
+| element checks per cycle | at least 8.0 | 8.000 | bench run `test=workload`, `make function` on commit 30cc2e2 |
 | replays per cycle | at least 1.0 | 1.000 | bench run `test=workload`, same run |
 | verdict latency | at most 6 cycles | 5 | bench run `test=latency`, same run |
-| mutants caught, all modules | at least 26 of 30 | 21 of 30 (open) | sign-off `mutants`, same run |
-| mutants caught, control logic | at least 14 of 20 | 14 of 20 | sign-off `mutants`, same run |
-| setup at SS, 5% OCV, after placement | slack at least 0 | +62 ps (ideal clocks) | run `place-w6`, commit fa8350a |
-| SLVT share | at most 28% | 0% after placement | run `place-w6` |
-| starting utilisation over the L | 46% | 45.9% at the floorplan, 48.9% placed | run `place-w6` |
-| scan chains | 8, within 5% | 8 of 1,234 to 1,236 flops | run `place-w6` |
-| static IR drop, VDD and VSS | within 2.5% | 0.88% and 0.98% (floorplan estimate) | power grid analysis of the floorplan |
-| hold at SS and FF | slack at least 0 | open | needs the clock tree |
-| core-clock skew | within 80 ps | open | needs the clock tree |
-| clock trunk on M6 and M7, padding, reserved tracks | clean on the routed database | open | needs routing |
+| line and branch coverage | at least 90% | 100% and 100% | sign-off `coverage`, same run |
+| mutants caught, all modules | at least 26 of 30 | 30 of 30 | sign-off `mutants`, same run |
+| mutants caught, control logic | at least 14 of 20 | 19 of 20 | sign-off `mutants`, same run |
+| setup at SS, 5% OCV, extracted | slack at least 0 | -49 ps (open) | sign-off run `signoff-2` on run `route-1` |
+| hold at SS and FF | slack at least 0 | -59 ps SS, -81 ps FF (open) | same run |
+| core-clock skew | within 80 ps | 117 ps SS (open) | `check_skew`, run `route-1` |
+| SLVT share | at most 28% | 0.03% (19 cells) | `check_vt`, run `route-1` |
+| scan chains | 8, within 5% | 8 of 1,234 to 1,236 flops | floorplan check, run `route-1` |
+| scan shift through every chain | every chain | see `runs/route_1.rst` | `make scan-sim`, run `route-1` |
+| static IR drop, VDD and VSS | within 2.5% | 1.10% and 1.16% | sign-off run `signoff-2` |
+| clock trunk on M6 and M7 | no trunk wire below M6 | 3,175 µm below M6 (open) | `check_clock_layers`, run `route-1` |
+| padding | no violation | none | `check_padding`, run `route-1` |
+| reserved tracks | no block shape on them | none | `check_reserved_tracks`, run `route-1` |
+| DRC | none beyond a stock block's | 13 markers of M8.A.1 (open) | sign-off run `signoff-2` |
+| LVS, routing, equivalence, crossings, gate-level bench | pass | pass | sign-off run `signoff-2` |
 
-The IR figure is an estimate: the macros have a typical view only and the power is not yet the workload's.
+The register files have a typical view only, so every figure that rests on them is an estimate, and their power is
+the specification's 2.0 and 0.8 mW each. Runs `signoff-1` and `signoff-2` were made on the same routed database, the
+second with the macros' own Liberty power left out (the first read 4.87% and 6.12% of drop with it). The hold repair
+round that `make finish` runs after routing had not converged when these runs were made, so both read the database
+before it. The pin order and views of `make views` were written from the same database.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is the sign-off, and Yosys with read_slang, OpenROAD,
-Verilator, Icarus Verilog and KLayout, with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME` for the kit's
-views. `make model` also needs Debian's `rumur`.
+Verilator, Icarus Verilog, Python 3 and KLayout, with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME` for the
+kit's views. `make model` also needs Debian's `rumur`.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants through `signoff`, the flow through detailed placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the flow through detailed placement, `signoff run --early` on the placed database, the floorplan check, the scan shift simulation on the placed netlist and the four-state reset check, each of the last two also on its bad input |
 | `make place` | synthesis, floorplan, power grid and placement into `build/vdp/` |
+| `make finish` | clock tree, global and detailed routing, the hold repair round, fill, GDS and the routed picture |
+| `make views` | the hand-off views in `build/vdp/views/`: GDS, LEF abstract with the notch, Liberty at each corner, netlist, SPEF, SDC of both modes, and the west and east pin order |
+| `make signoff` | everything from a clean checkout to GDS and the views, the project's own checks, and the full sign-off run (about three hours) |
 | `make model` | the Murphi models of the ordering and replay rules (about six minutes) |
-| `make signoff` | the flow to GDS and the full sign-off run (clock tree and routing are still being brought up) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files. A stage is rerun only when
 the content of its inputs changes.
 
 ## Documents
 
-- `doc/specification.rst`: the plan, with sizing, floorplan, power grid and rules
+- `doc/specification.rst`: the plan, with sizing, floorplan, power grid, clocking and rules
 - `doc/interface.rst`: ports, registers and behaviour
-- `doc/verification.rst`: the bench and its runs
+- `doc/verification.rst`: the bench, its runs, coverage and mutants
 - `doc/protocol_models.rst`: the Murphi models and what they decided
-- `doc/design_review.rst`: review findings and what covers them
+- `doc/design_review.rst`: review findings and the runs that cover them
 - `doc/integration.rst`: notes for the core's floorplan
 - `runs/`: the run table and records
