@@ -356,11 +356,19 @@ RTL's 551 lines and 279 branches, with no exclusion, and catch 30 of 30 mutants 
 proved equivalent and replaced) and 19 of 20 in control logic.
 
 The one survivor, listed as ``u_csr.u_request_sync.rst_n`` stuck at 1, removes the core reset from the acknowledge
-flop of the register block (``u_csr.ack``) and leaves the synchroniser itself reset. The acknowledge then stays high
-for one ``clk`` edge into a core reset. The APB side cannot see that edge, because the core's out-of-reset flag falls
-at the same edge and the APB side samples both through synchronisers of equal depth. The late acknowledge therefore
-always arrives together with the core-down flag, which blocks both the start and the completion of an access, and no
-test at the ports can catch this survivor.
+flop of the register block (``u_csr.ack``) and leaves the synchroniser itself reset. When a core reset falls while a
+synchronised request is being served or acknowledged, the acknowledge is then high for one ``clk`` cycle after the
+first edge of the reset, where the design has it low. The APB side cannot see that cycle, because the core's
+out-of-reset flag falls at the same edge and the APB side samples both through synchronisers of equal depth. The late
+acknowledge therefore always arrives together with the core-down flag, which blocks both the start and the completion
+of an access, and no test at the ports can catch this survivor.
+
+A copy of the RTL with this mutant made by hand bears this out. All twelve runs pass on it, and a checksum of every
+output at every edge of both clocks matches the design's in each run, although in the reset_core run the two
+acknowledges differ after 26 of its 40 core resets. A bench check that the register block's synchronised request and
+acknowledge are low after each ``clk`` edge in the core reset fails on the mutant in all twelve runs and passes on the
+design. The bench cannot keep that check. Sign-off's design check fails a bench that reaches inside ``dut``, and the
+mutant runs build the bench against a flattened netlist that has no ``u_csr``. The survivor therefore stands.
 
 The short core resets of the reset_core run catch a different fault on the same path, a request synchroniser without
 the core reset. The request left high across the reset is then never served, and the read waits past 64 wait states.
