@@ -80,6 +80,36 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 0
      - not routed
      - not read
+   * - ``route-5``
+     - 8d4f43c, clean checkout, ``make signoff``
+     - detailed route without violations; round after routing not finished, no sign-off run
+     - 72,768 after global route
+     - +64.8 (flow's extraction)
+     - 0
+     - -10.8 (FF, flow's extraction, before the round)
+     - 0
+     - 0 router
+     - not read
+   * - ``trunk-alone``
+     - route-5's global route, trunk nets only
+     - detailed route of the 1,020 trunk nets with every other signal net removed
+     - not counted
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router; 344 µm of trunk below M6 outside pin reach
+     - not read
+   * - ``trunk-windows``
+     - route-5's global route, other nets hidden
+     - trunk nets routed with M2 to M5 obstructed outside 0.3 µm of their pins; database not written (DRT-0300)
+     - not counted
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router; all wire below M6 inside the windows
+     - not read
 
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 
@@ -93,5 +123,7 @@ Records
 - ``views.rst``: the hand-off views of route-1 against the block's own timing, and the pin order as committed text.
 - ``route_2.rst``: the closure flow's first run, with the scan chains restitched after the tree.
 - ``route_3.rst``: the trunk layers without a derate at global route, which removed the trunk detours.
+- ``route_5.rst``: the closing run from a clean checkout, to the routed database, and the cause of the trunk wire
+  that is still below M6.
 - ``signoff.csv``: the main figures of run ``signoff-2``, written by ``signoff run --record``, against which the
   ``record`` check holds later runs.

@@ -16,13 +16,13 @@ predictor banks in the northwest, lane banks under the notch, the notch itself i
 The design is not signed off. The latest sign-off figures are still those of the first routed database (run
 `route-1`, scripts of commit 30cc2e2, whole `signoff run` `signoff-2`), and each miss is listed in `signoff/pending`.
 The closure flow restitches the scan chains by leaf net after the clock tree, bounds the leaf clusters, repairs hold
-with the kit's delay cells and repairs slew, setup and hold at global route with margins measured on route-1. Run
-`route-3` (route-2's tree, route scripts of commit 3ad2f29) routed in detail without violations: its global route
-no longer derates the trunk layers M6 and M7, which had sent the trunk nets round the comparison array, and skew on
-its extracted routed database is 63.4 ps at SS against 116.8 ps in route-1. Its repair round after routing had not
-finished when this state was written, so it has no GDS and no sign-off run (`runs/route_3.rst`). RTL freeze is
-declared: the outline below is fixed, and an RTL change now needs a reason from a report, a review or a failing
-test.
+with the kit's delay cells, repairs slew, setup and hold at global route with margins measured on route-1, keeps the
+tree's cells in place through those repairs, and no longer derates the trunk layers M6 and M7. Run `route-5`, one
+`make signoff` from a clean checkout of commit 8d4f43c, routed in detail without violations, with 68.2 ps of skew at
+SS on the flow's extraction and 435.7 µm of clock trunk still below M6 (3,175 µm in route-1). Its round after
+routing had not finished when this state was written, so it has no finished database, GDS or sign-off run yet
+(`runs/route_5.rst`). RTL freeze is declared: the outline below is fixed, and an RTL change now needs a reason from
+a report, a review or a failing test.
 
 | outline at RTL freeze | value |
 |---|---|
@@ -37,18 +37,18 @@ test.
 | verdict latency | at most 6 cycles | 5 | bench run `test=latency`, same run |
 | line and branch coverage | at least 90% | 100% and 100% (551 lines, 279 branches) | sign-off `coverage` on the current bench |
 | mutants caught, all modules | at least 26 of 30 | 30 of 30 | sign-off `mutants`, same run |
-| mutants caught, control logic | at least 14 of 20 | 19 of 20 | sign-off `mutants`, same run |
+| mutants caught, control logic | at least 14 of 20 | 19 of 20 | sign-off `mutants`, same run; the survivor cannot be seen at the ports (`doc/verification.rst`) |
 | setup at SS, 5% OCV, extracted | slack at least 0 | -49 ps (open) | sign-off run `signoff-2` on run `route-1` |
 | hold at SS and FF | slack at least 0 | -59 ps SS, -81 ps FF (open) | same run |
-| core-clock skew | within 80 ps | 63.4 ps SS, 44.5 ps FF | `check_skew` on the extracted routed database of run `route-3`, before its repair round |
-| SLVT share | at most 28% | 0.03% (19 cells) | `check_vt`, run `route-1` |
+| core-clock skew | within 80 ps | 68.2 ps SS, 47.6 ps FF | `check_skew` on the flow's extraction of run `route-5`, before its round after routing |
+| SLVT share | at most 28% | 0.4% (301 cells) | `check_vt`, run `route-5` (`5_route.odb`) |
 | scan chains | 8, within 5% | 8 of 1,234 to 1,235 flops, restitched by leaf net | `restitch.tcl`, run `route-2` after the tree |
-| placed instances | about 50,000 (planned) | 67,768 placed, 72,195 after the tree, 72,784 after global route | `scripts/report_cells.tcl`, run `route-2`; the instances of `5_1_grt.odb`, run `route-3`; the composition is in the specification, section Sizing |
+| placed instances | about 50,000 (planned) | 67,768 placed, 72,195 after the tree, 72,768 after global route | `scripts/report_cells.tcl`, run `route-2`; the instances of `5_1_grt.odb`, run `route-5`; the composition is in the specification, section Sizing |
 | scan shift through every chain | every chain | see `runs/route_1.rst` | `make scan-sim`, run `route-1` |
 | static IR drop, VDD and VSS | within 2.5% | 1.10% and 1.16% | sign-off run `signoff-2` |
-| clock trunk on M6 and M7 | no trunk wire below M6 | 1,171 µm below M6 (open) | `check_clock_layers`, run `route-3` before its repair round |
-| padding | no violation | none | `check_padding`, run `route-1` |
-| reserved tracks | no block shape on them | none | `check_reserved_tracks`, run `route-1` |
+| clock trunk on M6 and M7 | no trunk wire below M6 | 435.7 µm below M6 (open) | `check_clock_layers`, run `route-5` (`5_route.odb`) |
+| padding | no violation | none | `check_padding`, run `route-5` (`5_route.odb`) |
+| reserved tracks | no block shape on them | none | `check_reserved_tracks`, run `route-5` (`5_route.odb`) |
 | DRC | none beyond a stock block's | 13 markers of M8.A.1 (open) | sign-off run `signoff-2` |
 | LVS, routing, equivalence, crossings, gate-level bench | pass | pass | sign-off run `signoff-2` |
 
