@@ -292,48 +292,60 @@ squash support, the skid buffers and the 32 x 32 age matrix of the sequencer).
 
 The planned size of about 50,000 placed instances is therefore not reached at the floor of the allowed window
 depth. The measured count at ``WINDOW_SCATTERS`` = 6, by class, from ``scripts/report_cells.tcl`` on the placed
-database and on the database after the clock tree of run ``route-2``:
+database and on the database after the clock tree of run ``route-2``, and after global route of run ``route-5``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 20 20 20
 
    * - class
      - placed
      - after the clock tree
+     - after global route
    * - register-file macros
+     - 16
      - 16
      - 16
    * - scan flops
      - 9,879
      - 9,879
+     - 9,879
    * - other flops (reset synchronisers)
+     - 4
      - 4
      - 4
    * - clock gates
      - 436
      - 436
+     - 436
    * - tap cells
+     - 4,822
      - 4,822
      - 4,822
    * - inverters, most of them behind the scan flops' QN outputs
      - 11,178
      - 11,178
+     - 11,180
    * - other logic, tie cells included
+     - 36,441
      - 36,441
      - 36,441
    * - buffers from placement and timing repair
      - 4,992
      - 5,028
+     - 5,439
    * - clock tree buffers
      - 0
+     - 1,845
      - 1,845
    * - hold buffers and delay cells
      - 0
      - 2,546
+     - 2,706
    * - total
      - 67,768
      - 72,195
+     - 72,768
 
 The logic, flops, clock gates and inverters that serve the function come to about 58,000, and taps, the tree and
 repair make up the rest. The counts after routing are in the run table.
