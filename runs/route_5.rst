@@ -128,6 +128,14 @@ The round after routing started from the flow's own extraction:
 .. code-block:: text
 
    eco: before, slow setup 64.8 ps, hold 11.0 ps; fast setup 264.7 ps, hold -10.8 ps
+   [INFO RSZ-0046] Found 176 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 171 hold buffers.
+   eco: 185 new or resized cells, 6753 cells beside them, 9040 nets to route again
+
+The repair itself is small (route-1's round placed 9,936 cells), but the 2 µm reach round each new cell sends
+9,040 nets back to the router, against 6,527 in route-3, and its first pass left 37,963 violations (25,879 in
+route-3). That pass took 34 minutes, and the round had not converged when this record was written. Rerouting only
+the nets on the pins that lose their access points, or a reach of one cell row, is the next change to the round.
 
 Clock trunk wire below M6 over the runs that changed it:
 
