@@ -58,6 +58,14 @@ The placed count after global route is 72,768 (``scripts/report_cells.tcl``): 16
 gates, 4,822 taps, 1,845 tree buffers, 2,706 hold buffers, 5,439 repair buffers, 11,180 inverters and 36,441 other
 logic cells.
 
+Pictures
+--------
+
+``doc/images/vdp_place_units.png`` (placement by unit), ``vdp_congestion.png`` (global-route usage over capacity)
+and ``vdp_clock_tree.png`` (trunk and leaf nets of both clocks) were drawn by ``flow/scripts/images.tcl`` from this
+run's ``4_place.odb``, ``5_1_grt.odb`` and ``5_route.odb``. The placement picture is byte for byte route-2's, since
+the placement stages have not changed since then.
+
 Clock trunk below M6
 --------------------
 
