@@ -38,6 +38,9 @@ proc chain_head {bterm} {
 }
 
 # the pin or port that takes a chain's last QN net, found from the scan output back through buffers
+# The walk stops at a net with loads besides the connector. Placement's repairs can put the chain's
+# last QN, the scan output and logic behind one buffer, and moving that buffer's input to the new last
+# flop rewired the logic in route-5 (sign-off's equivalence check on u_seq's age matrix).
 proc chain_tail {bterm} {
     set connector $bterm
     set net [$bterm getNet]
@@ -48,6 +51,9 @@ proc chain_tail {bterm} {
         }
         set inst [$driver getInst]
         if {[[$inst getMaster] getName] eq $::scan_flop_cell} {
+            return [list $connector $net]
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
             return [list $connector $net]
         }
         if {![buffer_master [$inst getMaster]]} {
@@ -191,8 +197,13 @@ proc restitch_scan_chains {chain_file} {
             set previous $inst
             set net [[$inst findITerm QN] getNet]
         }
+        set old_net [$tail_connector getNet]
         $tail_connector disconnect
         $tail_connector connect $net
+        # a net that keeps its logic loads but has lost its port must not keep the port's name
+        if {[llength [$old_net getBTerms]] == 0 && [$block findBTerm [$old_net getName]] ne "NULL"} {
+            $old_net rename [regsub -all {[^A-Za-z0-9_]} [$old_net getName] _]logic
+        }
     }
 
     # buffers that drove only shift paths are left without loads
