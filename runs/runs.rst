@@ -110,6 +110,16 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 0
      - 0 router; all wire below M6 inside the windows
      - not read
+   * - ``eco-row``
+     - route-5's ``5_route.odb``, round after routing with a reach of one row
+     - round with only the cells that touch a new cell in its row rerouted; 0 violations after 7 passes
+     - 72,953 after the round
+     - +65.0 (flow's extraction)
+     - 0
+     - +7.2 (FF, flow's extraction)
+     - 0
+     - 0 router
+     - not read
 
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 

@@ -150,8 +150,9 @@ foreach net [$block getNets] {
 }
 # Pins beside a new cell can lose every access point to the wires already there, and the router
 # then stops with DRT-1231 on a net that the round did not touch (u_apb.request_wdata[16]_reg/SE in
-# route-3). The signal nets of every cell within two microns of a new or resized cell are routed again too.
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+# route-3). The signal nets of every cell that touches a new or resized cell in its row, within one
+# site, are routed again too. A 2 um reach in every direction sent 9,040 nets back in route-5.
+set reach [[[lindex [$block getRows] 0] getSite] getWidth]
 set bin_size [expr {10 * [$block getDbUnitsPerMicron]}]
 set bins {}
 foreach name $moved {
@@ -176,7 +177,7 @@ foreach inst [$block getInsts] {
     set near 0
     foreach area [dict get $bins $key] {
         lassign $area x1 y1 x2 y2
-        if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+        if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] > $y1 + $reach && [$box yMin] < $y2 - $reach} {
             set near 1
             break
         }
