@@ -7,10 +7,14 @@ set target $build_dir/cases/skew_late_leaf.odb
 read_db $source
 set block [ord::get_db_block]
 
-set leaf [$block findInst clkbuf_leaf_0_clk]
-if {$leaf eq "NULL"} {
-    error "case: no clkbuf_leaf_0_clk in $source"
+# the first leaf buffer of clk by name; the balancing after the tree can remove any one of them
+set leaves [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match clkbuf_leaf_*_clk [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+if {[llength $leaves] == 0} {
+    error "case: no leaf buffer of clk in $source"
 }
+set leaf [$block findInst [lindex $leaves 0]]
 set input [$leaf findITerm A]
 set net [$input getNet]
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
