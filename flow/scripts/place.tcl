@@ -60,6 +60,11 @@ if {$step eq "global"} {
 
 read_sdc constraints/vdp_flow.sdc
 
+# a buffer on every signal port, in LVT, so that no port meets logic directly
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+buffer_ports
+
 # tie cells next to their loads
 foreach tie [list $tie_high $tie_low] {
     repair_tie_fanout [join $tie /]
@@ -67,8 +72,6 @@ foreach tie [list $tie_high $tie_low] {
 estimate_parasitics -placement
 
 # electrical repair in LVT; setup repair may then swap critical cells to SLVT
-set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use $slvt_cells
 repair_design
 unset_dont_use $slvt_cells
 set_dont_use $dont_use
