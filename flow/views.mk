@@ -41,3 +41,36 @@ view-files:
 	$(STAGE) views_sdc_shift "$(VIEWS)/vdp_shift.sdc" "$(VIEW_SCRIPTS) $(VIEWS)/vdp.spef $(VIEW_SDC)" \
 		env VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_STEP=constraints VIEWS_MODE=shift $(VIEW_TCL)
 	scripts/check_flow_log.sh $(FLOW_BUILD)/logs/views_sdc_shift.log
+
+# each Liberty model against the block's own timing, one session a corner
+VIEWS_CHAINS ?= $(VIEWS_SOURCE)/scan_chains_cts.txt
+COMPARE_VIEWS = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_CHAINS=$(VIEWS_CHAINS) $(OPENROAD) scripts/compare_views.tcl
+
+.PHONY: views-compare views-compare-case
+
+views-compare:
+	@mkdir -p $(FLOW_BUILD)/logs; \
+	status=0; \
+	for corner in slow typical fast; do \
+		log=$(FLOW_BUILD)/logs/views_compare_$$corner.log; \
+		env VIEWS_CORNER=$$corner $(COMPARE_VIEWS) > $$log 2>&1 || status=1; \
+		grep -E "^(compare_views:|   )" $$log; \
+		grep -qE "^compare_views: (ok|FAIL)" $$log \
+			|| { echo "compare_views: FAIL $$corner gave no result line, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# the comparison is seen to fail once, on a copy of the slow views with one arc changed by 1 ps
+views-compare-case:
+	@mkdir -p $(FLOW_BUILD)/logs; \
+	target=$(FLOW_BUILD)/cases/views_arc_changed; \
+	log=$(FLOW_BUILD)/logs/case_views_arc_changed.log; \
+	if ! tests/cases/views_arc_changed.sh $(VIEWS) slow $$target > $$log 2>&1; then \
+		echo "case views_arc_changed: could not be written, see $$log"; exit 1; \
+	fi; \
+	if env VIEWS_CORNER=slow VIEWS_DIR=$$target $(COMPARE_VIEWS) >> $$log 2>&1; then \
+		echo "case views_arc_changed: compare_views passed a changed model"; exit 1; \
+	fi; \
+	grep -E "^(case|compare_views):" $$log; \
+	grep -q "^compare_views: FAIL slow model settings differ" $$log \
+		|| { echo "case views_arc_changed: compare_views failed for another reason, see $$log"; exit 1; }

@@ -304,14 +304,143 @@ The mean as signed off is sign-off's ``clock_arrival_clk_func`` figure of ``sign
 do not carry the mean, from which the port budgets count; it lies 77 ps (SS), 78 ps (TT) and 79 ps (FF) below
 their ``max_clock_tree_path``.
 
+Views of route-5
+----------------
+
+The views of route-5's finished database (``runs/release.rst``) were compared with the block's own timing by
+``scripts/compare_views.tcl``, one session a corner with the method and the three settings above, as
+``make views-compare`` runs it; the three sessions were started by hand side by side. The script fails when a model-setting value differs from the
+Liberty by more than 0.01 ps, when an input is missing or when a value cannot be computed. On views written from
+route-5's ``5_route.odb`` while the script was written, with a copy of the slow model in which the rise setup of ``agu_scatter`` was raised by 1 ps (``tests/cases/views_arc_changed.sh``,
+``make views-compare-case``), it reported
+
+.. code-block:: text
+
+   compare_views: slow setup of agu_scatter, rise from clk: block -119.746 ps, Liberty -118.746 ps
+   compare_views: FAIL slow model settings differ from the Liberty by more than 0.01 ps on 1 of 3436 arcs
+
+On route-5 every one of the 3,436 arcs of each model equals the block's timing at model settings within 0.01 ps.
+``scan_in[3]`` starts chain 3 on an APB register and was left out, with ``rst_n`` and ``apb_rst_n``. Chain 2 now
+ends on a core register, so ``scan_out[2]`` is compared (eight ``scan_out`` ports against seven in route-1). Each
+session took 21 to 23 minutes on one thread. These views must not be handed over, because route-5's netlist is not
+equivalent to the RTL.
+
+SS, 0.63 V, 100 C (``vdp_slow.lib``):
+
+.. csv-table::
+   :header: "ports", "arc", "ports compared", "Liberty, worst port", "block, OCV", "block, sign-off",
+            "OCV minus Liberty", "sign-off minus Liberty"
+   :widths: 22, 10, 8, 20, 8, 8, 12, 12
+
+   ``agu_*`` in, setup, 369, 82.6 (``agu_valid``), 103.9, 98.3, +19 to +30, -2 to +23
+   ``agu_*`` in, hold, 369, 258.4 (``agu_rob[1]``), 276.6, 289.0, +18 to +24, +28 to +54
+   "``lsu_iss_ready``, ``lsu_rpl_ready``", setup, 2, -136.6 (``lsu_iss_ready``), -111.4, -134.5, +25, -1 to +2
+   "``lsu_iss_ready``, ``lsu_rpl_ready``", hold, 2, 186.1 (``lsu_rpl_ready``), 209.9, 242.0, +24 to +26, +55 to +56
+   "``lsu_cmt_*``, ``lsu_vio_*`` in", setup, 41, 77.5 (``lsu_vio_valid``), 111.8, 103.9, +19 to +34, -4 to +33
+   "``lsu_cmt_*``, ``lsu_vio_*`` in", hold, 41, 243.7 (``lsu_vio_scatter_pc[10]``), 264.3, 279.4, +19 to +27, +24 to +56
+   ``lsu_sqh_*`` in, setup, 15, 138.1 (``lsu_sqh_first[0]``), 177.2, 153.5, +24 to +39, +0 to +18
+   ``lsu_sqh_*`` in, hold, 15, 235.0 (``lsu_sqh_last[4]``), 253.7, 282.1, +19 to +27, +38 to +58
+   ``apb_*`` in, setup, 45, 326.5 (``apb_psel``), 350.0, 349.8, +9 to +24, +9 to +23
+   ``apb_*`` in, hold, 45, 14.7 (``apb_penable``), 23.2, 23.6, +8 to +11, +5 to +11
+   ``scan_in``, setup, 7, -82.4 (``scan_in[4]``), -56.6, -79.1, +22 to +26, +0 to +11
+   ``scan_in``, hold, 7, 196.9 (``scan_in[1]``), 219.2, 245.7, +22 to +25, +40 to +53
+   ``apb_*`` out, clock to output, 34, 307.6 (``apb_pready``), 303.1, 308.4, -9 to -4, -5 to +1
+   ``agu_ready``, clock to output, 1, 652.5 (``agu_ready``), 681.5, 715.8, +29, +63
+   "``lsu_iss_*``, ``lsu_rpl_*`` out", clock to output, 714, 863.4 (``lsu_rpl_addr[234]``), 889.0, 925.1, +16 to +39, +52 to +75
+   "``lsu_cmt_ready``, ``lsu_vio_ready``", clock to output, 2, 591.4 (``lsu_vio_ready``), 618.4, 654.5, +25 to +27, +59 to +63
+   ``lsu_sqh_ready``, clock to output, 1, 554.5 (``lsu_sqh_ready``), 579.6, 614.0, +25, +59
+   ``scan_out``, clock to output, 8, 472.7 (``scan_out[7]``), 494.7, 529.1, +0 to +22, +34 to +56
+
+TT, 0.70 V, 25 C (``vdp_typical.lib``):
+
+.. csv-table::
+   :header: "ports", "arc", "ports compared", "Liberty, worst port", "block, OCV", "block, sign-off",
+            "OCV minus Liberty", "sign-off minus Liberty"
+   :widths: 22, 10, 8, 20, 8, 8, 12, 12
+
+   ``agu_*`` in, setup, 369, 55.0 (``agu_valid``), 71.4, 67.0, +14 to +22, +2 to +15
+   ``agu_*`` in, hold, 369, 192.6 (``agu_rob[1]``), 206.7, 213.5, +14 to +18, +19 to +36
+   "``lsu_iss_ready``, ``lsu_rpl_ready``", setup, 2, -121.0 (``lsu_iss_ready``), -102.1, -116.1, +18 to +19, +2 to +5
+   "``lsu_iss_ready``, ``lsu_rpl_ready``", hold, 2, 154.6 (``lsu_rpl_ready``), 172.5, 192.4, +18 to +19, +37 to +38
+   "``lsu_cmt_*``, ``lsu_vio_*`` in", setup, 41, 47.6 (``lsu_vio_valid``), 73.4, 67.9, +14 to +26, +1 to +24
+   "``lsu_cmt_*``, ``lsu_vio_*`` in", hold, 41, 182.1 (``lsu_vio_scatter_pc[10]``), 197.7, 207.6, +14 to +20, +18 to +38
+   ``lsu_sqh_*`` in, setup, 15, 77.6 (``lsu_sqh_first[0]``), 106.5, 92.0, +17 to +29, +3 to +16
+   ``lsu_sqh_*`` in, hold, 15, 180.8 (``lsu_sqh_last[4]``), 194.9, 211.8, +14 to +20, +26 to +40
+   ``apb_*`` in, setup, 45, 224.2 (``apb_psel``), 240.9, 241.5, +6 to +17, +6 to +17
+   ``apb_*`` in, hold, 45, 14.4 (``apb_penable``), 20.6, 21.1, +6 to +8, +4 to +8
+   ``scan_in``, setup, 7, -83.3 (``scan_in[4]``), -64.3, -76.3, +16 to +19, +3 to +11
+   ``scan_in``, hold, 7, 160.0 (``scan_in[1]``), 176.6, 192.1, +17 to +19, +26 to +35
+   ``apb_*`` out, clock to output, 34, 218.5 (``apb_pready``), 218.0, 221.6, -6 to -1, -2 to +3
+   ``agu_ready``, clock to output, 1, 499.1 (``agu_ready``), 521.3, 542.2, +22, +43
+   "``lsu_iss_*``, ``lsu_rpl_*`` out", clock to output, 714, 665.7 (``lsu_rpl_addr[196]``), 686.1, 708.8, +13 to +30, +36 to +53
+   "``lsu_cmt_ready``, ``lsu_vio_ready``", clock to output, 2, 444.3 (``lsu_vio_ready``), 464.6, 487.3, +20, +40 to +43
+   ``lsu_sqh_ready``, clock to output, 1, 429.6 (``lsu_sqh_ready``), 449.1, 470.0, +20, +40
+   ``scan_out``, clock to output, 8, 356.9 (``scan_out[7]``), 373.7, 394.5, +2 to +17, +23 to +38
+
+FF, 0.77 V, 0 C (``vdp_fast.lib``):
+
+.. csv-table::
+   :header: "ports", "arc", "ports compared", "Liberty, worst port", "block, OCV", "block, sign-off",
+            "OCV minus Liberty", "sign-off minus Liberty"
+   :widths: 22, 10, 8, 20, 8, 8, 12, 12
+
+   ``agu_*`` in, setup, 369, 44.2 (``agu_valid``), 57.8, 55.4, +12 to +17, +4 to +12
+   ``agu_*`` in, hold, 369, 156.3 (``agu_rob[3]``), 168.1, 175.5, +12 to +14, +15 to +26
+   "``lsu_iss_ready``, ``lsu_rpl_ready``", setup, 2, -111.8 (``lsu_iss_ready``), -96.6, -105.2, +15, +5 to +7
+   "``lsu_iss_ready``, ``lsu_rpl_ready``", hold, 2, 140.1 (``lsu_rpl_ready``), 155.1, 167.6, +15, +27
+   "``lsu_cmt_*``, ``lsu_vio_*`` in", setup, 41, 30.6 (``lsu_vio_valid``), 51.6, 48.4, +11 to +21, +3 to +20
+   "``lsu_cmt_*``, ``lsu_vio_*`` in", hold, 41, 148.8 (``lsu_vio_scatter_pc[10]``), 161.9, 169.9, +12 to +16, +14 to +27
+   ``lsu_sqh_*`` in, setup, 15, 47.0 (``lsu_sqh_first[0]``), 70.2, 61.2, +14 to +23, +6 to +15
+   ``lsu_sqh_*`` in, hold, 15, 149.4 (``lsu_sqh_last[4]``), 162.6, 171.8, +12 to +16, +21 to +29
+   ``apb_*`` in, setup, 45, 177.1 (``apb_psel``), 190.5, 191.0, +5 to +13, +5 to +14
+   ``apb_*`` in, hold, 45, 17.0 (``apb_penable``), 21.8, 22.4, +5 to +6, +4 to +7
+   ``scan_in``, setup, 7, -80.3 (``scan_in[7]``), -66.1, -70.4, +13 to +15, +5 to +10
+   ``scan_in``, hold, 7, 139.9 (``scan_in[1]``), 153.3, 163.2, +13 to +15, +19 to +26
+   ``apb_*`` out, clock to output, 34, 168.7 (``apb_pready``), 168.5, 170.9, -3 to +0, -1 to +2
+   ``agu_ready``, clock to output, 1, 411.8 (``agu_ready``), 430.3, 444.0, +19, +32
+   "``lsu_iss_*``, ``lsu_rpl_*`` out", clock to output, 714, 556.9 (``lsu_rpl_addr[196]``), 573.7, 588.3, +12 to +25, +27 to +40
+   "``lsu_cmt_ready``, ``lsu_vio_ready``", clock to output, 2, 360.3 (``lsu_vio_ready``), 376.9, 391.6, +16 to +17, +30 to +31
+   ``lsu_sqh_ready``, clock to output, 1, 358.6 (``lsu_sqh_ready``), 375.1, 388.8, +16, +30
+   ``scan_out``, clock to output, 8, 290.9 (``scan_out[7]``), 304.6, 318.3, +3 to +14, +17 to +27
+
+Clock insertion on route-5, in the same sessions (9,799 register clock pins of ``clk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - corner
+     - Liberty ``clk``, min to max (rise)
+     - registers, min, mean and max, model settings
+     - mean as signed off (``BUFx4`` on ``clk``)
+     - ``apb_clk``: Liberty min to max; registers' mean
+   * - SS
+     - 275.0 to 357.9
+     - 281.3, 317.0, 350.1
+     - 349.4
+     - 81.4 to 91.6; 86.2
+   * - TT
+     - 210.8 to 272.6
+     - 213.9, 241.5, 267.1
+     - 261.3
+     - 61.3 to 69.4; 65.1
+   * - FF
+     - 171.6 to 224.3
+     - 174.1, 198.2, 220.2
+     - 211.2
+     - 50.0 to 56.2; 52.9
+
+The differences are those of route-1 within a few picoseconds: up to 39 ps for setup, 27 ps for hold and 39 ps for
+clock to output between the OCV setting and the models at SS. The mean as signed off equals sign-off's
+``clock_arrival_clk_func`` of ``signoff-3`` (349.4, 261.3 and 211.2 ps).
+
 Not done
 --------
 
-- The views are those of ``route-1``'s database before the hold repair round; they are to be written again from
-  the closing run's database.
+- The views of route-1 and route-5 are both unfit for hand-over: route-1's database is the one before its hold
+  repair round, and route-5's netlist is not equivalent to the RTL. They are to be written again from the next
+  signed-off database.
 - One SPEF is written, which every corner reads, because the kit has one extraction rule set; sign-off's own
   SS, TT and FF files of the same database are the same extraction.
 - No Liberty model of the shift mode is written; the scan ports in shift are covered by ``vdp_shift.sdc``.
 - The scan chain order is not among the views.
-- The comparison of the models with the block's timing was run by hand in OpenROAD sessions and is not a
-  Makefile target.
