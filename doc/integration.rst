@@ -4,10 +4,11 @@ Integration notes
 The VDP is delivered as a hard block for the core's floorplan. It sits next to the LSU with its notch around the
 L1 data-TLB macro, which takes the northeast corner of the block's bounding box.
 
-The block is not signed off yet. Every figure below names the run it comes from: ``route-1`` is the first routed
-database and ``signoff-2`` the whole sign-off run on it (``runs/route_1.rst``), and the views and their comparison
-with the block's own timing are in ``runs/views.rst``. Geometry that the frozen outline and the scripts fix is
-marked "fixed".
+The block is not signed off yet. Figures below name the run they come from: ``route-1`` is the first routed
+database and ``signoff-2`` the whole sign-off run on it (``runs/route_1.rst``); ``route-5`` is the latest finished
+database and ``signoff-3`` its sign-off run (``runs/release.rst``). Route-5's netlist is not equivalent to the RTL
+(a scan restitch fault, since fixed), so its database and views are not for hand-over, and the figures here stand
+until the rebuilt block is signed off. Geometry that the frozen outline and the scripts fix is marked "fixed".
 
 Views
 -----
@@ -44,13 +45,14 @@ writes into ``FLOW_BUILD``.
        order in ``constraints/pins_west.txt``, ``pins_east.txt`` and ``pins_south.txt``, which the floorplan
        places
 
-The views of ``route-1`` are the current set (``runs/views.rst``). They are to be written again from the closing
-run's database.
+Views were written from ``route-1`` and from ``route-5`` (``runs/views.rst``). Neither set is for hand-over, and
+they are to be written again from the signed-off database.
 
 Reading the Liberty models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the settings of the model, each arc equals the block's own timing within 0.01 ps at every corner (route-1).
+With the settings of the model, each arc equals the block's own timing within 0.01 ps at every corner (route-1 and
+route-5, ``make views-compare``).
 Three things are left out, and the core has to allow for them:
 
 - On-chip variation. The block's 5% derates make its requirements harder than the model's by up to 36 ps for
@@ -290,26 +292,26 @@ Power and IR drop
      - value
      - source
    * - power on the sustained workload (``test=workload``), TT, func mode
-     - 51.07 mW
-     - signoff-2
+     - 49.09 mW
+     - signoff-3
    * - of which clock tree, sequential and combinational cells
-     - 7.48, 4.66 and 16.46 mW
-     - signoff-2
+     - 6.91, 4.65 and 15.08 mW
+     - signoff-3
    * - of which the register files
-     - 22.48 mW (2.0 mW per 128x64 and 0.8 mW per 32x46 macro, the specification's figures)
-     - signoff-2
+     - 22.45 mW (2.0 mW per 128x64 and 0.8 mW per 32x46 macro, the specification's figures)
+     - signoff-3
    * - of which leakage
-     - 0.11 mW
-     - signoff-2
+     - 0.10 mW
+     - signoff-3
    * - static drop on VDD
-     - 1.10% (7.68 mV at 0.70 V), worst at ``clkbuf_3_6__f_clk`` (149.47 µm, 52.65 µm)
-     - signoff-2
+     - 1.11% (7.80 mV at 0.70 V), worst at ``_94284_`` (150.53 µm, 52.65 µm)
+     - signoff-3
    * - static drop on VSS
-     - 1.16% (8.09 mV), worst at ``clkbuf_2_3_0_clk`` (167.29 µm, 46.44 µm)
-     - signoff-2
+     - 1.06% (7.41 mV), worst at ``clkbuf_leaf_61_clk`` (167.40 µm, 48.06 µm)
+     - signoff-3
    * - left to the core's grid down to the block's pins
-     - 1.40% (9.8 mV) on VDD, 1.34% (9.4 mV) on VSS
-     - signoff-2
+     - 1.39% (9.7 mV) on VDD, 1.44% (10.1 mV) on VSS
+     - signoff-3
 
 The drop inside the block and the drop in the core's grid above it add, and the 2.5% limit covers both, so the
 core's grid has to hold its own drop, from the supply to the block's M9 straps, within the share above. The
@@ -388,4 +390,4 @@ The register files have a typical view only, so these figures are estimates:
 - the block's internal timing through the register files at SS and FF, which sign-off derates by 10%; no port
   path passes through a register file, so the port arcs of the views do not depend on it (route-1);
 - the power of the register files, which is the specification's 2.0 mW per 128x64 and 0.8 mW per 32x46 macro,
-  22.4 mW of the 51.07 mW, and with it the IR drop and the share of it left to the core (signoff-2).
+  22.45 mW of the 49.09 mW, and with it the IR drop and the share of it left to the core (signoff-3).

@@ -36,8 +36,8 @@ Stages
      - 2 min 7 s
      - ``5_route.spef``
    * - round after routing, finish, views, own checks, sign-off
-     - not finished
-     - the round was still running when this record was written
+     - 5 h 1 min, in a second session of the same make
+     - ``runs/release.rst``
 
 Global route
 ------------
@@ -170,8 +170,7 @@ hops at supply stacks away from any pin (247 shapes). No trunk net lacks wiring 
 Not run
 -------
 
-- The round after routing did not finish, so there is no ``6_final.odb``, GDS, views, own checks on the finished
-  database, scan shift simulation on the final netlist, or sign-off run on route-5. The make stamps of every stage
-  up to extraction stand in the run's folder, so the same run can go on from the round
-where that folder is kept.
 - The second pass of the two-pass trunk route.
+
+The round after routing, the finish, the views, the own checks and sign-off run ``signoff-3`` were run later by the
+same make in the same folder, and are recorded in ``runs/release.rst``.

@@ -82,14 +82,35 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - not read
    * - ``route-5``
      - 8d4f43c, clean checkout, ``make signoff``
-     - detailed route without violations; round after routing not finished, no sign-off run
-     - 72,768 after global route
-     - +64.8 (flow's extraction)
+     - finished database, GDS, views and sign-off run ``signoff-3``; netlist not equivalent to the RTL
+     - 72,953 after the round after routing
+     - +87.5 (sign-off)
      - 0
-     - -10.8 (FF, flow's extraction, before the round)
+     - +6.0 (FF, sign-off)
      - 0
-     - 0 router
-     - not read
+     - 0 router, 0 deck
+     - 10,311
+   * - ``signoff-3``
+     - route-5's finished database
+     - ``make signoff``'s whole sign-off run, ``SIGNOFF FAIL`` (21 passed; gatesim, equiv, rtl, record and
+       three pending rows to remove failed; electrical open)
+     - 68,115 placed cells
+     - +87.5
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0 deck, 79,749 stock markers
+     - 10,311
+   * - ``release-1``
+     - route-5's finished database
+     - ``signoff run --release``, see ``release.rst``
+     - as signoff-3
+     - as signoff-3
+     - 0
+     - as signoff-3
+     - 0
+     - as signoff-3
+     - 10,311
    * - ``trunk-alone``
      - route-5's global route, trunk nets only
      - detailed route of the 1,020 trunk nets with every other signal net removed
@@ -121,6 +142,17 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 0 router
      - not read
 
+   * - ``route-6``
+     - 402c1f6, ``make signoff`` in a clone with route-5's synthesis and floorplan stamps
+     - started from global placement with the port buffers and the fixed restitch; not finished
+     - 68,978 placed
+     - +31.3 (placement)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 9,382
+
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 
 Records
@@ -135,5 +167,6 @@ Records
 - ``route_3.rst``: the trunk layers without a derate at global route, which removed the trunk detours.
 - ``route_5.rst``: the closing run from a clean checkout, to the routed database, and the cause of the trunk wire
   that is still below M6.
+- ``release.rst``: the release run of route-5's finished database, its verdicts and what it leaves open.
 - ``signoff.csv``: the main figures of run ``signoff-2``, written by ``signoff run --record``, against which the
   ``record`` check holds later runs.
