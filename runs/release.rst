@@ -116,8 +116,11 @@ see it, and the flow's own checks do not compare netlists.
 
 ``restitch.tcl`` now stops the walk at a net with loads besides the pin it came from, and renames a net that keeps
 its logic loads after losing its port, since a net with a port's name and without the port gave the written netlist
-two drivers for ``scan_out[6]``. With both changes the tree stage of commit 715ef4c, rerun on the same placement in
-run ``route-6``, passes sign-off's equivalence check.
+two drivers for ``scan_out[6]``. With both changes the tree stage of commit 715ef4c, rerun on route-5's placement,
+passes sign-off's equivalence check, and so does the tree of run ``route-6`` (commit 402c1f6), built on the new
+placement with the port buffers. On that tree every signal port meets a buffer first apart from ``apb_clk``, which
+drives the test clock mux, and the unread ``apb_paddr[0]`` and ``apb_paddr[1]`` (a query of the database, not
+sign-off's check, which needs a routed database).
 
 Release run
 -----------
