@@ -175,7 +175,8 @@ What stays open
 ---------------
 
 - The netlist of route-5 is not equivalent to the RTL. The fixed flow is being rebuilt from global placement in run
-  ``route-6`` (commit 402c1f6), which adds the port buffers too; it had reached the clock tree when this record was
-  written.
+  ``route-6`` (commit 402c1f6), which adds the port buffers too. It passed the global route without overflow, with setup
+  +9.5 ps at SS and hold +7.2 ps at FF on global-route parasitics, and its detailed route had started when this
+  record was written.
 - Trunk wire below M6, 441.4 µm on the finished database, after three attempts (``route_5.rst``).
 - ``runs/signoff.csv`` is to be recorded again on the first run whose netlist is equivalent.

@@ -144,14 +144,14 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
 
    * - ``route-6``
      - 402c1f6, ``make signoff`` in a clone with route-5's synthesis and floorplan stamps
-     - started from global placement with the port buffers and the fixed restitch; not finished
+     - global route without overflow, tree equivalent to the RTL; detailed route started, not finished
      - 68,978 placed
-     - +31.3 (placement)
+     - +9.5 (global route)
      - 0
-     - not timed
+     - +7.2 (FF, global route)
+     - 0
      - not routed
-     - not routed
-     - 9,382
+     - 9,382 after placement
 
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 
