@@ -125,8 +125,8 @@ sign-off's check, which needs a routed database).
 Release run
 -----------
 
-``signoff run signoff/vdp.toml --release`` was started on the same database at 11:19 UTC, after ``make signoff``.
-Its verdict is given in the section Verdicts below.
+``signoff run signoff/vdp.toml --release -j 4`` was run on the same database from 11:19 to 12:24 UTC, after
+``make signoff``. Its verdict is given in the section Verdicts below, as it stands.
 
 Own checks
 ----------
@@ -169,7 +169,8 @@ Verdicts
    * - ``make signoff`` (signoff-3)
      - ``SIGNOFF FAIL``, 21 checks passed; gatesim, equiv, rtl, drc, slack, clocks and record failed, electrical open
    * - ``signoff run --release``
-     - RELEASE_VERDICT
+     - ``SIGNOFF FAIL``, 21 checks passed; gatesim, equiv, rtl, drc, slack, clocks, electrical and record failed
+       (under the release bars the pending rows do not hold, so electrical fails too); 65 minutes at four threads
 
 What stays open
 ---------------

@@ -103,7 +103,7 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 10,311
    * - ``release-1``
      - route-5's finished database
-     - ``signoff run --release``, see ``release.rst``
+     - ``signoff run --release``, ``SIGNOFF FAIL``, see ``release.rst``
      - as signoff-3
      - as signoff-3
      - 0
