@@ -125,7 +125,7 @@ sign-off's check, which needs a routed database).
 Release run
 -----------
 
-``signoff run signoff/vdp.toml --release -j 4`` was run on the same database from 11:19 to 12:24 UTC, after
+``signoff run signoff/vdp.toml --release -j 4`` was run on the same database from 11:20 to 12:26 UTC, after
 ``make signoff``. Its verdict is given in the section Verdicts below, as it stands.
 
 Own checks
@@ -170,7 +170,7 @@ Verdicts
      - ``SIGNOFF FAIL``, 21 checks passed; gatesim, equiv, rtl, drc, slack, clocks and record failed, electrical open
    * - ``signoff run --release``
      - ``SIGNOFF FAIL``, 21 checks passed; gatesim, equiv, rtl, drc, slack, clocks, electrical and record failed
-       (under the release bars the pending rows do not hold, so electrical fails too); 65 minutes at four threads
+       (under the release bars the pending rows do not hold, so electrical fails too); 66 minutes at four threads
 
 What stays open
 ---------------
