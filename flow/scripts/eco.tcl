@@ -84,6 +84,30 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# buffer_ports at placement leaves clock inputs alone, so apb_clk still meets the test clock mux;
+# every input that meets anything but a buffer gets one beside its pin
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -location [list $x $y] \
+            -buffer_name port_buffer -net_name [$bterm getName]_buffered
+        puts "eco: buffer on port [$bterm getName]"
+    }
+}
+
 # repair
 set setup_margin 0
 set hold_margin 10
