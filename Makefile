@@ -83,7 +83,17 @@ floorplan-check-final:
 	env CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_CHAINS=$(FLOW_BUILD)/scan_chains_cts.txt CHECK_ROUTED=1 \
 		$(OPENROAD) scripts/check_floorplan.tcl
 
-ci: function ci-flow early floorplan-check ci-checks
+# the function checks run beside the flow, on threads of their own, and their log follows the flow's
+CI_FUNCTION_THREADS ?= 6
+ci: macro-libs
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	$(MAKE) --no-print-directory function NUM_THREADS=$(CI_FUNCTION_THREADS) > $(SIGNOFF_OUT)/function.log 2>&1 & \
+	function=$$!; \
+	$(MAKE) --no-print-directory ci-flow early floorplan-check ci-checks || status=1; \
+	wait $$function || { echo "function checks: FAIL"; status=1; }; \
+	cat $(SIGNOFF_OUT)/function.log; \
+	exit $$status
 
 # the scan shift simulation on the placed netlist, the four-state reset check, and both on their bad inputs
 ci-checks: place-netlist
