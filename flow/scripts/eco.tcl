@@ -222,9 +222,54 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $moved] new or resized cells, $neighbours cells beside them, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-detailed_route \
-    -output_drc $report_dir/eco_drc.rpt \
-    -verbose 1
+# A pin can still be left without an access point (DRT-1231 on u_verdict.s3_wait[37]_reg/SE in
+# route-6), and the router then stops. The signal wires of every cell within a micron of that pin's
+# cell go too, the nets get new guides, and the route starts again, at most three times.
+set attempts 0
+while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    incr attempts
+    if {$attempts > 3 || [llength $pins] == 0} {
+        error "eco: detailed route failed: $message"
+    }
+    global_route -start_incremental
+    set margin [$block getDbUnitsPerMicron]
+    foreach {line pin} $pins {
+        set name [file dirname $pin]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no instance for pin $pin"
+        }
+        set area [$inst getBBox]
+        set cleared 0
+        foreach other [$block getInsts] {
+            set box [$other getBBox]
+            if {[$box xMax] < [$area xMin] - $margin || [$box xMin] > [$area xMax] + $margin
+                    || [$box yMax] < [$area yMin] - $margin || [$box yMin] > [$area yMax] + $margin} {
+                continue
+            }
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr rerouted
+                    incr cleared
+                }
+            }
+        }
+        puts "eco: $pin had no access point, $cleared nets beside it are routed again"
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+}
 set violations [drt::detailed_route_num_drvs]
 
 global_connect
