@@ -143,14 +143,14 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - not read
 
    * - ``route-6``
-     - 402c1f6, ``make signoff`` in a clone with route-5's synthesis and floorplan stamps
-     - global route without overflow, tree equivalent to the RTL; detailed route started, not finished
-     - 68,978 placed
-     - +9.5 (global route)
+     - 402c1f6 through global route, detailed route and later at 12 threads, round after routing on c07f987
+     - detailed route without violations; round after routing running, no sign-off run yet
+     - 73,785 after global route
+     - +40.8 (flow's extraction)
      - 0
-     - +7.2 (FF, global route)
+     - -0.7 (FF, flow's extraction), -1.2 (SS)
      - 0
-     - not routed
+     - 0 router
      - 9,382 after placement
 
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
@@ -167,6 +167,8 @@ Records
 - ``route_3.rst``: the trunk layers without a derate at global route, which removed the trunk detours.
 - ``route_5.rst``: the closing run from a clean checkout, to the routed database, and the cause of the trunk wire
   that is still below M6.
+- ``route_6.rst``: the run with the restitch fix and the port buffers, and the round after routing that stopped on
+  a pin without an access point.
 - ``release.rst``: the release run of route-5's finished database, its verdicts and what it leaves open.
 - ``signoff.csv``: the main figures of run ``signoff-2``, written by ``signoff run --record``, against which the
   ``record`` check holds later runs.

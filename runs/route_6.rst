@@ -1,0 +1,137 @@
+Run with the restitch fix and the port buffers
+=============================================
+
+Run ``route-6`` rebuilds the block from global placement with the two fixes that signoff-3 called for: the scan
+restitch that no longer moves a net with other loads (commit 715ef4c) and a buffer on every signal port at detailed
+placement (commit 402c1f6). It is one ``make signoff`` in a fresh clone of main. Synthesis, floorplan and power
+grid were taken over from route-5's clone with their stamps, since their inputs are byte for byte the same.
+
+The stages up to global route ran at ``NUM_THREADS=8`` on commit 402c1f6. The make was stopped at the end of that
+session, and started again in the same folder in the next one at ``NUM_THREADS=12``, which kept every stage whose
+inputs were unchanged. Detailed routing and everything after it ran at 12 threads, the round after routing on
+commit 0f138bb, whose only change to a stage input is the port buffer in ``eco.tcl`` described below. A rebuild at
+one thread count will not give this routing wire for wire, since the detailed router's result depends on it.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - stage
+     - wall time
+     - result
+   * - global and detailed placement
+     - 11 min 31 s
+     - 451 input and 760 output buffers, 68,978 placed, setup +31.3 ps SS
+   * - clock tree, scan restitched by leaf net
+     - 14 min 38 s
+     - 2,340 hold buffers after the tree, tree equivalent to the RTL by sign-off's ``equiv``
+   * - global route with repairs
+     - 19 min 33 s
+     - overflow 0, setup +9.5 ps SS, hold +7.2 ps FF, 73,785 instances
+   * - detailed route, 12 threads
+     - 2 h 59 min
+     - 0 violations after 31 passes
+   * - extraction
+     - 2 min
+     - ``5_route.spef``
+   * - round after routing, first start (commit 0f138bb)
+     - 28 min
+     - 169 hold buffers and the ``apb_clk`` port buffer placed, 501 nets to route again; stopped by DRT-1231
+   * - round after routing, second start (commit c07f987)
+     - running when this record was written
+     - the router started again once in the same session after the same DRT-1231
+
+Global route
+------------
+
+.. code-block:: text
+
+   [INFO GRT-0303] Global routing runtime = 00:01:56
+   [INFO RSZ-0038] Inserted 331 buffers in 187 nets.
+   [INFO RSZ-0051] Resized 395 instances: 87 up, 0 up match, 0 down, 308 VT
+   [INFO RSZ-0032] Inserted 180 hold buffers.
+   slow setup_wns_ps 9.5 hold_wns_ps 21.9
+   fast setup_wns_ps 234.5 hold_wns_ps 7.2
+   overflow 0
+
+The placed count after global route is 73,785 (``scripts/report_cells.tcl``): 16 macros, 9,883 flops, 436 clock
+gates, 4,822 taps, 1,841 tree buffers, 2,520 hold buffers, 6,647 repair and port buffers, 11,179 inverters and
+36,441 other logic cells. Against route-5 the port buffers add 1,211 cells, and the hold buffers after the tree fall
+from 2,546 to 2,340.
+
+Detailed route
+--------------
+
+The router's counts after each pass:
+
+.. code-block:: text
+
+   53700 30528 33581 7195 2710 1169 500 291 151 95 59 33 32 32 3 3 2 2 2 2 2 1 1 1 1 1 1 1 1 1 0
+
+At 12 threads the first pass took 26 minutes against 40 at eight in route-5, and the whole stage 2 h 59 min against
+4 h 4 min. The flow's extraction of the routed database read setup +40.8 ps at SS and hold -1.2 ps at SS and -0.7 ps
+at FF.
+
+Port buffer on ``apb_clk``
+--------------------------
+
+``buffer_ports`` leaves clock inputs alone. ``clk`` meets only tree buffers, but ``apb_clk`` goes straight into the
+test clock mux (an AO22 cell) ahead of the APB tree, and a query of route-6's tree found it the one switching input
+without a buffer (``apb_paddr[1:0]`` are not read and meet nothing). The round after routing now puts a BUFx4 beside
+every input pin whose net meets anything but a buffer. It was tried first on route-5's routed database with the
+search held to ``apb_clk`` (route-5 has no port buffers, so the unrestricted search found 512 bare ports there, more
+than the round's limit of 500 cells). That trial placed the buffer and began routing 563 nets again, and was
+stopped after the router's first pass (2,436 violations) when route-6 reached its own round, so it gave no finished
+database. In route-6's round the search found only ``apb_clk``.
+
+Round after routing
+-------------------
+
+The round started from the flow's extraction of the routed database:
+
+.. code-block:: text
+
+   eco: before, slow setup 40.8 ps, hold -1.2 ps; fast setup 251.7 ps, hold -0.7 ps
+   eco: buffer on port apb_clk
+   [INFO RSZ-0046] Found 156 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 169 hold buffers.
+   eco: 170 new or resized cells, 322 cells beside them, 501 nets to route again
+
+Its router stopped 14 minutes into the first pass:
+
+.. code-block:: text
+
+   Completing 80% with 1590 violations.
+   [ERROR DRT-1231] Pin u_verdict.s3_wait\[37\]_reg/SE does not have access point
+
+Route-3's round had stopped on the same error at another scan flop's SE pin, which led to the rerouting of the
+cells beside each new cell. The round now catches the error, reads the pin from the router's messages, takes the
+wires of every signal net on the cells within a micron of that pin's cell, gives them new guides and starts the
+router again, up to three times. In route-6 that took 68 nets. Why this pin loses every access point has not been
+found. Its cell is not among the new ones, and the tool's messages name only the pin.
+
+The second start got past the point of the first, but its first pass counted 14,614 violations at half-way
+against 1,160 at 70% in the first start, so the router did not begin from a clean state after the error in the
+same session. A start in a fresh session, from a database written just before the router, is the alternative if
+this one does not converge.
+
+Checks on the routed database
+-----------------------------
+
+``check_clock_layers`` on ``5_route.odb``, before the round:
+
+.. code-block:: text
+
+   check_clock_layers: FAIL 1014 trunk nets and 1299 leaf nets; trunk wire 12186.8 um, of which 525.4 um below M6
+   outside pin stubs, 0.0 um above M7, 1224.4 um in stubs within 1.0 um of a pin
+
+Route-5 had 435.7 µm at the same point. The rule stays open with the cause recorded in ``route_5.rst``.
+
+Not run
+-------
+
+The finish, the views, the own checks on ``6_final.odb`` and the sign-off run of route-6 had not run when this
+record was written. The make is to be started again in the same folder, where the stamps keep every finished stage.

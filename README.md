@@ -18,8 +18,12 @@ checkout of commit 8d4f43c, finished with its views and the whole sign-off run `
 Every timing, clock, slew, IR-drop, DRC and LVS target passed there, but sign-off's equivalence check found the
 routed netlist different from the RTL: the scan restitch after the clock tree had rewired one bit of the replay
 sequencer's age matrix, which the gate-level bench caught as well. The restitch is fixed (commit 715ef4c), every
-signal port now gets a buffer at placement (commit 402c1f6), and run `route-6` rebuilds the block from global
-placement with both. Until it is routed and signed off, route-5's database and views must not be handed over.
+signal port now gets a buffer at placement (commit 402c1f6) and `apb_clk` one in the round after routing (commit
+0f138bb). Run `route-6` rebuilds the block from global placement with these fixes. It is detailed-routed without
+violations, and its tree is equivalent to the RTL. Its round after routing stopped once on a pin without an
+access point and now restarts the router (commit c07f987). The round was still running when this was written, and
+no sign-off run has been made on route-6 (`runs/route_6.rst`). Until route-6 is signed off, route-5's database and
+views must not be handed over.
 RTL freeze is declared: the outline below is fixed, and an RTL change needs a reason from a report, a review or a
 failing test.
 
@@ -45,7 +49,7 @@ Figures below are from sign-off run `signoff-3` on route-5's finished database (
 | core-clock skew | within 80 ps | 68.8 ps SS, 47.5 ps FF | `check_skew` on route-5's finished database; sign-off reads 68.8 ps |
 | SLVT share | at most 28% | 0.4% (301 cells) | `check_vt`, route-5 |
 | scan chains | 8, within 5% | 8 of 1,234 to 1,235 flops, all shift | `restitch.tcl` and `make scan-sim`, route-5 |
-| placed instances | about 50,000 (planned) | 72,953 after the round after routing (68,115 without taps and fill, sign-off) | route-5; 68,978 placed with the port buffers in route-6; the composition is in the specification, section Sizing |
+| placed instances | about 50,000 (planned) | 72,953 after the round after routing (68,115 without taps and fill, sign-off) | route-5; 68,978 placed and 73,785 after global route with the port buffers in route-6; the composition is in the specification, section Sizing |
 | static IR drop, VDD and VSS | within 2.5% | 1.11% and 1.06% | signoff-3 |
 | clock trunk on M6 and M7 | no trunk wire below M6 | 441.4 µm below M6 (open) | `check_clock_layers`, route-5 |
 | padding | no violation | none | `check_padding`, route-5 |
@@ -53,7 +57,7 @@ Figures below are from sign-off run `signoff-3` on route-5's finished database (
 | DRC | none beyond a stock block's | none | signoff-3 |
 | LVS, routing, crossings | pass | pass | signoff-3 |
 | equivalence and gate-level bench | pass | fail (open), fixed in 715ef4c, not rerouted | signoff-3 |
-| a buffer on every port | every signal port | 506 without (open), fixed in 402c1f6, not rerouted | signoff-3 |
+| a buffer on every port | every signal port | 506 without (open), fixed in 402c1f6 and 0f138bb, route-6 not yet judged | signoff-3 |
 
 The register files have a typical view only, so every figure that rests on them is an estimate, and their power is
 the specification's 2.0 and 0.8 mW each. Each open item stands in `signoff/pending` with its figure and cause.
@@ -68,7 +72,7 @@ kit's views. `make model` also needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the flow through detailed placement, `signoff run --early` on the placed database, the floorplan check, the scan shift simulation on the placed netlist and the four-state reset check, each of the last two also on its bad input |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through detailed placement, `signoff run --early` on the placed database, the floorplan check, the scan shift simulation on the placed netlist and the four-state reset check, each of the last two also on its bad input |
 | `make place` | synthesis, floorplan, power grid and placement into `build/vdp/` |
 | `make finish` | clock tree with the scan chains restitched by leaf net, global route with slew, setup and hold repair, detailed routing, the repair round on the routed database, fill, GDS and the routed picture |
 | `make views` | the hand-off views in `build/vdp/views/`: GDS, LEF abstract with the notch, Liberty at each corner, netlist, SPEF, SDC of both modes, and the pin order of the three pin edges, checked against the committed order in `constraints/` |
