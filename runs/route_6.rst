@@ -41,8 +41,8 @@ Stages
      - 28 min
      - 169 hold buffers and the ``apb_clk`` port buffer placed, 501 nets to route again; stopped by DRT-1231
    * - round after routing, second start (commit c07f987)
-     - running when this record was written
-     - the router started again once in the same session after the same DRT-1231
+     - stopped after 59 min
+     - the router started again in the same session after the same DRT-1231, and rerouted every net
 
 Global route
 ------------
@@ -108,15 +108,24 @@ Its router stopped 14 minutes into the first pass:
    [ERROR DRT-1231] Pin u_verdict.s3_wait\[37\]_reg/SE does not have access point
 
 Route-3's round had stopped on the same error at another scan flop's SE pin, which led to the rerouting of the
-cells beside each new cell. The round now catches the error, reads the pin from the router's messages, takes the
-wires of every signal net on the cells within a micron of that pin's cell, gives them new guides and starts the
-router again, up to three times. In route-6 that took 68 nets. Why this pin loses every access point has not been
-found. Its cell is not among the new ones, and the tool's messages name only the pin.
+cells beside each new cell. The SE net of this flop has 26 pins, and the flop sits in a row of the verdict
+registers between two BUFx24 tree buffers, whose wires the round keeps. Why the pin loses every access point has
+not been found, and the tool's messages name only the pin.
 
-The second start got past the point of the first, but its first pass counted 14,614 violations at half-way
-against 1,160 at 70% in the first start, so the router did not begin from a clean state after the error in the
-same session. A start in a fresh session, from a database written just before the router, is the alternative if
-this one does not converge.
+The second start (commit c07f987) caught the error in the same session, took the wires of the 68 signal nets on
+the cells within a micron of the flop, gave them new guides and ran the router again. It got past the pin, but the
+router did not start from the wiring that was kept:
+
+.. code-block:: text
+
+   eco: u_verdict.s3_wait\[37\]_reg/SE had no access point, 68 nets beside it are routed again
+   [INFO DRT-0199]   Number of violations = 55628.
+
+That is the count of a first pass over the whole block (53,700 in route-6's detailed route), so a second router
+run in one OpenROAD session routes every net again, which would take about three hours. It was stopped after that
+pass. The round now lists the pin and runs again from the start in a new OpenROAD process (``eco_run.sh``, at most
+four attempts), clearing the same cells' nets before global route. Each attempt costs the round's repairs and the
+router's first pass up to the stop, about 28 minutes.
 
 Checks on the routed database
 -----------------------------
@@ -133,5 +142,6 @@ Route-5 had 435.7 µm at the same point. The rule stays open with the cause reco
 Not run
 -------
 
-The finish, the views, the own checks on ``6_final.odb`` and the sign-off run of route-6 had not run when this
-record was written. The make is to be started again in the same folder, where the stamps keep every finished stage.
+The round after routing with ``eco_run.sh``, the finish, the views, the own checks on ``6_final.odb`` and the
+sign-off run of route-6 have not been run. The make is to be started again in the same folder, where the stamps keep
+every stage through extraction.

@@ -143,8 +143,8 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - not read
 
    * - ``route-6``
-     - 402c1f6 through global route, detailed route and later at 12 threads, round after routing on c07f987
-     - detailed route without violations; round after routing running, no sign-off run yet
+     - 402c1f6 through global route, detailed route and later at 12 threads
+     - detailed route without violations; round after routing stopped by DRT-1231, not finished; no sign-off run
      - 73,785 after global route
      - +40.8 (flow's extraction)
      - 0

@@ -219,35 +219,22 @@ foreach inst [$block getInsts] {
         incr rerouted
     }
 }
-puts "eco: [llength $moved] new or resized cells, $neighbours cells beside them, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-# A pin can still be left without an access point (DRT-1231 on u_verdict.s3_wait[37]_reg/SE in
-# route-6), and the router then stops. The signal wires of every cell within a micron of that pin's
-# cell go too, the nets get new guides, and the route starts again, at most three times.
-set attempts 0
-while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    incr attempts
-    if {$attempts > 3 || [llength $pins] == 0} {
-        error "eco: detailed route failed: $message"
-    }
-    global_route -start_incremental
+# A pin can still be left without an access point, and the router then stops on DRT-1231
+# (u_verdict.s3_wait[37]_reg/SE in route-6). eco_run.sh then lists the pin and runs the round again
+# from the start, since a second router run in the same session reroutes every net. The signal wires
+# of every cell within a micron of a listed pin's cell go too.
+set blocked_pins [expr {[info exists ::env(ECO_BLOCKED_PINS)] ? $::env(ECO_BLOCKED_PINS) : ""}]
+if {$blocked_pins ne "" && [file exists $blocked_pins]} {
+    set file [open $blocked_pins]
+    set pins [split [string trim [read $file]] "\n"]
+    close $file
     set margin [$block getDbUnitsPerMicron]
-    foreach {line pin} $pins {
+    foreach pin $pins {
         set name [file dirname $pin]
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ ""} $name]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco: no instance for pin $pin"
+            error "eco: no instance for blocked pin $pin"
         }
         set area [$inst getBBox]
         set cleared 0
@@ -266,10 +253,15 @@ while 1 {
                 }
             }
         }
-        puts "eco: $pin had no access point, $cleared nets beside it are routed again"
+        puts "eco: blocked pin $pin, $cleared nets beside it to route again"
     }
-    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 }
+puts "eco: [llength $moved] new or resized cells, $neighbours cells beside them, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+detailed_route \
+    -output_drc $report_dir/eco_drc.rpt \
+    -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
 global_connect

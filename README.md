@@ -20,9 +20,9 @@ routed netlist different from the RTL: the scan restitch after the clock tree ha
 sequencer's age matrix, which the gate-level bench caught as well. The restitch is fixed (commit 715ef4c), every
 signal port now gets a buffer at placement (commit 402c1f6) and `apb_clk` one in the round after routing (commit
 0f138bb). Run `route-6` rebuilds the block from global placement with these fixes. It is detailed-routed without
-violations, and its tree is equivalent to the RTL. Its round after routing stopped once on a pin without an
-access point and now restarts the router (commit c07f987). The round was still running when this was written, and
-no sign-off run has been made on route-6 (`runs/route_6.rst`). Until route-6 is signed off, route-5's database and
+violations, and its tree is equivalent to the RTL. Its round after routing stopped on a pin without an access
+point (DRT-1231), and now lists such a pin and runs again in a new OpenROAD process. The round has not finished,
+and no sign-off run has been made on route-6 (`runs/route_6.rst`). Until route-6 is signed off, route-5's database and
 views must not be handed over.
 RTL freeze is declared: the outline below is fixed, and an RTL change needs a reason from a report, a review or a
 failing test.
