@@ -125,7 +125,10 @@ That is the count of a first pass over the whole block (53,700 in route-6's deta
 run in one OpenROAD session routes every net again, which would take about three hours. It was stopped after that
 pass. The round now lists the pin and runs again from the start in a new OpenROAD process (``eco_run.sh``, at most
 four attempts), clearing the same cells' nets before global route. Each attempt costs the round's repairs and the
-router's first pass up to the stop, about 28 minutes.
+router's first pass up to the stop, about 28 minutes. Its first attempt on route-6 (commit a03fad2) stopped on
+the same pin after 24 minutes, the pin was listed, and the second attempt began. That attempt was stopped during
+its repairs, before it reached the router, so whether clearing those 68 nets ahead of global route lets the router
+through has not been seen.
 
 Checks on the routed database
 -----------------------------
@@ -142,6 +145,6 @@ Route-5 had 435.7 µm at the same point. The rule stays open with the cause reco
 Not run
 -------
 
-The round after routing with ``eco_run.sh``, the finish, the views, the own checks on ``6_final.odb`` and the
+The round after routing with ``eco_run.sh`` past its first attempt, the finish, the views, the own checks on ``6_final.odb`` and the
 sign-off run of route-6 have not been run. The make is to be started again in the same folder, where the stamps keep
 every stage through extraction.
