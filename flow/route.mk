@@ -39,10 +39,10 @@ route_eco: detail_route
 		env EXTRACT_DB=$(FLOW_BUILD)/5_route.odb EXTRACT_SPEF=$(FLOW_BUILD)/5_route.spef \
 		$(OPENROAD) flow/scripts/extract.tcl
 	$(STAGE) route_eco "$(FLOW_BUILD)/5_2_route.odb" \
-		"$(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(ROUTE_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_run.sh" \
+		"$(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(ROUTE_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_run.sh flow/eco_blocked_pins.txt" \
 		env ECO_DB=$(FLOW_BUILD)/5_route.odb ECO_OUT=$(FLOW_BUILD)/5_2_route.odb \
 		ECO_SPEF_slow=$(FLOW_BUILD)/5_route.spef ECO_SPEF_fast=$(FLOW_BUILD)/5_route.spef \
-		flow/scripts/eco_run.sh $(FLOW_BUILD)/reports/eco_blocked_pins.txt $(OPENROAD) flow/scripts/eco.tcl
+		flow/scripts/eco_run.sh $(FLOW_BUILD)/reports/eco_blocked_pins.txt flow/eco_blocked_pins.txt $(OPENROAD) flow/scripts/eco.tcl
 	scripts/check_flow_log.sh $(FLOW_BUILD)/logs/route_eco.log
 
 finish: route_eco
@@ -62,8 +62,8 @@ ECO_DB ?= $(FLOW_BUILD)/6_final.odb
 ECO_SPEF = $(foreach corner,slow fast,$(ECO_SPEF_$(corner)))
 eco: finish
 	$(STAGE) eco "$(FLOW_BUILD)/7_eco.odb" \
-		"$(ECO_DB) $(ECO_SPEF) $(ROUTE_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_run.sh" \
-		env ECO_DB=$(ECO_DB) flow/scripts/eco_run.sh $(FLOW_BUILD)/reports/eco_blocked_pins.txt \
+		"$(ECO_DB) $(ECO_SPEF) $(ROUTE_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_run.sh flow/eco_blocked_pins.txt" \
+		env ECO_DB=$(ECO_DB) flow/scripts/eco_run.sh $(FLOW_BUILD)/reports/eco_blocked_pins.txt flow/eco_blocked_pins.txt \
 		$(OPENROAD) flow/scripts/eco.tcl
 	scripts/check_flow_log.sh $(FLOW_BUILD)/logs/eco.log
 

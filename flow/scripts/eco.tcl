@@ -234,7 +234,8 @@ if {$blocked_pins ne "" && [file exists $blocked_pins]} {
         set name [file dirname $pin]
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
-            error "eco: no instance for blocked pin $pin"
+            puts "eco: listed pin $pin has no instance in this database, passed over"
+            continue
         }
         set area [$inst getBBox]
         set cleared 0

@@ -1,10 +1,14 @@
 #!/usr/bin/env bash
-# usage: eco_run.sh PINS_FILE COMMAND...
+# usage: eco_run.sh PINS_FILE SEED_FILE COMMAND...
 set -euo pipefail
 
 pins=$1
-shift
+seed=$2
+shift 2
 rm -f "$pins" "$pins".attempt*.log
+# the list starts from the pins that earlier rounds were seen to leave without an access point
+[ -f "$seed" ] || { echo "eco_run: no pin list $seed" >&2; exit 1; }
+grep -v '^[[:space:]]*\(#\|$\)' "$seed" > "$pins" || true
 
 # A pin left without an access point is listed and the round runs again, at most three more times.
 # The log of a stopped attempt is kept beside the list, and only the last attempt's goes to the stage log.
