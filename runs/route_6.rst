@@ -130,6 +130,13 @@ the same pin after 24 minutes, the pin was listed, and the second attempt began.
 its repairs, before it reached the router, so whether clearing those 68 nets ahead of global route lets the router
 through has not been seen.
 
+Pictures
+--------
+
+``doc/images/vdp_place_units.png``, ``vdp_congestion.png`` and ``vdp_clock_tree.png`` were drawn by
+``flow/scripts/images.tcl`` from this run's ``4_place.odb``, ``5_1_grt.odb`` and ``5_route.odb``. The clock picture
+shows 1,014 trunk nets and 1,299 leaf nets. The round after routing adds one clock buffer, on ``apb_clk``.
+
 Checks on the routed database
 -----------------------------
 
