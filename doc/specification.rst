@@ -292,7 +292,7 @@ squash support, the skid buffers and the 32 x 32 age matrix of the sequencer).
 
 The planned size of about 50,000 placed instances is therefore not reached at the floor of the allowed window
 depth. The measured count at ``WINDOW_SCATTERS`` = 6, by class, from ``scripts/report_cells.tcl`` on the placed
-database and on the database after the clock tree of run ``route-2``, and after global route of run ``route-5``:
+database, the database after the clock tree and the database after global route of run ``route-6``:
 
 .. list-table::
    :header-rows: 1
@@ -325,27 +325,27 @@ database and on the database after the clock tree of run ``route-2``, and after 
    * - inverters, most of them behind the scan flops' QN outputs
      - 11,178
      - 11,178
-     - 11,180
+     - 11,179
    * - other logic, tie cells included
      - 36,441
      - 36,441
      - 36,441
-   * - buffers from placement and timing repair
-     - 4,992
-     - 5,028
-     - 5,439
+   * - buffers from placement and timing repair, one on each signal port included
+     - 6,202
+     - 6,237
+     - 6,647
    * - clock tree buffers
      - 0
-     - 1,845
-     - 1,845
+     - 1,841
+     - 1,841
    * - hold buffers and delay cells
      - 0
-     - 2,546
-     - 2,706
+     - 2,340
+     - 2,520
    * - total
-     - 67,768
-     - 72,195
-     - 72,768
+     - 68,978
+     - 73,194
+     - 73,785
 
 The logic, flops, clock gates and inverters that serve the function come to about 58,000, and taps, the tree and
 repair make up the rest. The counts after routing are in the run table.
