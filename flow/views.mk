@@ -20,6 +20,8 @@ view-files:
 		cp $(VIEWS_SOURCE)/6_final.gds $(VIEWS)/vdp.gds
 	$(STAGE) views_netlist "$(VIEWS)/vdp.v" "$(VIEWS_SOURCE)/6_final.v" \
 		cp $(VIEWS_SOURCE)/6_final.v $(VIEWS)/vdp.v
+	$(STAGE) views_chains "$(VIEWS)/vdp_scan_chains.txt" "$(VIEWS_SOURCE)/scan_chains_cts.txt" \
+		cp $(VIEWS_SOURCE)/scan_chains_cts.txt $(VIEWS)/vdp_scan_chains.txt
 	$(STAGE) views_abstract "$(VIEWS)/vdp.lef $(PIN_ORDER_VIEWS)" "$(VIEW_SCRIPTS) $(PIN_ORDER)" \
 		env VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_STEP=abstract $(VIEW_TCL)
 	scripts/check_flow_log.sh $(FLOW_BUILD)/logs/views_abstract.log
