@@ -126,9 +126,48 @@ run in one OpenROAD session routes every net again, which would take about three
 pass. The round now lists the pin and runs again from the start in a new OpenROAD process (``eco_run.sh``, at most
 four attempts), clearing the same cells' nets before global route. Each attempt costs the round's repairs and the
 router's first pass up to the stop, about 28 minutes. Its first attempt on route-6 (commit a03fad2) stopped on
-the same pin after 24 minutes, the pin was listed, and the second attempt began. That attempt was stopped during
-its repairs, before it reached the router, so whether clearing those 68 nets ahead of global route lets the router
-through has not been seen.
+the same pin after 24 minutes, and the second attempt was stopped during its repairs, before it reached the router.
+
+From commit cde8f48 the round starts from a committed list of such pins (``flow/eco_blocked_pins.txt``), so that a
+rebuild clears the nets beside them on its first attempt. Started again on route-6, the first attempt cleared the
+68 nets beside the listed pin and went through:
+
+.. code-block:: text
+
+   eco: blocked pin u_verdict.s3_wait\[37\]_reg/SE, 68 nets beside it to route again
+   eco: 170 new or resized cells, 322 cells beside them, 569 nets to route again
+   [INFO DRT-0199]   Number of violations = 2327.
+   [INFO DRT-0199]   Number of violations = 136.
+   [INFO DRT-0199]   Number of violations = 41.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 06:37:56, elapsed time = 00:40:24, memory = 16803.56 (MB), peak = 18607.45 (MB)
+   eco: after, slow setup 42.3 ps, hold 24.5 ps; fast setup 253.0 ps, hold 8.8 ps, 0 router violations
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - flow extraction, worst slack
+     - before the round
+     - after the round
+   * - setup, SS
+     - +40.8 ps
+     - +42.3 ps
+   * - hold, SS
+     - -1.2 ps
+     - +24.5 ps
+   * - setup, FF
+     - +251.7 ps
+     - +253.0 ps
+   * - hold, FF
+     - -0.7 ps
+     - +8.8 ps
+
+The round took 49 minutes, 40 of them in the router (seven passes), against 3 h 45 min and 17 passes for
+route-5's round, which rerouted 9,040 nets.
 
 Pictures
 --------

@@ -66,12 +66,6 @@ from = ["u_csr.core_up_reg"]
 reason = "the core's out-of-reset level, synchronised by vdp_sync into the APB domain, where it clears the request and refuses accesses"
 
 [[crossing]]
-scheme = "other"
-from = ["u_apb.*"]
-to = ["scan_out*"]
-reason = "a chain may end on an APB register; scan_out is read only in shift, where every scan flop is clocked by clk through the test clock mux"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_addr[*]_reg", "u_apb.request_wdata[*]_reg", "u_apb.request_write_reg"]
 reason = "held from before the request rises until after the acknowledge is seen, and read only when the synchronised request is high"
