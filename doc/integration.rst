@@ -4,11 +4,11 @@ Integration notes
 The VDP is delivered as a hard block for the core's floorplan. It sits next to the LSU with its notch around the
 L1 data-TLB macro, which takes the northeast corner of the block's bounding box.
 
-The block is not signed off yet. Figures below name the run they come from: ``route-1`` is the first routed
-database and ``signoff-2`` the whole sign-off run on it (``runs/route_1.rst``); ``route-5`` is the latest finished
-database and ``signoff-3`` its sign-off run (``runs/release.rst``). Route-5's netlist is not equivalent to the RTL
-(a scan restitch fault, since fixed), so its database and views are not for hand-over, and the figures here stand
-until the rebuilt block is signed off. Geometry that the frozen outline and the scripts fix is marked "fixed".
+Release 1.0 hands over the finished database of run ``route-6``, on which the whole sign-off run ``signoff-5``
+was made (``runs/route_6.rst`` and ``runs/release.rst``). The block is not signed off, because 525.4 µm of its
+clock trunk wire lies below M6 against the rule that trunks route on M6 and M7 only. Every check of the ``signoff``
+command passes on it. Figures below name the run they come from, and those marked ``route-1``
+come from the first routed database. Geometry that the frozen outline and the scripts fix is marked "fixed".
 
 Views
 -----
@@ -40,24 +40,27 @@ writes into ``FLOW_BUILD``.
    * - SDC, ``vdp.sdc`` and ``vdp_shift.sdc``
      - written from ``constraints/vdp_func.sdc`` and ``vdp_shift.sdc`` on the final database, with the reference
        pins resolved; the reasons for the exceptions stay in ``constraints/``
+   * - scan chains, ``vdp_scan_chains.txt``
+     - each chain's ``scan_in`` and ``scan_out`` port and its flops in shift order, from ``scan_in`` to
+       ``scan_out``, as the flow stitched them after the clock tree
    * - pin order, ``vdp_pin_order_west.txt``, ``_east.txt``, ``_south.txt``
      - each pin with its layer and position, read back from the final database and checked against the committed
        order in ``constraints/pins_west.txt``, ``pins_east.txt`` and ``pins_south.txt``, which the floorplan
        places
 
-Views were written from ``route-1`` and from ``route-5`` (``runs/views.rst``). Neither set is for hand-over, and
-they are to be written again from the signed-off database.
+The views of release 1.0 are written from route-6's finished database. Their sizes and their comparison with the
+block's own timing are in ``runs/views.rst``.
 
 Reading the Liberty models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the settings of the model, each arc equals the block's own timing within 0.01 ps at every corner (route-1 and
-route-5, ``make views-compare``).
+With the settings of the model, each arc equals the block's own timing within 0.01 ps at every corner (route-1,
+route-5 and route-6, ``make views-compare``).
 Three things are left out, and the core has to allow for them:
 
 - On-chip variation. The block's 5% derates make its requirements harder than the model's by up to 36 ps for
-  setup, 28 ps for hold and 40 ps for clock to output at SS, 27, 23 and 31 ps at TT, and 24, 19 and 25 ps at FF
-  (route-1). Derate the model's arcs or add that margin.
+  setup, 25 ps for hold and 32 ps for clock to output at SS, 26, 19 and 25 ps at TT, and 22, 16 and 21 ps at FF
+  (route-6). Derate the model's arcs or add that margin.
 - The early clock to output. Each output has only its latest arrival. The earliest arrival on the issue and
   replay outputs is up to 492 ps earlier at SS and 287 ps at FF, on ``agu_ready`` 306 and 219 ps, on the readies
   of the commit, violation and squash ports up to 131 and 84 ps, and on the APB outputs up to 98 and 51 ps
@@ -125,7 +128,7 @@ the first track at the origin. Both layers have a 0.064 µm pitch and 0.032 µm 
 
 The abstract opens each reserved track over the arms in a band from the wire edge of the track below it to that
 of the track above it, 0.096 µm wide, and obstructs the rest of M6 and M7. No shape of the block, wire, via pad,
-pin or supply stack, lies in any band (route-1, 224,398 shapes checked). The bands end at the notch. A route of the
+pin or supply stack, lies in any band (route-6, 204,084 shapes checked by ``check_reserved_tracks``). The bands end at the notch. A route of the
 core can change between M6 and M7 where two reserved tracks cross; M5 and M8 are obstructed over the block.
 
 Pins
@@ -142,7 +145,7 @@ the order built.
    * - edge
      - pins
      - layers
-     - span (route-1)
+     - span (route-6)
      - order
    * - west
      - 370
@@ -182,103 +185,104 @@ change before it. The sign-off models each input's driver as ``BUFx4_ASAP7_75t_L
    * - interface
      - budget
      - left inside the block at 1.25 ns
-     - worst setup slack, SS (signoff-2)
-     - worst hold slack, FF (signoff-2)
+     - worst setup slack, SS (signoff-5)
+     - worst hold slack, FF (signoff-5)
    * - ``agu_*`` in
      - 500 ps
      - 750 ps less 40 ps of uncertainty and the setup time
-     - +376 ps
-     - -3 ps (``agu_addr[63]``, open)
+     - +191 ps
+     - +11 ps (``agu_addr[189]``)
    * - ``agu_ready``
      - 500 ps
      - 750 ps less uncertainty from its register
-     - +280 ps
-     - +56 ps
+     - +356 ps
+     - +90 ps
    * - ``lsu_iss_*``, ``lsu_rpl_*`` out
      - 560 ps
      - 690 ps less uncertainty from the output registers at the east edge
-     - +35 ps
-     - +35 ps
+     - +94 ps
+     - +48 ps
    * - ``lsu_iss_ready``, ``lsu_rpl_ready``
      - 560 ps
      - 690 ps less uncertainty and setup
-     - +410 ps
-     - +31 ps
+     - +422 ps
+     - +30 ps
    * - ``lsu_cmt_*``, ``lsu_vio_*`` in
      - 625 ps
      - 625 ps less uncertainty and setup into the input registers
-     - +51 ps
-     - -19 ps (``lsu_cmt_rob[2]``, open)
+     - +87 ps
+     - +15 ps (``lsu_vio_scatter_pc[6]``)
    * - ``lsu_cmt_ready``, ``lsu_vio_ready``
      - 625 ps
      - 625 ps less uncertainty
-     - +233 ps
-     - +60 ps
+     - +268 ps
+     - +86 ps
    * - ``lsu_sqh_*`` in
      - 500 ps
      - 750 ps less uncertainty and setup, registered at the east edge
-     - +295 ps
-     - +3 ps
+     - +193 ps
+     - +16 ps
    * - ``lsu_sqh_ready``
      - 500 ps
      - 750 ps less uncertainty
-     - +459 ps
-     - +60 ps
+     - +419 ps
+     - +103 ps
    * - ``apb_*``
      - 4 ns in and out
      - 6 ns of the 10 ns ``apb_clk`` less 250 ps of uncertainty
-     - +5.36 ns in, +5.54 ns out
-     - +12 ps in, +48 ps out
+     - +5.35 ns in, +5.50 ns out
+     - +14 ps in, +59 ps out
    * - ``scan_*``, ``test_mode`` in shift
      - 4 ns in and out
      - 6 ns of the 10 ns shift clock
-     - +5.74 ns in, +5.78 ns out
-     - -2 ps in (``scan_in[0]``, open), +25 ps out
+     - +5.68 ns in, +5.72 ns out
+     - +19 ps in, +44 ps out
 
-The hold misses at the inputs are among the open hold misses of ``signoff-2`` and are to be closed in the block.
+Each slack is the worst of the endpoints whose worst path starts or ends at one of the interface's ports, in
+sign-off's reports of ``func`` (``shift`` for the scan ports). Every port budget is met at both corners.
 
 Clocks
 ------
 
 ``clk`` and ``apb_clk`` are asynchronous. Each is balanced inside the block from its pin on the south edge, and the
-port registers on the west and east edges lie within 37 ps (SS), 34 ps (TT) and 33 ps (FF) of the mean arrival
-of ``clk`` (signoff-2).
+port registers on the west and east edges lie within 34 ps (SS), 26 ps (TT) and 21 ps (FF) of the mean arrival
+of ``clk`` (signoff-5).
 
 .. list-table::
    :header-rows: 1
    :widths: 10 24 24 22 20
 
    * - corner
-     - ``clk`` mean, from the pin (route-1)
-     - ``clk`` registers, earliest and latest; Liberty clock tree path (route-1)
-     - ``clk`` mean with the modelled driver (signoff-2)
-     - ``apb_clk`` mean, from the pin (route-1)
+     - ``clk`` mean, from the pin (route-6)
+     - ``clk`` registers, earliest and latest; Liberty clock tree path (route-6)
+     - ``clk`` mean with the modelled driver (signoff-5)
+     - ``apb_clk`` mean, from the pin (route-6)
    * - SS
      - 308 ps
-     - 265 to 380 ps; 262 to 385 ps
-     - 343 ps
-     - 87 ps
+     - 272 to 336 ps; 265 to 344 ps
+     - 339 ps
+     - 111 ps
    * - TT
-     - 238 ps
-     - 203 to 312 ps; 200 to 316 ps
-     - 259 ps
-     - 66 ps
+     - 235 ps
+     - 208 to 255 ps; 203 to 261 ps
+     - 254 ps
+     - 83 ps
    * - FF
-     - 198 ps
-     - 167 to 273 ps; 164 to 277 ps
-     - 212 ps
-     - 53 ps
+     - 193 ps
+     - 170 to 210 ps; 167 to 215 ps
+     - 206 ps
+     - 67 ps
 
 Since the budgets count from the block's mean arrival, the core's tree has to clock the registers at the other end
-of each port as if the block's ``clk`` pin fed a sink 308 ps (SS), 238 ps (TT) and 198 ps (FF) deep, measured from
-the pin, after the core's own driver. The Liberty models carry the earliest and latest register, not
-the mean, and a tree that balances to their latest register misses the mean by 77 to 79 ps. Any difference
-between the core's arrival at its interface registers and that depth comes out of the core's share of the port
-budgets at setup, and out of the minimum delay of 0 at hold, where the block leaves 3 to 60 ps at FF and misses by
-up to 19 ps today (signoff-2). ``apb_clk`` has the same rule with 87 ps, 66 ps and 53 ps, inside the wide APB
-budgets but with 12 ps of hold left at the APB inputs at FF.
+of each port as if the block's ``clk`` pin fed a sink 308 ps (SS), 235 ps (TT) and 193 ps (FF) deep, measured from
+the pin, after the core's own driver. The Liberty models carry the earliest and latest register, not the mean, and
+a tree that balances to their latest register misses the mean by 36 ps (SS), 26 ps (TT) and 22 ps (FF). Any
+difference between the core's arrival at its interface registers and that depth comes out of the core's share of
+the port budgets at setup, and out of the minimum delay of 0 at hold, where the block leaves 11 to 103 ps at FF
+(signoff-5). ``apb_clk`` has the same rule with 111 ps, 83 ps and 67 ps, inside the wide APB budgets but with
+14 ps of hold left at the APB inputs at FF.
 
-The depth grows by a factor of 1.55 from FF to SS. Where the core's tree scales otherwise, the balance holds at
+The depth grows by a factor of 1.6 from FF to SS. Where the core's tree scales otherwise, the balance holds at
 one corner only, and the rest of the range has to fit inside those budgets.
 
 Power and IR drop
@@ -292,26 +296,26 @@ Power and IR drop
      - value
      - source
    * - power on the sustained workload (``test=workload``), TT, func mode
-     - 49.09 mW
-     - signoff-3
+     - 49.16 mW
+     - signoff-5
    * - of which clock tree, sequential and combinational cells
-     - 6.91, 4.65 and 15.08 mW
-     - signoff-3
+     - 6.86, 4.66 and 15.20 mW
+     - signoff-5
    * - of which the register files
      - 22.45 mW (2.0 mW per 128x64 and 0.8 mW per 32x46 macro, the specification's figures)
-     - signoff-3
+     - signoff-5
    * - of which leakage
-     - 0.10 mW
-     - signoff-3
+     - 0.11 mW
+     - signoff-5
    * - static drop on VDD
-     - 1.11% (7.80 mV at 0.70 V), worst at ``_94284_`` (150.53 µm, 52.65 µm)
-     - signoff-3
+     - 1.11% (7.79 mV at 0.70 V), worst at ``clkbuf_3_6__f_clk`` (149.47 µm, 52.65 µm)
+     - signoff-5
    * - static drop on VSS
-     - 1.06% (7.41 mV), worst at ``clkbuf_leaf_61_clk`` (167.40 µm, 48.06 µm)
-     - signoff-3
+     - 1.05% (7.38 mV), worst at ``clkbuf_leaf_61_clk`` (167.40 µm, 48.06 µm)
+     - signoff-5
    * - left to the core's grid down to the block's pins
-     - 1.39% (9.7 mV) on VDD, 1.44% (10.1 mV) on VSS
-     - signoff-3
+     - 1.39% (9.7 mV) on VDD, 1.45% (10.1 mV) on VSS
+     - signoff-5
 
 The drop inside the block and the drop in the core's grid above it add, and the 2.5% limit covers both, so the
 core's grid has to hold its own drop, from the supply to the block's M9 straps, within the share above. The
@@ -358,8 +362,9 @@ Test
      - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``, on the south edge
      - fixed
    * - chains
-     - 8, of 1,234 to 1,236 flops; they invert, since the scan flop has only an inverted output
-     - route-1
+     - 8, of 1,234 to 1,235 flops, in the order of ``vdp_scan_chains.txt``; chains 1 to 7 invert, since the scan
+       flop has only an inverted output, and chain 0 does not
+     - route-6
    * - shift
      - ``clk`` at 100 MHz with ``scan_en`` and ``test_mode`` high and both resets released; 4 ns budgets in and
        out
@@ -369,9 +374,8 @@ Test
        ``scan_en`` in functional operation
      - fixed
 
-In route-1 chain 3 begins and chain 2 ends on APB registers, so in functional mode ``scan_in[3]`` and
-``scan_out[2]`` meet ``apb_clk`` and are timed as crossings, not against the port budget. The chain order is
-written by the flow beside the netlist in its build folder and is not yet among the views.
+In route-6 chain 3 begins on an APB register, so in functional mode ``scan_in[3]`` meets ``apb_clk`` and is timed
+as a crossing, not against the port budget. No chain ends on an APB register.
 
 Squash
 ------
@@ -390,4 +394,4 @@ The register files have a typical view only, so these figures are estimates:
 - the block's internal timing through the register files at SS and FF, which sign-off derates by 10%; no port
   path passes through a register file, so the port arcs of the views do not depend on it (route-1);
 - the power of the register files, which is the specification's 2.0 mW per 128x64 and 0.8 mW per 32x46 macro,
-  22.45 mW of the 49.09 mW, and with it the IR drop and the share of it left to the core (signoff-3).
+  22.45 mW of the 49.16 mW, and with it the IR drop and the share of it left to the core (signoff-5).

@@ -1,5 +1,5 @@
-Hand-off views of route-1
-=========================
+Hand-off views
+==============
 
 The views of ``make views`` were written from the finished database of run ``route-1`` (the database before the
 hold repair round, on which ``signoff-1`` and ``signoff-2`` were run) with the scripts of this change:
@@ -434,13 +434,138 @@ The differences are those of route-1 within a few picoseconds: up to 39 ps for s
 clock to output between the OCV setting and the models at SS. The mean as signed off equals sign-off's
 ``clock_arrival_clk_func`` of ``signoff-3`` (349.4, 261.3 and 211.2 ps).
 
+Views of route-6
+----------------
+
+The views of release 1.0 were written by ``make views`` from route-6's finished database (``runs/route_6.rst``)
+and compared with the block's own timing by ``make views-compare`` in the same folder, one session a corner on
+one thread, while the sign-off runs went on beside it. Each session took 21 to 28 minutes.
+
+.. code-block:: text
+
+   compare_views: ok slow model settings equal the Liberty within 0.01 ps on 3436 arcs
+   compare_views: ok typical model settings equal the Liberty within 0.01 ps on 3436 arcs
+   compare_views: ok fast model settings equal the Liberty within 0.01 ps on 3436 arcs
+
+``scan_in[3]`` still starts chain 3 on an APB register and was left out, with ``rst_n`` and ``apb_rst_n``. No
+chain ends on an APB register, so all eight ``scan_out`` ports are compared.
+
+SS, 0.63 V, 100 C (``vdp_slow.lib``):
+
+.. csv-table::
+   :header: "ports", "arc", "ports compared", "Liberty, worst port", "block, OCV", "block, sign-off",
+            "OCV minus Liberty", "sign-off minus Liberty"
+   :widths: 22, 10, 8, 20, 8, 8, 12, 12
+
+   ``agu_*`` in, setup, 369, 153.2 (``agu_valid``), 177.6, 153.6, +21 to +30, -5 to +5
+   ``agu_*`` in, hold, 369, 215.6 (``agu_addr[203]``), 237.3, 266.9, +19 to +25, +49 to +55
+   "``lsu_iss_ready``, ``lsu_rpl_ready``", setup, 2, -134.5 (``lsu_iss_ready``), -111.8, -136.7, +22 to +23, -3 to -2
+   "``lsu_iss_ready``, ``lsu_rpl_ready``", hold, 2, 175.4 (``lsu_rpl_ready``), 197.4, 227.9, +22 to +23, +52 to +53
+   "``lsu_cmt_*``, ``lsu_vio_*`` in", setup, 41, 100.4 (``lsu_vio_valid``), 135.2, 132.4, +20 to +35, -5 to +32
+   "``lsu_cmt_*``, ``lsu_vio_*`` in", hold, 41, 238.8 (``lsu_vio_scatter_pc[6]``), 260.0, 273.5, +20 to +25, +27 to +55
+   ``lsu_sqh_*`` in, setup, 15, 141.0 (``lsu_sqh_first[0]``), 176.6, 152.0, +26 to +36, +1 to +11
+   ``lsu_sqh_*`` in, hold, 15, 199.5 (``lsu_sqh_last[3]``), 220.5, 250.6, +21 to +25, +50 to +55
+   ``apb_*`` in, setup, 45, 248.3 (``apb_psel``), 270.3, 271.2, +11 to +22, +11 to +23
+   ``apb_*`` in, hold, 45, 47.9 (``apb_penable``), 57.0, 57.6, +9 to +12, +9 to +13
+   ``scan_in``, setup, 7, -86.2 (``scan_in[2]``), -60.8, -85.9, +19 to +25, -6 to +0
+   ``scan_in``, hold, 7, 193.9 (``scan_in[0]``), 216.3, 245.7, +20 to +24, +50 to +54
+   ``apb_*`` out, clock to output, 34, 367.3 (``apb_pslverr``), 374.5, 378.9, +2 to +7, +6 to +12
+   ``agu_ready``, clock to output, 1, 655.0 (``agu_ready``), 686.0, 719.5, +31, +65
+   "``lsu_iss_*``, ``lsu_rpl_*`` out", clock to output, 714, 855.6 (``lsu_iss_addr[289]``), 887.7, 921.3, +24 to +32, +58 to +66
+   "``lsu_cmt_ready``, ``lsu_vio_ready``", clock to output, 2, 619.4 (``lsu_vio_ready``), 646.8, 682.0, +24 to +27, +58 to +63
+   ``lsu_sqh_ready``, clock to output, 1, 602.5 (``lsu_sqh_ready``), 622.4, 655.9, +20, +53
+   ``scan_out``, clock to output, 8, 551.2 (``scan_out[6]``), 567.8, 601.4, +10 to +17, +44 to +50
+
+TT, 0.70 V, 25 C (``vdp_typical.lib``):
+
+.. csv-table::
+   :header: "ports", "arc", "ports compared", "Liberty, worst port", "block, OCV", "block, sign-off",
+            "OCV minus Liberty", "sign-off minus Liberty"
+   :widths: 22, 10, 8, 20, 8, 8, 12, 12
+
+   ``agu_*`` in, setup, 369, 100.1 (``agu_valid``), 118.3, 103.8, +15 to +22, +0 to +7
+   ``agu_*`` in, hold, 369, 169.8 (``agu_addr[203]``), 186.0, 203.8, +14 to +19, +32 to +38
+   "``lsu_iss_ready``, ``lsu_rpl_ready``", setup, 2, -114.7 (``lsu_rpl_ready``), -98.2, -113.3, +17, +1 to +2
+   "``lsu_iss_ready``, ``lsu_rpl_ready``", hold, 2, 142.0 (``lsu_rpl_ready``), 158.8, 177.2, +17, +35
+   "``lsu_cmt_*``, ``lsu_vio_*`` in", setup, 41, 64.1 (``lsu_vio_valid``), 90.6, 88.7, +15 to +26, +0 to +25
+   "``lsu_cmt_*``, ``lsu_vio_*`` in", hold, 41, 179.6 (``lsu_vio_scatter_pc[6]``), 196.2, 204.4, +15 to +19, +20 to +37
+   ``lsu_sqh_*`` in, setup, 15, 75.8 (``lsu_sqh_first[0]``), 101.5, 86.5, +19 to +26, +4 to +11
+   ``lsu_sqh_*`` in, hold, 15, 161.6 (``lsu_sqh_first[5]``), 178.0, 196.4, +16 to +19, +33 to +37
+   ``apb_*`` in, setup, 45, 177.9 (``apb_psel``), 194.1, 194.5, +8 to +16, +8 to +17
+   ``apb_*`` in, hold, 45, 37.3 (``apb_penable``), 44.0, 44.4, +7 to +9, +7 to +10
+   ``scan_in``, setup, 7, -86.4 (``scan_in[2]``), -67.8, -83.0, +14 to +19, -1 to +3
+   ``scan_in``, hold, 7, 157.0 (``scan_in[0]``), 174.0, 191.5, +15 to +18, +33 to +36
+   ``apb_*`` out, clock to output, 34, 263.5 (``apb_pslverr``), 268.9, 272.1, +2 to +5, +5 to +9
+   ``agu_ready``, clock to output, 1, 507.6 (``agu_ready``), 531.6, 552.1, +24, +45
+   "``lsu_iss_*``, ``lsu_rpl_*`` out", clock to output, 714, 642.5 (``lsu_rpl_addr[234]``), 666.9, 687.4, +18 to +25, +39 to +45
+   "``lsu_cmt_ready``, ``lsu_vio_ready``", clock to output, 2, 464.6 (``lsu_vio_ready``), 485.3, 507.5, +19 to +21, +39 to +43
+   ``lsu_sqh_ready``, clock to output, 1, 459.1 (``lsu_sqh_ready``), 474.9, 495.3, +16, +36
+   ``scan_out``, clock to output, 8, 406.0 (``scan_out[6]``), 419.0, 439.5, +8 to +13, +29 to +34
+
+FF, 0.77 V, 0 C (``vdp_fast.lib``):
+
+.. csv-table::
+   :header: "ports", "arc", "ports compared", "Liberty, worst port", "block, OCV", "block, sign-off",
+            "OCV minus Liberty", "sign-off minus Liberty"
+   :widths: 22, 10, 8, 20, 8, 8, 12, 12
+
+   ``agu_*`` in, setup, 369, 75.7 (``agu_valid``), 90.4, 81.3, +12 to +17, +2 to +8
+   ``agu_*`` in, hold, 369, 145.0 (``agu_addr[314]``), 158.5, 170.2, +12 to +15, +24 to +27
+   "``lsu_iss_ready``, ``lsu_rpl_ready``", setup, 2, -102.0 (``lsu_iss_ready``), -88.6, -98.1, +13, +4
+   "``lsu_iss_ready``, ``lsu_rpl_ready``", hold, 2, 125.9 (``lsu_rpl_ready``), 139.3, 151.2, +13 to +14, +25
+   "``lsu_cmt_*``, ``lsu_vio_*`` in", setup, 41, 44.3 (``lsu_vio_valid``), 66.0, 65.0, +12 to +22, +3 to +21
+   "``lsu_cmt_*``, ``lsu_vio_*`` in", hold, 41, 148.4 (``lsu_vio_scatter_pc[6]``), 162.3, 166.4, +12 to +16, +16 to +27
+   ``lsu_sqh_*`` in, setup, 15, 41.7 (``lsu_sqh_first[0]``), 61.8, 52.4, +15 to +20, +6 to +11
+   ``lsu_sqh_*`` in, hold, 15, 140.3 (``lsu_sqh_first[5]``), 153.6, 165.5, +13 to +15, +24 to +27
+   ``apb_*`` in, setup, 45, 140.7 (``apb_psel``), 153.7, 153.9, +6 to +13, +6 to +13
+   ``apb_*`` in, hold, 45, 33.8 (``apb_penable``), 39.1, 39.5, +5 to +7, +6 to +8
+   ``scan_in``, setup, 7, -82.5 (``scan_in[2]``), -67.7, -77.3, +12 to +15, +2 to +5
+   ``scan_in``, hold, 7, 135.9 (``scan_in[0]``), 150.0, 161.3, +12 to +15, +24 to +26
+   ``apb_*`` out, clock to output, 34, 202.2 (``apb_pslverr``), 206.6, 208.9, +2 to +4, +4 to +7
+   ``agu_ready``, clock to output, 1, 424.2 (``agu_ready``), 444.4, 457.9, +20, +34
+   "``lsu_iss_*``, ``lsu_rpl_*`` out", clock to output, 714, 533.5 (``lsu_rpl_addr[234]``), 554.7, 568.2, +15 to +21, +28 to +35
+   "``lsu_cmt_ready``, ``lsu_vio_ready``", clock to output, 2, 376.4 (``lsu_vio_ready``), 393.3, 407.7, +16 to +17, +29 to +31
+   ``lsu_sqh_ready``, clock to output, 1, 377.1 (``lsu_sqh_ready``), 390.5, 404.0, +13, +27
+   ``scan_out``, clock to output, 8, 326.2 (``scan_out[7]``), 337.0, 350.5, +7 to +11, +21 to +24
+
+Clock insertion on route-6, in the same sessions (9,799 register clock pins of ``clk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - corner
+     - Liberty ``clk``, min to max (rise)
+     - registers, min, mean and max, model settings
+     - mean as signed off (``BUFx4`` on ``clk``)
+     - ``apb_clk``: Liberty min to max; registers' mean
+   * - SS
+     - 265.2 to 344.4
+     - 272.1, 307.9, 336.2
+     - 339.4
+     - 105.6 to 116.0; 110.5
+   * - TT
+     - 203.0 to 261.1
+     - 207.8, 234.9, 255.2
+     - 254.4
+     - 79.0 to 87.1; 82.8
+   * - FF
+     - 166.7 to 215.0
+     - 170.3, 193.0, 210.3
+     - 205.8
+     - 63.8 to 69.9; 66.6
+
+Between the OCV setting and the models the block differs by up to 36 ps for setup, 25 ps for hold and 32 ps for
+clock to output at SS, 26, 19 and 25 ps at TT, and 22, 16 and 21 ps at FF. The mean as signed off equals
+sign-off's ``clock_arrival_clk_func`` of ``signoff-5`` (339.4, 254.4 and 205.8 ps). The insertion is about 10 ps
+shorter than route-5's at SS, and ``apb_clk`` about 24 ps longer, since the round after routing put a buffer
+between its port and the test clock mux.
+
 Not done
 --------
 
-- The views of route-1 and route-5 are both unfit for hand-over: route-1's database is the one before its hold
-  repair round, and route-5's netlist is not equivalent to the RTL. They are to be written again from the next
-  signed-off database.
+- The views of route-1 and route-5 are unfit for hand-over: route-1's database is the one before its hold repair
+  round, and route-5's netlist is not equivalent to the RTL. Route-6's views are those of release 1.0.
 - One SPEF is written, which every corner reads, because the kit has one extraction rule set; sign-off's own
   SS, TT and FF files of the same database are the same extraction.
 - No Liberty model of the shift mode is written; the scan ports in shift are covered by ``vdp_shift.sdc``.
-- The scan chain order is not among the views.
