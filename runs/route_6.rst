@@ -43,6 +43,21 @@ Stages
    * - round after routing, second start (commit c07f987)
      - stopped after 59 min
      - the router started again in the same session after the same DRT-1231, and rerouted every net
+   * - round after routing, listed pin cleared first (commit cde8f48)
+     - 49 min
+     - 170 new or resized cells, 569 nets rerouted, 0 violations after 7 passes
+   * - finish (fill, database, GDS, picture)
+     - 1 min 8 s
+     - ``6_final.odb``, ``6_final.gds``
+   * - views
+     - 17 min
+     - every view of ``make views``
+   * - own checks and ``signoff-4`` (commit 4beb2d2)
+     - 51 min
+     - ``check_clock_layers`` fails, every other own check passes; SIGNOFF FAIL on stale entries only
+   * - own checks and ``signoff-5`` (commit fdc72ae)
+     - SIGNOFF_5_TIME
+     - SIGNOFF_5_RESULT
 
 Global route
 ------------
@@ -188,9 +203,117 @@ Checks on the routed database
 
 Route-5 had 435.7 µm at the same point. The rule stays open with the cause recorded in ``route_5.rst``.
 
+Finish and views
+----------------
+
+The finish wrote ``6_final.odb`` and ``6_final.gds`` in 61 s, and the views took 17 minutes. Their sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - view
+     - size
+   * - ``vdp.gds``
+     - 166.1 MB
+   * - ``vdp.lef``
+     - 267 KB
+   * - ``vdp_slow.lib``, ``vdp_typical.lib``, ``vdp_fast.lib``
+     - 1.11, 1.11 and 1.11 MB
+   * - ``vdp.v``
+     - 8.8 MB
+   * - ``vdp.spef``
+     - 207.6 MB
+   * - ``vdp.sdc``, ``vdp_shift.sdc``
+     - 510 KB and 490 KB
+   * - ``vdp_pin_order_west.txt``, ``_east.txt``, ``_south.txt``
+     - 14 KB, 29 KB and 4 KB
+   * - ``vdp_scan_chains.txt``
+     - 292 KB
+
+Own checks
+----------
+
+.. code-block:: text
+
+   check_clock_layers: FAIL 1015 trunk nets and 1299 leaf nets; trunk wire 12186.7 um, of which 525.4 um below M6
+   outside pin stubs, 0.0 um above M7, 1226.1 um in stubs within 1.0 um of a pin
+   check_padding: ok 29914 padded cells; closest neighbour with signal pins 0.054 um (one site 0.054 um)
+   check_reserved_tracks: ok 204084 shapes on M6 M7, reserved every 5 tracks; on a reserved track: signal 0,
+   supply 0, pin 0, cell 0
+   check_skew: ok clk skew slow 66.2 ps (302 to 368 ps), fast 42.6 ps (181 to 223 ps); 9831 sinks, 32 of them
+   macro clock pins, extracted parasitics (limit 80 ps)
+   check_vt: ok SLVT 0.4% of 69133 instances (SLVT 295, LVT 68822, macro 16; limit 28%)
+   scan_sim: all 8 chains shift, 9879 flops in chains of 1234 to 1235, build/vdp/6_final.v
+   xcheck: ok, no unknown output in 640 cycles after reset
+
+The round's one clock buffer (on ``apb_clk``) adds a trunk net, 1,015 against 1,014 before it, and no trunk wire
+below M6. The floorplan checks and the bad-input cases of each check passed as in CI.
+
+Sign-off
+--------
+
+``signoff-4``, the whole run of the first make on the finished database (commit 4beb2d2), ended:
+
+.. code-block:: text
+
+   FAIL  equiv        fail pending/*: nothing fails under the pending row vdp:equiv:*: remove the row
+   FAIL  crossings    fail other/u_apb.*: u_apb.*, scan_out*: matches no crossing that an earlier entry has not taken
+   FAIL  electrical   fail pending/port_buffers: nothing fails under the pending row vdp:electrical:port_buffers: remove the row
+   FAIL  rtl          fail pending/*: nothing fails under the pending row vdp:rtl:*: remove the row
+   FAIL  gatesim      fail pending/*: nothing fails under the pending row vdp:gatesim:*: remove the row
+   OPEN  record       13 of 19 items passed
+   SIGNOFF FAIL vdp (not signed off): 23 passed; failed: gatesim, equiv, rtl, crossings, electrical; open: record
+
+Every fault that the pending rows held is gone: the final netlist is equivalent to the synthesised netlist and to
+the RTL (9,883 registers, 752 outputs and 2,016 macro inputs), every bench run passes on it, and no port meets
+logic without a buffer. The crossing entry for APB registers ahead of ``scan_out`` was written for route-1, where
+chain 2 ended on an APB register. No chain ends on one in route-6, so the entry matched nothing. The rows and the
+entry were removed (commit fdc72ae), and the make was started again in the same folder, which kept every stage
+and ran the own checks and ``signoff-5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - signoff-3 (route-5)
+     - signoff-4 (route-6)
+     - limit
+   * - setup, SS
+     - +87.5 ps
+     - +68.4 ps
+     - 0
+   * - hold, SS and FF
+     - +25.4 and +6.0 ps
+     - +28.2 and +8.8 ps
+     - 0
+   * - worst slew
+     - 302 ps
+     - 299 ps
+     - 320 ps
+   * - clock-pin slew
+     - 49.3 ps
+     - 48.7 ps
+     - 60 ps
+   * - IR drop, VDD and VSS
+     - 1.11% and 1.06%
+     - 1.11% and 1.05%
+     - 2.5%
+   * - power, TT, ``test=workload``
+     - 49.09 mW
+     - 49.16 mW
+     -
+   * - wire length
+     - 
+     - 819,980 µm
+     -
+   * - equivalence, gate-level bench, port buffers
+     - fail
+     - pass
+     -
+
 Not run
 -------
 
-The round after routing with ``eco_run.sh`` past its first attempt, the finish, the views, the own checks on ``6_final.odb`` and the
-sign-off run of route-6 have not been run. The make is to be started again in the same folder, where the stamps keep
-every stage through extraction.
+NOT_RUN_TEXT
