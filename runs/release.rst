@@ -1,5 +1,168 @@
-Release run of route-5
-======================
+Release 1.0
+===========
+
+Release 1.0 of the VDP is commit 3abbd10 with the finished database of run ``route-6``. The database was built by
+``make signoff`` in one clone of the repository, brought forward by ``git pull`` as the run went on. The make was
+stopped and started again in the same folder four times over two sessions. Each start kept every stage whose
+inputs had not changed, so each stage was built by the commit that last changed one of its inputs, and at commit
+fdc72ae (and 3abbd10, which changes only ``signoff/pending``) every stage of the make was kept. Global placement to
+global route ran at eight threads on commit 402c1f6, detailed routing and later stages at twelve
+(``runs/route_6.rst``).
+
+The block is not signed off. Every check of the ``signoff`` command passes on the database, but one product rule
+is missed: 525.4 µm of the clock trunk wire lies below M6 (``check_clock_layers``), after three attempts at its
+cause (``runs/route_5.rst``). The database and views are handed over with that item open.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - run
+     - wall time
+     - result
+   * - ``make signoff``, global placement to extraction
+     - 3 h 47 min
+     - 0 overflow, 0 router violations after 31 passes
+   * - round after routing (its third start, commit cde8f48)
+     - 49 min
+     - 170 new or resized cells, 569 nets rerouted, 0 router violations
+   * - finish and views
+     - 18 min
+     - every view of ``make views``
+   * - own checks and ``signoff-4`` (commit 4beb2d2)
+     - 51 min
+     - ``SIGNOFF FAIL``: only pending rows and a crossing entry that no longer matched anything failed
+   * - own checks and ``signoff-5`` (commit fdc72ae), ``make signoff`` again in the same folder
+     - 1 h 3 min
+     - ``SIGNOFF OPEN`` (28 passed; open: record)
+   * - ``signoff-6``, ``signoff run --record`` (commit 3abbd10)
+     - SIGNOFF_6_TIME
+     - SIGNOFF_6_RESULT
+   * - ``release-2``, ``signoff run --release`` (commit RELEASE_RUN_COMMIT)
+     - RELEASE_TIME
+     - RELEASE_RESULT
+
+The synthesis, floorplan and power-grid stages were taken over from route-5's clone with their stamps, since
+their inputs are byte for byte the same. The stopped attempts of the round after routing (1 h 27 min) are not
+counted above.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - signoff-5 (route-6)
+     - limit
+   * - setup at SS, worst
+     - +68.4 ps
+     - 0
+   * - hold at SS, TT and FF, worst
+     - +28.2, +17.3 and +8.8 ps
+     - 0
+   * - slew, worst
+     - 299 ps
+     - 320 ps
+   * - clock-pin slew
+     - 48.7 ps
+     - 60 ps
+   * - core-clock skew, ``check_skew``
+     - 66.2 ps SS, 42.6 ps FF
+     - 80 ps
+   * - clock spread over every flop, shift mode, SS (sign-off's ``clock_skew_ns``)
+     - 79.8 ps
+     - none (reported)
+   * - port registers against the mean arrival of ``clk``
+     - 34.4 ps SS, 21.4 ps FF
+     - 62.5 ps
+   * - static IR drop, VDD and VSS
+     - 1.11% and 1.05%
+     - 2.5%
+   * - power, sustained workload, TT
+     - 49.16 mW, 22.45 mW of it the register files
+     - reported
+   * - SLVT share
+     - 0.4% (295 cells)
+     - 28%
+   * - cell area without macros
+     - 10,378 µm²
+     - reported
+   * - DRC beyond a stock block's
+     - 0 (78,488 markers in the 14 rules that stock blocks break)
+     - 0
+
+In shift mode the APB registers take ``clk`` through the test clock mux, 16 ps ahead of the earliest core flop,
+so sign-off's clock spread over every flop in that mode (79.8 ps) is wider than the core clock's own.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   check_clock_layers: FAIL 1015 trunk nets and 1299 leaf nets; trunk wire 12186.7 um, of which 525.4 um below M6
+   outside pin stubs, 0.0 um above M7, 1226.1 um in stubs within 1.0 um of a pin
+   check_padding: ok 29914 padded cells; closest neighbour with signal pins 0.054 um (one site 0.054 um)
+   check_reserved_tracks: ok 204084 shapes on M6 M7, reserved every 5 tracks; on a reserved track: signal 0,
+   supply 0, pin 0, cell 0
+   check_skew: ok clk skew slow 66.2 ps (302 to 368 ps), fast 42.6 ps (181 to 223 ps); 9831 sinks, 32 of them
+   macro clock pins, extracted parasitics (limit 80 ps)
+   check_vt: ok SLVT 0.4% of 69133 instances (SLVT 295, LVT 68822, macro 16; limit 28%)
+   scan_sim: all 8 chains shift, 9879 flops in chains of 1234 to 1235, build/vdp/6_final.v
+   xcheck: ok, no unknown output in 640 cycles after reset
+   check: all 6 checks pass     (floorplan check on the placed database)
+   check: all 5 checks pass     (floorplan check on the finished database)
+
+Every bad-input case of these checks failed as it should in the same make.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20
+
+   * - view in ``build/vdp/views/``
+     - size
+   * - ``vdp.gds``
+     - 166.1 MB
+   * - ``vdp.lef``
+     - 267 KB
+   * - ``vdp_slow.lib``, ``vdp_typical.lib``, ``vdp_fast.lib``
+     - 1.1 MB each
+   * - ``vdp.v``
+     - 8.8 MB
+   * - ``vdp.spef``
+     - 207.6 MB
+   * - ``vdp.sdc``, ``vdp_shift.sdc``
+     - 510 KB and 490 KB
+   * - ``vdp_pin_order_west.txt``, ``_east.txt``, ``_south.txt``
+     - 14 KB, 29 KB and 4 KB
+   * - ``vdp_scan_chains.txt``
+     - 292 KB
+
+The routed database is ``build/vdp/6_final.odb`` (145 MB). None of these files is committed. ``make views`` in a
+clean checkout rebuilds them, and ``make views-compare`` compared every Liberty arc with the block's own timing
+within 0.01 ps at each corner (``runs/views.rst``).
+
+Not run or still open
+---------------------
+
+- Trunk wire below M6, 525.4 µm on route-6's finished database (best 441.4 µm, route-5), in ``signoff/pending``.
+  A fourth attempt, a two-pass detailed route with the trunk nets first and M2 to M5 closed outside their pins, was
+  not made.
+- A rebuild at another thread count gives other routing, since the detailed router's result depends on it. The
+  release database was not rebuilt from a clean checkout in one run.
+- One SPEF is written for every corner, because the kit has one extraction rule set. No Liberty model of the shift
+  mode is written.
+- The register files have a typical view only, so their timing, power and the IR drop are estimates.
+
+Earlier candidate: route-5
+--------------------------
 
 The candidate for release 1.0 is the finished database of run ``route-5``: one ``make signoff NUM_THREADS=8`` in a
 clean clone of commit 8d4f43c. Its stages up to extraction ran from 00:07 to 04:57 UTC, and the same make, started
@@ -9,7 +172,7 @@ signed off, and its database must not be handed over: sign-off's equivalence che
 from the RTL in the replay sequencer.
 
 Stages after extraction
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +204,7 @@ to +67.2, +20.3 and +6.0 ps. Its router counts after each pass were:
 The last passes worked on guide tiles and took 15 to 20 minutes each, almost on one thread.
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff-3`` ended ``SIGNOFF FAIL`` with 21 checks passed (lock, design, size, structure, coverage, bench,
 crossings, placement, grid, lvs, macros, parasitics, corners, power, routing, ir, exceptions, constrained, sdc,
@@ -103,7 +266,7 @@ Every timing, clock, electrical, DRC, LVS and IR-drop target passed:
      - 10,311 µm²
 
 Cause of the equivalence failure
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The failing points are all downstream of one age-matrix bit. The same check on route-5's earlier databases placed
 the fault in the clock-tree stage (``4_place.odb`` passes, ``5_cts.odb`` fails with the same points). The scan
@@ -123,13 +286,13 @@ drives the test clock mux, and the unread ``apb_paddr[0]`` and ``apb_paddr[1]`` 
 sign-off's check, which needs a routed database).
 
 Release run
------------
+~~~~~~~~~~~
 
 ``signoff run signoff/vdp.toml --release -j 4`` was run on the same database from 11:20 to 12:26 UTC, after
 ``make signoff``. Its verdict is given in the section Verdicts below, as it stands.
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. code-block:: text
 
@@ -151,14 +314,14 @@ the first leaf buffer of ``clk`` by name, and on route-5's finished database it 
 99.3 ps (commit d11cff7).
 
 Views
------
+~~~~~
 
 ``make views`` wrote every view from ``6_final.odb``. The Liberty models were compared with the block's own timing
 by ``scripts/compare_views.tcl``, one session a corner, as ``make views-compare`` runs it. The results are in
 ``runs/views.rst``.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +336,7 @@ Verdicts
        (under the release bars the pending rows do not hold, so electrical fails too); 66 minutes at four threads
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 - The netlist of route-5 is not equivalent to the RTL. The fixed flow is being rebuilt from global placement in run
   ``route-6`` (commit 402c1f6), which adds the port buffers too. It passed the global route without overflow, with setup

@@ -56,8 +56,8 @@ Stages
      - 51 min
      - ``check_clock_layers`` fails, every other own check passes; SIGNOFF FAIL on stale entries only
    * - own checks and ``signoff-5`` (commit fdc72ae)
-     - SIGNOFF_5_TIME
-     - SIGNOFF_5_RESULT
+     - 1 h 3 min
+     - ``check_clock_layers`` fails, every other own check passes; SIGNOFF OPEN, open: record
 
 Global route
 ------------
@@ -270,7 +270,19 @@ the RTL (9,883 registers, 752 outputs and 2,016 macro inputs), every bench run p
 logic without a buffer. The crossing entry for APB registers ahead of ``scan_out`` was written for route-1, where
 chain 2 ended on an APB register. No chain ends on one in route-6, so the entry matched nothing. The rows and the
 entry were removed (commit fdc72ae), and the make was started again in the same folder, which kept every stage
-and ran the own checks and ``signoff-5``.
+and ran the own checks and ``signoff-5``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 270 s
+   PASS  crossings    8 of 8 items passed, 220 s
+   PASS  gatesim      24 of 24 items passed, 1407 s
+   PASS  rtl          7 of 7 items passed, 1510 s
+   OPEN  record       13 of 19 items passed, 0 s
+   SIGNOFF OPEN vdp (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures of signoff-5 are those of signoff-4, since the database and the checks' inputs are the same. Only
+``record`` is open, because ``runs/signoff.csv`` still held route-1's figures.
 
 .. list-table::
    :header-rows: 1

@@ -141,17 +141,57 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 0
      - 0 router
      - not read
-
    * - ``route-6``
-     - 402c1f6 through global route, detailed route and later at 12 threads
-     - detailed route without violations; round after routing stopped by DRT-1231, not finished; no sign-off run
-     - 73,785 after global route
-     - +40.8 (flow's extraction)
+     - 402c1f6 through global route; detailed route and later at 12 threads, round after routing at cde8f48
+     - finished database, GDS, views and sign-off runs ``signoff-4`` to ``signoff-6``; release 1.0
+     - 73,955 after the round after routing
+     - +68.4 (sign-off)
      - 0
-     - -0.7 (FF, flow's extraction), -1.2 (SS)
+     - +8.8 (FF, sign-off)
      - 0
-     - 0 router
-     - 9,382 after placement
+     - 0 router, 0 deck
+     - 10,378
+   * - ``signoff-4``
+     - route-6's finished database, commit 4beb2d2
+     - ``make signoff``'s whole sign-off run, ``SIGNOFF FAIL`` (23 passed; four pending rows to remove and one
+       crossing entry that matched nothing failed; record open)
+     - 69,117 placed cells
+     - +68.4
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0 deck, 78,488 stock markers
+     - 10,378
+   * - ``signoff-5``
+     - route-6's finished database, commit fdc72ae
+     - ``make signoff`` again in the same folder, ``SIGNOFF OPEN`` (28 passed; record open)
+     - as signoff-4
+     - +68.4
+     - 0
+     - +8.8 (FF)
+     - 0
+     - as signoff-4
+     - 10,378
+   * - ``signoff-6``
+     - route-6's finished database, commit 3abbd10
+     - ``signoff run --record``, which wrote ``signoff.csv``; SIGNOFF_6_VERDICT
+     - as signoff-4
+     - SIGNOFF_6_SETUP
+     - 0
+     - SIGNOFF_6_HOLD
+     - 0
+     - as signoff-4
+     - 10,378
+   * - ``release-2``
+     - route-6's finished database, commit RELEASE_RUN_COMMIT
+     - ``signoff run --release``, RELEASE_VERDICT, see ``release.rst``
+     - as signoff-4
+     - as signoff-4
+     - 0
+     - as signoff-4
+     - 0
+     - as signoff-4
+     - 10,378
 
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 
@@ -167,8 +207,9 @@ Records
 - ``route_3.rst``: the trunk layers without a derate at global route, which removed the trunk detours.
 - ``route_5.rst``: the closing run from a clean checkout, to the routed database, and the cause of the trunk wire
   that is still below M6.
-- ``route_6.rst``: the run with the restitch fix and the port buffers, and the round after routing that stopped on
-  a pin without an access point.
-- ``release.rst``: the release run of route-5's finished database, its verdicts and what it leaves open.
-- ``signoff.csv``: the main figures of run ``signoff-2``, written by ``signoff run --record``, against which the
-  ``record`` check holds later runs.
+- ``route_6.rst``: the run with the restitch fix and the port buffers, the round after routing and its pins
+  without an access point, and the sign-off runs of the release database.
+- ``release.rst``: release 1.0 from route-6's finished database, its verdicts and what it leaves open, and the
+  earlier candidate of route-5.
+- ``signoff.csv``: the main figures of run ``signoff-6`` on route-6, written by ``signoff run --record``, against
+  which the ``record`` check holds later runs.

@@ -5,6 +5,9 @@ patience = 4
 # the finished database and GDS come from make finish; final = build/... names another build's
 [vars]
 final = "build/vdp"
+# the register files' Liberty without its power tables (make macro-libs); the kit's own folder gives the
+# sensitivity of power and IR drop to the kit's macro power
+macro_views = "build/vdp/macros"
 
 [files]
 synth = "build/vdp/1_synth.v"
@@ -22,12 +25,12 @@ sdc = ["constraints/vdp_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
-lib = "build/vdp/macros/fakeregfile_128x64.lib"
+lib = "$macro_views/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.v"]
-lib = "build/vdp/macros/fakeregfile_32x46.lib"
+lib = "$macro_views/fakeregfile_32x46.lib"
 
 
 [[inserted]]

@@ -13,17 +13,17 @@ northwest, lane banks under the notch, the notch itself in purple.
 
 ## Status
 
-Release 1.0 is commit RELEASE_COMMIT, the database of run `route-6`. The block is not signed off, because one
-manufacturability rule is still missed: 525.4 µm of the clock trunk wire lies below M6 (`check_clock_layers`),
-after three attempts at its cause (`runs/route_5.rst`). Everything that the `signoff` command judges passes on
-route-6, and every other check of the project's own passes.
+Release 1.0 is commit 3abbd10 with the finished database of run `route-6`. The block is not signed off, because
+one product rule is still missed: 525.4 µm of the clock trunk wire lies below M6 (`check_clock_layers`), after
+three attempts at its cause (`runs/route_5.rst`). Every check of the `signoff` command passes on route-6, and every
+other check of the project's own passes.
 
-Route-6 was built by one `make signoff NUM_THREADS=12` in a clone of the repository, which was brought forward
-with `git pull` between stages as the round after routing was repaired. A stage reruns only when the content of
-its inputs changes, so every stage was built by the commit that last changed its inputs (`runs/route_6.rst`).
-The whole sign-off run `signoff-5` of that make, at commit fdc72ae, ended SIGNOFF_5_VERDICT. The release run
-`signoff run signoff/vdp.toml --release --record` at commit RELEASE_RUN_COMMIT ended RELEASE_VERDICT
-(`runs/release.rst`).
+Route-6 was built by `make signoff` in one clone of the repository, started again in the same folder as the round
+after routing was repaired, so that each stage was built by the commit that last changed its inputs; at commit
+fdc72ae every stage was kept (`runs/route_6.rst`). That make's whole sign-off run `signoff-5` ended SIGNOFF OPEN
+with 28 checks passed and only `record` open, since `runs/signoff.csv` still held route-1's figures. The run
+`signoff-6` (`signoff run --record`) then recorded route-6's figures and ended SIGNOFF_6_VERDICT, and the release
+run `release-2` (`signoff run --release`) ended RELEASE_VERDICT (`runs/release.rst`).
 
 RTL freeze is declared: the outline below is fixed, and an RTL change needs a reason from a report, a review or a
 failing test.
@@ -34,7 +34,7 @@ failing test.
 | notch (northeast) | 141.912 µm x 78.84 µm, 11,188 µm² |
 | core area over the L | 25,259 µm² |
 
-Figures below are from sign-off run `signoff-5` on route-6's finished database unless marked.
+Figures below are from sign-off run `signoff-5` on route-6's finished database (commit fdc72ae) unless marked.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -48,7 +48,7 @@ Figures below are from sign-off run `signoff-5` on route-6's finished database u
 | setup at SS, 5% OCV, extracted | slack at least 0 | +68.4 ps | signoff-5 |
 | hold at SS and FF | slack at least 0 | +28.2 ps SS, +8.8 ps FF | signoff-5 |
 | slew and clock-pin slew | within the kit's and 60 ps | 299 ps at most (320 ps), 48.7 ps clock pins | signoff-5 |
-| core-clock skew | within 80 ps | 66.2 ps SS, 42.6 ps FF | `check_skew` on route-6's finished database |
+| core-clock skew | within 80 ps | 66.2 ps SS, 42.6 ps FF | `check_skew` on route-6's finished database; sign-off's spread over every flop in shift mode, where the APB registers join `clk`, is 79.8 ps |
 | port registers against the mean arrival | within 62.5 ps | 34.4 ps SS, 21.4 ps FF | signoff-5 |
 | SLVT share | at most 28% | 0.4% (295 cells) | `check_vt`, route-6 |
 | scan chains | 8, within 5% | 8 of 1,234 to 1,235 flops, all shift | `restitch.tcl` and `make scan-sim`, route-6 |
