@@ -394,4 +394,7 @@ The register files have a typical view only, so these figures are estimates:
 - the block's internal timing through the register files at SS and FF, which sign-off derates by 10%; no port
   path passes through a register file, so the port arcs of the views do not depend on it (route-1);
 - the power of the register files, which is the specification's 2.0 mW per 128x64 and 0.8 mW per 32x46 macro,
-  22.45 mW of the 49.16 mW, and with it the IR drop and the share of it left to the core (signoff-5).
+  22.45 mW of the 49.16 mW, and with it the IR drop and the share of it left to the core (signoff-5). With the
+  kit's own register-file power added, the block draws 120.1 mW and drops 4.87% on VDD and 6.12% on VSS at the
+  lane banks (route-6, ``runs/route_6.rst``), which is over the 2.5% limit on its own. Real register files need
+  the block's drop analysed again with their power.

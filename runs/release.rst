@@ -1,11 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 of the VDP is commit 3abbd10 with the finished database of run ``route-6``. The database was built by
+Release 1.0 of the VDP is commit 3e881d8 with the finished database of run ``route-6``. The database was built by
 ``make signoff`` in one clone of the repository, brought forward by ``git pull`` as the run went on. The make was
 stopped and started again in the same folder four times over two sessions. Each start kept every stage whose
 inputs had not changed, so each stage was built by the commit that last changed one of its inputs, and at commit
-fdc72ae (and 3abbd10, which changes only ``signoff/pending``) every stage of the make was kept. Global placement to
+fdc72ae every stage of the make was kept, and no later commit changes a stage's input. Global placement to
 global route ran at eight threads on commit 402c1f6, detailed routing and later stages at twelve
 (``runs/route_6.rst``).
 
@@ -39,9 +39,9 @@ Runs
      - 1 h 3 min
      - ``SIGNOFF OPEN`` (28 passed; open: record)
    * - ``signoff-6``, ``signoff run --record`` (commit 3abbd10)
-     - SIGNOFF_6_TIME
-     - SIGNOFF_6_RESULT
-   * - ``release-2``, ``signoff run --release`` (commit RELEASE_RUN_COMMIT)
+     - 37 min
+     - ``SIGNOFF PASS`` (28 passed; record not compared, 17 figures written to ``runs/signoff.csv``)
+   * - ``release-2``, ``signoff run --release`` (commit 3e881d8)
      - RELEASE_TIME
      - RELEASE_RESULT
 
@@ -86,6 +86,9 @@ Figures
    * - power, sustained workload, TT
      - 49.16 mW, 22.45 mW of it the register files
      - reported
+   * - sensitivity: power and IR drop with the kit's own register-file power added
+     - 120.1 mW; 4.87% and 6.12%
+     - 2.5% (not met)
    * - SLVT share
      - 0.4% (295 cells)
      - 28%

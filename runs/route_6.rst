@@ -1,5 +1,5 @@
 Run with the restitch fix and the port buffers
-=============================================
+==============================================
 
 Run ``route-6`` rebuilds the block from global placement with the two fixes that signoff-3 called for: the scan
 restitch that no longer moves a net with other loads (commit 715ef4c) and a buffer on every signal port at detailed
@@ -58,6 +58,46 @@ Stages
    * - own checks and ``signoff-5`` (commit fdc72ae)
      - 1 h 3 min
      - ``check_clock_layers`` fails, every other own check passes; SIGNOFF OPEN, open: record
+   * - ``signoff-6``, ``signoff run --record`` (commit 3abbd10)
+     - 37 min
+     - SIGNOFF PASS, 28 checks passed; ``runs/signoff.csv`` written
+
+Hold buffers
+------------
+
+Hold buffers after the tree, by the class of their load (``scripts/report_hold_buffers.tcl`` on ``5_cts.odb``;
+route-1's column as in ``route_2.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - load
+     - route-1
+     - route-6
+   * - scan input (SI) of a flop
+     - 4,671
+     - 767
+   * - data input (D) of a flop
+     - 830
+     - 349
+   * - register-file input
+     - 194
+     - 65
+   * - another hold buffer
+     - 3,561
+     - 9
+   * - logic gate
+     - 596
+     - 1,150
+   * - port
+     - not counted
+     - 0
+   * - total
+     - 9,852
+     - 2,340
+
+Global route added 180 and the round after routing 169, so the finished database has 2,689.
 
 Global route
 ------------
@@ -282,7 +322,30 @@ and ran the own checks and ``signoff-5``:
    SIGNOFF OPEN vdp (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The figures of signoff-5 are those of signoff-4, since the database and the checks' inputs are the same. Only
-``record`` is open, because ``runs/signoff.csv`` still held route-1's figures.
+``record`` is open, because ``runs/signoff.csv`` still held route-1's figures. The record row was removed (commit
+3abbd10), and ``signoff run --record`` (``signoff-6``), which the release bars do not allow together with
+``--release``, wrote route-6's figures:
+
+.. code-block:: text
+
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vdp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Register files at the kit's own power
+-------------------------------------
+
+As a sensitivity, ``signoff run --only power,ir`` was run on the same database with the kit's own register-file
+Liberty (``-D macro_views=$FLOW_HOME/platforms/asap7/lib/NLDM``, commit 12c7c11), whose power tables sign-off adds
+to the specification's 2.0 and 0.8 mW, as in route-1:
+
+.. code-block:: text
+
+   fail drop/VDD: 4.87 % (at most 2.5), 34.1 mV at u_seq.lane[7].u_lane.u_ram (194.902, 51.744)
+   fail drop/VSS: 6.1247 % (at most 2.5), 42.9 mV at u_seq.lane[2].u_lane.u_ram (178.054, 68.256)
+   figures: power_mw=120.1
+
+Power rises from 49.16 to 120.1 mW, and the drop peaks at the lane banks, as it did on route-1 (4.87% and 6.12%).
+The limit holds only with the specification's macro power, so the IR-drop figure is an estimate that rests on it.
 
 .. list-table::
    :header-rows: 1
@@ -328,4 +391,6 @@ The figures of signoff-5 are those of signoff-4, since the database and the chec
 Not run
 -------
 
-NOT_RUN_TEXT
+- The database was not rebuilt in one uninterrupted run from a clean checkout. Its stages were built across four
+  starts of the make in one folder, each keeping the stages whose inputs had not changed.
+- No fourth attempt at the trunk wire below M6 was made.

@@ -174,16 +174,16 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 10,378
    * - ``signoff-6``
      - route-6's finished database, commit 3abbd10
-     - ``signoff run --record``, which wrote ``signoff.csv``; SIGNOFF_6_VERDICT
+     - ``signoff run --record``, which wrote ``signoff.csv``; ``SIGNOFF PASS`` (28 passed)
      - as signoff-4
-     - SIGNOFF_6_SETUP
+     - +68.4
      - 0
-     - SIGNOFF_6_HOLD
+     - +8.8 (FF)
      - 0
      - as signoff-4
      - 10,378
    * - ``release-2``
-     - route-6's finished database, commit RELEASE_RUN_COMMIT
+     - route-6's finished database, commit 3e881d8
      - ``signoff run --release``, RELEASE_VERDICT, see ``release.rst``
      - as signoff-4
      - as signoff-4

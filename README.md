@@ -13,7 +13,7 @@ northwest, lane banks under the notch, the notch itself in purple.
 
 ## Status
 
-Release 1.0 is commit 3abbd10 with the finished database of run `route-6`. The block is not signed off, because
+Release 1.0 is commit 3e881d8 with the finished database of run `route-6`. The block is not signed off, because
 one product rule is still missed: 525.4 µm of the clock trunk wire lies below M6 (`check_clock_layers`), after
 three attempts at its cause (`runs/route_5.rst`). Every check of the `signoff` command passes on route-6, and every
 other check of the project's own passes.
@@ -22,8 +22,9 @@ Route-6 was built by `make signoff` in one clone of the repository, started agai
 after routing was repaired, so that each stage was built by the commit that last changed its inputs; at commit
 fdc72ae every stage was kept (`runs/route_6.rst`). That make's whole sign-off run `signoff-5` ended SIGNOFF OPEN
 with 28 checks passed and only `record` open, since `runs/signoff.csv` still held route-1's figures. The run
-`signoff-6` (`signoff run --record`) then recorded route-6's figures and ended SIGNOFF_6_VERDICT, and the release
-run `release-2` (`signoff run --release`) ended RELEASE_VERDICT (`runs/release.rst`).
+`signoff-6` (`signoff run --record`, commit 3abbd10) then recorded route-6's figures and ended SIGNOFF PASS with
+28 checks passed, and the release run `release-2` (`signoff run --release`, commit 3e881d8) ended RELEASE_VERDICT
+(`runs/release.rst`).
 
 RTL freeze is declared: the outline below is fixed, and an RTL change needs a reason from a report, a review or a
 failing test.
@@ -53,7 +54,7 @@ Figures below are from sign-off run `signoff-5` on route-6's finished database (
 | SLVT share | at most 28% | 0.4% (295 cells) | `check_vt`, route-6 |
 | scan chains | 8, within 5% | 8 of 1,234 to 1,235 flops, all shift | `restitch.tcl` and `make scan-sim`, route-6 |
 | placed instances | about 50,000 (planned) | 68,978 placed, 73,785 after global route, 73,955 after the round after routing | route-6; the composition is in the specification, section Sizing |
-| static IR drop, VDD and VSS | within 2.5% | 1.11% and 1.05% | signoff-5 |
+| static IR drop, VDD and VSS | within 2.5% | 1.11% and 1.05% (4.87% and 6.12% with the kit's own register-file power added, a sensitivity) | signoff-5; sensitivity in `runs/route_6.rst` |
 | power, sustained workload, TT | reported | 49.16 mW, 22.4 mW of it the register files' estimate | signoff-5 |
 | clock trunk on M6 and M7 | no trunk wire below M6 | 525.4 µm below M6 (open; best 441.4 µm in route-5) | `check_clock_layers`, route-6 |
 | padding | no violation | none | `check_padding`, route-6 |
