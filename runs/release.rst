@@ -9,8 +9,15 @@ fdc72ae every stage of the make was kept, and no later commit changes a stage's 
 global route ran at eight threads on commit 402c1f6, detailed routing and later stages at twelve
 (``runs/route_6.rst``).
 
-The block is not signed off. Every check of the ``signoff`` command passes on the database, but one product rule
-is missed: 525.4 µm of the clock trunk wire lies below M6 (``check_clock_layers``), after three attempts at its
+The release run ended:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vdp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The block is not signed off all the same. Every check of the ``signoff`` command passes on the database, but one
+product rule is missed: 525.4 µm of the clock trunk wire lies below M6 (``check_clock_layers``), after three attempts at its
 cause (``runs/route_5.rst``). The database and views are handed over with that item open.
 
 Runs
@@ -42,8 +49,8 @@ Runs
      - 37 min
      - ``SIGNOFF PASS`` (28 passed; record not compared, 17 figures written to ``runs/signoff.csv``)
    * - ``release-2``, ``signoff run --release`` (commit 3e881d8)
-     - RELEASE_TIME
-     - RELEASE_RESULT
+     - 34 min
+     - ``SIGNOFF PASS`` (29 passed; record compared with ``signoff-6`` within 2%)
 
 The synthesis, floorplan and power-grid stages were taken over from route-5's clone with their stamps, since
 their inputs are byte for byte the same. The stopped attempts of the round after routing (1 h 27 min) are not

@@ -184,7 +184,7 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 10,378
    * - ``release-2``
      - route-6's finished database, commit 3e881d8
-     - ``signoff run --release``, RELEASE_VERDICT, see ``release.rst``
+     - ``signoff run --release``, ``SIGNOFF PASS`` (29 passed, record within 2%), see ``release.rst``
      - as signoff-4
      - as signoff-4
      - 0

@@ -23,8 +23,9 @@ after routing was repaired, so that each stage was built by the commit that last
 fdc72ae every stage was kept (`runs/route_6.rst`). That make's whole sign-off run `signoff-5` ended SIGNOFF OPEN
 with 28 checks passed and only `record` open, since `runs/signoff.csv` still held route-1's figures. The run
 `signoff-6` (`signoff run --record`, commit 3abbd10) then recorded route-6's figures and ended SIGNOFF PASS with
-28 checks passed, and the release run `release-2` (`signoff run --release`, commit 3e881d8) ended RELEASE_VERDICT
-(`runs/release.rst`).
+28 checks passed, and the release run `release-2` (`signoff run --release`, commit 3e881d8) ended SIGNOFF PASS with
+29 checks passed (`runs/release.rst`). The sign-off command's verdict is therefore a pass, but the design is
+not signed off while `check_clock_layers` fails.
 
 RTL freeze is declared: the outline below is fixed, and an RTL change needs a reason from a report, a review or a
 failing test.
