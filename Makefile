@@ -2,6 +2,10 @@ NUM_THREADS ?= 8
 FLOW_BUILD ?= build/vdp
 export NUM_THREADS FLOW_BUILD
 
+# The detailed router's result depends on its thread count, so the stages that run it take a fixed one,
+# the count that release 1.1 was built with.
+ROUTE_THREADS = 12
+
 STAGE = flow/scripts/stage.sh
 OPENROAD = openroad -exit -no_splash
 CONFIG = flow/config.tcl
@@ -53,6 +57,7 @@ place-netlist: place
 include flow/route.mk
 include flow/checks.mk
 include flow/views.mk
+include eco/eco.mk
 
 # the register files' timing views for sign-off, without the kit's power
 MACRO_LIBS = $(foreach macro,fakeregfile_128x64 fakeregfile_32x46,$(FLOW_BUILD)/macros/$(macro).lib)
@@ -63,6 +68,8 @@ $(FLOW_BUILD)/macros/%.lib: flow/scripts/macro_lib.py
 
 # sign-off and project checks
 SIGNOFF = signoff run signoff/vdp.toml -j $(NUM_THREADS)
+SIGNOFF_BASE = $(SIGNOFF)
+SIGNOFF_ECO = signoff run signoff/vdp_eco.toml -j $(NUM_THREADS)
 SIGNOFF_OUT = build/signoff
 
 .PHONY: macro-libs ci ci-checks function early floorplan-check floorplan-check-final model signoff
@@ -103,12 +110,13 @@ ci-checks: place-netlist
 model:
 	murphi/run.sh
 
-# every own check runs even when an earlier one fails, and so does the sign-off run
-OWN_CHECKS = route-checks route-check-cases scan-sim xcheck own-check-cases floorplan-check floorplan-check-final
-signoff: finish views macro-libs
+# Release 1.1 is the clock trunk ECO on release 1.0's database. Every own check runs even when an earlier
+# one fails, the checks of the routed database on the ECO's, and so does the ECO's sign-off run.
+OWN_CHECKS = route-check-cases xcheck own-check-cases floorplan-check eco-checks
+signoff: eco-trunk views macro-libs
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/vdp || status=1; \
+	$(SIGNOFF_ECO) --out $(SIGNOFF_OUT)/vdp-eco || status=1; \
 	exit $$status

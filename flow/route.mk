@@ -26,7 +26,7 @@ global_route: cts
 
 # detailed routing refuses a global route with overflow unless FORCE_DETAIL=1, which the stamp leaves out
 detail_route: global_route
-	$(STAGE) detail_route "$(FLOW_BUILD)/5_route.odb" \
+	NUM_THREADS=$(ROUTE_THREADS) $(STAGE) detail_route "$(FLOW_BUILD)/5_route.odb" \
 		"$(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/reports/global_route_overflow.txt $(FLOW_BUILD)/reports/global_route_summary.txt $(ROUTE_SCRIPTS) flow/scripts/route.tcl" \
 		env ROUTE_STEP=detail $(OPENROAD) flow/scripts/route.tcl
 	scripts/check_flow_log.sh $(FLOW_BUILD)/logs/detail_route.log
@@ -38,7 +38,7 @@ route_eco: detail_route
 		"$(FLOW_BUILD)/5_route.odb $(CONFIG) flow/scripts/extract.tcl" \
 		env EXTRACT_DB=$(FLOW_BUILD)/5_route.odb EXTRACT_SPEF=$(FLOW_BUILD)/5_route.spef \
 		$(OPENROAD) flow/scripts/extract.tcl
-	$(STAGE) route_eco "$(FLOW_BUILD)/5_2_route.odb" \
+	NUM_THREADS=$(ROUTE_THREADS) $(STAGE) route_eco "$(FLOW_BUILD)/5_2_route.odb" \
 		"$(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(ROUTE_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_run.sh flow/eco_blocked_pins.txt" \
 		env ECO_DB=$(FLOW_BUILD)/5_route.odb ECO_OUT=$(FLOW_BUILD)/5_2_route.odb \
 		ECO_SPEF_slow=$(FLOW_BUILD)/5_route.spef ECO_SPEF_fast=$(FLOW_BUILD)/5_route.spef \

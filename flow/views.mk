@@ -8,9 +8,9 @@ VIEW_TCL = $(OPENROAD) flow/scripts/views.tcl
 
 .PHONY: views view-files
 
-# hand-off views of the finished database
-views: finish
-	$(MAKE) --no-print-directory view-files
+# hand-off views of release 1.1, the ECO's finished database
+views: eco-trunk
+	$(MAKE) --no-print-directory view-files VIEWS_SOURCE=$(ECO_BUILD)
 
 # The views alone, each Liberty model from a session with only its corner loaded. VIEWS_SOURCE may
 # name another build's finished database; the views, logs and stamps stay in FLOW_BUILD.

@@ -147,6 +147,14 @@ proc um {value} {
 set result "[llength $trunks] trunk nets and $leaves leaf nets; trunk wire [um $trunk_length] um,\
 of which [um $low_length] um below $trunk_bottom outside pin stubs, [um $above_length] um above $trunk_top,\
 [um $stub_length] um in stubs within $stub_reach_um um of a pin"
+# the offending nets, for the trunk ECO
+if {[info exists ::env(CHECK_OFFENDERS)]} {
+    set file [open $::env(CHECK_OFFENDERS) w]
+    foreach name [dict keys $offenders] {
+        puts $file $name
+    }
+    close $file
+}
 if {$unrouted > 0} {
     fail "$unrouted trunk nets have no routing; $result"
 }

@@ -220,10 +220,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A pin can still be left without an access point, and the router then stops on DRT-1231
-# (u_verdict.s3_wait[37]_reg/SE in route-6). eco_run.sh then lists the pin and runs the round again
-# from the start, since a second router run in the same session reroutes every net. The signal wires
-# of every cell within a micron of a listed pin's cell go too.
+# A pin can still be left without an access point, and the router then stops on DRT-1231. eco_run.sh then
+# lists the pin and runs the round again from the start, since a second router run in the same session
+# reroutes every net. The signal wires of every cell within a micron of a listed pin's cell go too. The
+# committed list holds route-6's pin, whose cause the tile-edge rule below now covers; it stays so that
+# release 1.0's round clears the same nets and repeats exactly.
 set blocked_pins [expr {[info exists ::env(ECO_BLOCKED_PINS)] ? $::env(ECO_BLOCKED_PINS) : ""}]
 if {$blocked_pins ne "" && [file exists $blocked_pins]} {
     set file [open $blocked_pins]
@@ -257,6 +258,108 @@ if {$blocked_pins ne "" && [file exists $blocked_pins]} {
         puts "eco: blocked pin $pin, $cleared nets beside it to route again"
     }
 }
+# The router's first pass opens every tile of seven gcells on a routed database. A kept wire that ends on a
+# cell's pin exactly on a tile edge makes that pin a terminal of the tile on the wire's side, which keeps
+# only its own access points, and the router stops with DRT-1231 when none lies inside it. In route-6 the
+# SE net of u_verdict.s3_wait[37]_reg ended on the pin's M2 strap at x 143.640 um, 36 tiles of 3.990 um,
+# and the nearest access point was 9 nm east. Such nets are routed again from the start. Macro pins
+# are left out, since a register file's pin on a tile edge was seen not to stop the router.
+proc tile_edge_nets {tile} {
+    set block [ord::get_db_block]
+    set decoder [odb::dbWireDecoder]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set points {}
+        $decoder begin [$net getWire]
+        set layer ""
+        set last ""
+        while {[set op [$decoder next]] != 12} {
+            switch $op {
+                0 - 1 - 2 - 3 {
+                    set layer [[$decoder getLayer] getName]
+                    set last ""
+                }
+                4 - 5 {
+                    set last [lrange [$decoder getPoint] 0 1]
+                    lassign $last x y
+                    if {$x % $tile == 0 || $y % $tile == 0} {
+                        lappend points [list $layer $x $y]
+                    }
+                }
+                6 - 7 {
+                    if {$last ne ""} {
+                        lassign $last x y
+                        if {$x % $tile == 0 || $y % $tile == 0} {
+                            set via [expr {$op == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
+                            lappend points [list [[$via getBottomLayer] getName] $x $y] \
+                                [list [[$via getTopLayer] getName] $x $y]
+                        }
+                    }
+                    set layer [[$decoder getLayer] getName]
+                }
+            }
+        }
+        if {[llength $points] == 0} {
+            continue
+        }
+        set hit 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            lassign [$inst getLocation] origin_x origin_y
+            set width [[$inst getMaster] getWidth]
+            set height [[$inst getMaster] getHeight]
+            set orient [$inst getOrient]
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+                        continue
+                    }
+                    set x1 [$box xMin]
+                    set y1 [$box yMin]
+                    set x2 [$box xMax]
+                    set y2 [$box yMax]
+                    if {$orient in {MY R180}} {
+                        lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+                    }
+                    if {$orient in {MX R180}} {
+                        lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+                    }
+                    if {$orient ni {R0 MX MY R180}} {
+                        error "eco: [$inst getName] has orientation $orient"
+                    }
+                    foreach point $points {
+                        lassign $point name x y
+                        if {$name eq [$layer getName] && $x >= $origin_x + $x1 && $x <= $origin_x + $x2
+                                && $y >= $origin_y + $y1 && $y <= $origin_y + $y2} {
+                            set hit 1
+                        }
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+set gcells [[$block getGCellGrid] getGridX]
+set tile [expr {7 * ([lindex $gcells 1] - [lindex $gcells 0])}]
+set edge_nets [tile_edge_nets $tile]
+foreach net $edge_nets {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+}
+puts "eco: [llength $edge_nets] nets end on a pin at a router tile edge of [expr {double($tile) / $dbu}] um and are routed again"
+
 puts "eco: [llength $moved] new or resized cells, $neighbours cells beside them, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
