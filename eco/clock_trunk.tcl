@@ -454,7 +454,7 @@ proc lay_wire {net entry} {
             switch $kind {
                 point {
                     if {$c ne ""} {
-                        $encoder addPoint $a $b $c 0
+                        $encoder addPoint $a $b $c
                     } else {
                         $encoder addPoint $a $b
                     }

@@ -1,14 +1,41 @@
-# Release 1.1: the clock trunk ECO on release 1.0's finished database, in a folder of its own
+# Release 1.1: the clock trunk ECO on release 1.0's finished database, in a folder of its own. Each step
+# is a stage, so that a stopped make keeps the batches already routed.
 ECO_BUILD = $(FLOW_BUILD)/eco
 ECO_FINAL = $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v
-ECO_SCRIPTS = $(CONFIG) $(RULES) eco/clock_trunk.tcl eco/clock_trunk.sh scripts/check_clock_layers.tcl
+TRUNK = env NUM_THREADS=$(ROUTE_THREADS) TRUNK_DIR=$(ECO_BUILD) TRUNK_START=$(FLOW_BUILD)
+TRUNK_COMMON = $(CONFIG) $(RULES) eco/trunk.tcl
+TRUNK_BATCHES = $(ECO_BUILD)/batch_*.def
 
 .PHONY: eco-trunk eco-checks signoff-base
 
 eco-trunk: finish
-	NUM_THREADS=$(ROUTE_THREADS) $(STAGE) eco_trunk "$(ECO_FINAL)" \
-		"$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(ECO_SCRIPTS)" \
-		eco/clock_trunk.sh $(FLOW_BUILD) $(ECO_BUILD)
+	mkdir -p $(ECO_BUILD)/reports
+	$(STAGE) trunk_offenders "$(ECO_BUILD)/offenders.txt" \
+		"$(FLOW_BUILD)/6_final.odb $(CONFIG) $(RULES) scripts/check_clock_layers.tcl eco/trunk_offenders.sh" \
+		eco/trunk_offenders.sh $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/offenders.txt
+	$(STAGE) trunk_prepare "$(ECO_BUILD)/batches.txt $(ECO_BUILD)/windows.txt $(ECO_BUILD)/guides_all.txt $(ECO_BUILD)/trunk_nets.txt" \
+		"$(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/offenders.txt $(TRUNK_COMMON) eco/trunk_prepare.tcl" \
+		$(TRUNK) $(OPENROAD) eco/trunk_prepare.tcl
+	$(STAGE) trunk_hold "$(ECO_BUILD)/hold.odb" \
+		"$(FLOW_BUILD)/6_final.def $(ECO_BUILD)/offenders.txt $(ECO_BUILD)/trunk_nets.txt $(TRUNK_COMMON) eco/trunk_hold.tcl" \
+		$(TRUNK) $(OPENROAD) eco/trunk_hold.tcl
+	@batches=$$(awk '{ if ($$1 > n) n = $$1 } END { print n }' $(ECO_BUILD)/batches.txt); \
+	earlier=""; \
+	for batch in $$(seq 1 $$batches); do \
+		$(STAGE) trunk_batch_$$batch "$(ECO_BUILD)/batch_$$batch.def $(ECO_BUILD)/batch_$$batch.txt" \
+			"$(ECO_BUILD)/hold.odb $(ECO_BUILD)/batches.txt $(ECO_BUILD)/windows.txt $(ECO_BUILD)/guides_$$batch.txt $$earlier $(TRUNK_COMMON) eco/trunk_route.tcl" \
+			$(TRUNK) TRUNK_BATCH=$$batch $(OPENROAD) eco/trunk_route.tcl || exit 1; \
+		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_batch_$$batch.log; \
+		earlier="$$earlier $(ECO_BUILD)/batch_$$batch.def"; \
+	done
+	$(STAGE) trunk_repair "$(ECO_BUILD)/repair.def $(ECO_BUILD)/repair.txt $(ECO_BUILD)/colliders.txt" \
+		"$(FLOW_BUILD)/6_final.def $(ECO_BUILD)/batches.txt $(TRUNK_BATCHES) $(ECO_BUILD)/trunk_nets.txt $(ECO_BUILD)/guides_all.txt $(TRUNK_COMMON) eco/trunk_repair.tcl" \
+		$(TRUNK) $(OPENROAD) eco/trunk_repair.tcl
+	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_repair.log
+	$(STAGE) trunk_apply "$(ECO_FINAL) $(ECO_BUILD)/rerouted.txt" \
+		"$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(ECO_BUILD)/batches.txt $(TRUNK_BATCHES) $(ECO_BUILD)/repair.def $(ECO_BUILD)/repair.txt $(ECO_BUILD)/trunk_nets.txt $(TRUNK_COMMON) eco/trunk_apply.tcl" \
+		$(TRUNK) $(OPENROAD) eco/trunk_apply.tcl
+	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_apply.log
 	$(STAGE) eco_gds "$(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/layout.png" \
 		"$(ECO_BUILD)/6_final.def $(CONFIG) flow/scripts/finish.tcl" \
 		env FLOW_BUILD=$(ECO_BUILD) FINISH_STEP=gds $(OPENROAD) flow/scripts/finish.tcl

@@ -1,0 +1,63 @@
+source eco/trunk.tcl
+
+# the ECO database
+# The start database with the rerouted nets' wiring laid from each batch's result; every cell, fill
+# included, and every other wire stays as it was.
+read_db $start_dir/6_final.odb
+set block [ord::get_db_block]
+set laid 0
+for {set colour 1} {$colour <= [batch_count]} {incr colour} {
+    dict for {name entry} [def_net_entries $eco_dir/batch_$colour.def [batch_nets $colour]] {
+        lay_wire [find_net $name] $entry
+        incr laid
+    }
+}
+puts "clock_trunk: $laid trunk nets laid from [batch_count] batches"
+
+# the repair's nets whose paths differ from the start's, compared as sorted lists
+set results [open $eco_dir/repair.txt]
+set violations [lindex [read $results] 1]
+close $results
+if {$violations != 0} {
+    error "clock_trunk: the repair ended with $violations violations"
+}
+foreach name [read_list $eco_dir/trunk_nets.txt] {
+    set trunk($name) 1
+}
+set original [def_net_entries $start_dir/6_final.def *]
+set repaired [def_net_entries $eco_dir/repair.def *]
+set rerouted {}
+dict for {name entry} $repaired {
+    if {[info exists trunk($name)]} {
+        continue
+    }
+    if {![dict exists $original $name]} {
+        error "clock_trunk: the repair has a net $name that the start has not"
+    }
+    set before [lsort [wire_paths $name [dict get $original $name]]]
+    set after [lsort [wire_paths $name $entry]]
+    if {$before ne $after} {
+        lay_wire [find_net $name] $entry
+        lappend rerouted $name
+    }
+}
+set file [open $eco_dir/rerouted.txt w]
+puts $file [join $rerouted \n]
+close $file
+puts "clock_trunk: [llength $rerouted] signal nets laid from the repair"
+write_db $eco_dir/6_final.odb
+write_def $eco_dir/6_final.def
+set physical {}
+foreach inst [$block getInsts] {
+    set signal 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            set signal 1
+            break
+        }
+    }
+    if {!$signal} {
+        lappend physical [[$inst getMaster] getName]
+    }
+}
+write_verilog -remove_cells [lsort -unique $physical] $eco_dir/6_final.v

@@ -1,0 +1,84 @@
+source eco/trunk.tcl
+
+# one batch
+# Earlier batches' wiring is laid from their results and held, later batches' nets are made special
+# without wires so that the router leaves them, and M2 to M5 are obstructed outside this batch's windows.
+set colour $::env(TRUNK_BATCH)
+read_db $eco_dir/hold.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+for {set earlier 1} {$earlier < $colour} {incr earlier} {
+    set names [batch_nets $earlier]
+    dict for {name entry} [def_net_entries $eco_dir/batch_$earlier.def $names] {
+        set net [find_net $name]
+        lay_wire $net $entry
+        hold_net $net
+    }
+}
+for {set later [expr {$colour + 1}]} {$later <= [batch_count]} {incr later} {
+    foreach name [batch_nets $later] {
+        [find_net $name] setSpecial
+    }
+}
+set names [batch_nets $colour]
+read_guides $eco_dir/guides_$colour.txt
+
+foreach name $names {
+    set in_batch($name) 1
+}
+set windows {}
+foreach line [read_list $eco_dir/windows.txt] {
+    regexp {^(\S+) (.*)$} $line -> name window
+    if {[info exists in_batch($name)]} {
+        lappend windows $window
+    }
+}
+set die [$block getDieArea]
+set bands [list [$die yMin] [$die yMax]]
+foreach window $windows {
+    lappend bands [lindex $window 1] [lindex $window 3]
+}
+set bands [lsort -integer -unique $bands]
+set layers [lmap name $window_layers {$tech findLayer $name}]
+set obstructions 0
+for {set i 0} {$i < [llength $bands] - 1} {incr i} {
+    set low [lindex $bands $i]
+    set high [lindex $bands [expr {$i + 1}]]
+    set spans {}
+    foreach window $windows {
+        lassign $window x1 y1 x2 y2
+        if {$y1 < $high && $y2 > $low} {
+            lappend spans [list $x1 $x2]
+        }
+    }
+    set x [$die xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span x1 x2
+        if {$x1 > $x} {
+            foreach layer $layers {
+                odb::dbObstruction_create $block $layer $x $low $x1 $high
+            }
+            incr obstructions
+        }
+        set x [expr {max($x, $x2)}]
+    }
+    if {$x < [$die xMax]} {
+        foreach layer $layers {
+            odb::dbObstruction_create $block $layer $x $low [$die xMax] $high
+        }
+        incr obstructions
+    }
+}
+puts "clock_trunk: batch $colour, [llength $names] nets, [llength $windows] windows,\
+$obstructions obstructions on each of $window_layers"
+
+apply_clock_layers
+set begin [clock seconds]
+# Violations that stay after a few passes are with held wiring, which only the repair can move.
+detailed_route -output_drc $eco_dir/batch_$colour.drc.rpt -droute_end_iter $batch_passes -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "clock_trunk: batch $colour routed in [expr {[clock seconds] - $begin}] s with $violations violations"
+write_def $eco_dir/batch_$colour.def
+set file [open $eco_dir/batch_$colour.txt w]
+puts $file "violations $violations"
+close $file
