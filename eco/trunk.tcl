@@ -16,7 +16,6 @@ set separation_um 0.1
 # pin gets a wider window, still inside the rule's micron.
 set strap_window_um 0.5
 set window_layers {M2 M3 M4 M5}
-set trunk_layers {M6 M7}
 set batch_passes 8
 
 proc um_to_dbu {value} {
@@ -63,11 +62,10 @@ proc read_design {def} {
 
 # held nets
 # In a session read from the DEF, every signal net but the ones to route becomes special, its wires
-# turned into special wires of the same shapes, so that the router keeps them as they are. The trunk is
-# routed first among the other nets' wiring on M6 and M7 only, so that it keeps to free tracks there,
-# while a via stack inside a pin's window may cross the lower wiring, which the repair then moves.
-# The nets to route lose their wires.
-proc hold_net {net {layers {}}} {
+# turned into special wires of the same shapes, so that the router keeps them as they are and routes
+# round them. Where a pin's window leaves no room, the trunk is laid across the held wiring, and the
+# repair then moves the nets that it meets. The nets to route lose their wires.
+proc hold_net {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         set swire [odb::dbSWire_create $net ROUTED]
@@ -76,23 +74,20 @@ proc hold_net {net {layers {}}} {
         set path_shape [odb::dbWirePathShape]
         $iterator begin $wire
         while {[$iterator getNextPath $path]} {
-          while {[$iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    lassign [$shape getViaXY] x y
+                    odb::dbSBox_create $swire $via $x $y NONE
+                } else {
+                    odb::dbSBox_create $swire [$shape getTechLayer] \
+                        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
                 }
-                if {$layers ne {} && [[$via getBottomLayer] getName] ni $layers} {
-                    continue
-                }
-                lassign [$shape getViaXY] x y
-                odb::dbSBox_create $swire $via $x $y NONE
-            } elseif {$layers eq {} || [[$shape getTechLayer] getName] in $layers} {
-                odb::dbSBox_create $swire [$shape getTechLayer] \
-                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
             }
-          }
         }
         odb::dbWire_destroy $wire
     }

@@ -5,9 +5,6 @@ set block [ord::get_db_block]
 foreach name [read_list $eco_dir/offenders.txt] {
     set route($name) 1
 }
-foreach name [read_list $eco_dir/trunk_nets.txt] {
-    set trunk($name) 1
-}
 set held 0
 set cleared 0
 foreach net [$block getNets] {
@@ -20,17 +17,12 @@ foreach net [$block getNets] {
         }
         incr cleared
     } else {
-        if {[info exists trunk([$net getName])]} {
-            hold_net $net
-        } else {
-            hold_net $net $trunk_layers
-        }
+        hold_net $net
         incr held
     }
 }
 if {$cleared != [array size route]} {
     error "clock_trunk: found $cleared of [array size route] nets to route"
 }
-puts "clock_trunk: $held nets held as special wiring, the other trunk nets whole and the signal nets on\
-$trunk_layers, $cleared nets cleared"
+puts "clock_trunk: $held nets held as special wiring, $cleared nets cleared"
 write_db $eco_dir/hold.odb
