@@ -29,7 +29,7 @@ eco-trunk: finish
 		earlier="$$earlier $(ECO_BUILD)/batch_$$batch.def"; \
 	done
 	$(STAGE) trunk_repair "$(ECO_BUILD)/repair.def $(ECO_BUILD)/repair.txt $(ECO_BUILD)/colliders.txt" \
-		"$(FLOW_BUILD)/6_final.def $(ECO_BUILD)/batches.txt $(TRUNK_BATCHES) $(ECO_BUILD)/trunk_nets.txt $(ECO_BUILD)/guides_all.txt $(TRUNK_COMMON) eco/trunk_repair.tcl" \
+		"$(FLOW_BUILD)/6_final.def $(ECO_BUILD)/batches.txt $(TRUNK_BATCHES) $(ECO_BUILD)/batch_*.drc.rpt $(ECO_BUILD)/trunk_nets.txt $(ECO_BUILD)/guides_all.txt $(TRUNK_COMMON) eco/trunk_repair.tcl" \
 		$(TRUNK) $(OPENROAD) eco/trunk_repair.tcl
 	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_repair.log
 	$(STAGE) trunk_apply "$(ECO_FINAL) $(ECO_BUILD)/rerouted.txt" \

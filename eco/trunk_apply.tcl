@@ -27,6 +27,7 @@ foreach name [read_list $eco_dir/trunk_nets.txt] {
 set original [def_net_entries $start_dir/6_final.def *]
 set repaired [def_net_entries $eco_dir/repair.def *]
 set rerouted {}
+set layers {}
 dict for {name entry} $repaired {
     if {[info exists trunk($name)]} {
         continue
@@ -37,14 +38,22 @@ dict for {name entry} $repaired {
     set before [lsort [wire_paths $name [dict get $original $name]]]
     set after [lsort [wire_paths $name $entry]]
     if {$before ne $after} {
-        lay_wire [find_net $name] $entry
+        set net [find_net $name]
+        foreach shape [wire_shapes $net] {
+            dict set layers [lindex $shape 0 0] 1
+        }
+        lay_wire $net $entry
+        foreach shape [wire_shapes $net] {
+            dict set layers [lindex $shape 0 0] 1
+        }
         lappend rerouted $name
     }
 }
 set file [open $eco_dir/rerouted.txt w]
 puts $file [join $rerouted \n]
 close $file
-puts "clock_trunk: [llength $rerouted] signal nets laid from the repair"
+puts "clock_trunk: [llength $rerouted] signal nets laid from the repair, with wiring before or after on\
+[lsort [dict keys $layers]]"
 write_db $eco_dir/6_final.odb
 write_def $eco_dir/6_final.def
 set physical {}

@@ -2,77 +2,51 @@ source eco/trunk.tcl
 
 # repair
 # A session from the start DEF with every wire in place. The rerouted trunk nets are laid from the
-# batches and every trunk net is held. A signal net with a shape within its layer's spacing of a
-# rerouted trunk shape loses its wires and is routed again from its guides, round the held trunk.
+# batches and every trunk net is held. The signal nets that a batch's violations name are the ones that
+# the new trunk wiring meets: they lose their wires and are routed again from their guides, and the
+# router mends whatever else is left round the held trunk. A first try took every signal net within a
+# layer's spacing of a new trunk shape, 3,443 nets, mostly where vias' enclosures were counted on both
+# layers.
 read_design $start_dir/6_final.def
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set cell [um_to_dbu 1.0]
-set trunk_shapes 0
 for {set colour 1} {$colour <= [batch_count]} {incr colour} {
     dict for {name entry} [def_net_entries $eco_dir/batch_$colour.def [batch_nets $colour]] {
-        set net [find_net $name]
-        lay_wire $net $entry
-        foreach shape [wire_shapes $net] {
-            lassign $shape layers x1 y1 x2 y2
-            foreach layer $layers {
-                set spacing [[$tech findLayer $layer] getSpacing]
-                set box [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] \
-                    [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
-                for {set i [expr {[lindex $box 0] / $cell}]} {$i <= [lindex $box 2] / $cell} {incr i} {
-                    for {set j [expr {[lindex $box 1] / $cell}]} {$j <= [lindex $box 3] / $cell} {incr j} {
-                        lappend grid($layer,$i,$j) $box
-                    }
-                }
-                incr trunk_shapes
-            }
-        }
+        lay_wire [find_net $name] $entry
     }
 }
 set held 0
 foreach name [read_list $eco_dir/trunk_nets.txt] {
     hold_net [find_net $name]
+    set trunk($name) 1
     incr held
 }
 
 set colliders {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
-    }
-    set hit 0
-    foreach shape [wire_shapes $net] {
-        lassign $shape layers x1 y1 x2 y2
-        foreach layer $layers {
-            for {set i [expr {$x1 / $cell}]} {$i <= $x2 / $cell && !$hit} {incr i} {
-                for {set j [expr {$y1 / $cell}]} {$j <= $y2 / $cell && !$hit} {incr j} {
-                    if {![info exists grid($layer,$i,$j)]} {
-                        continue
-                    }
-                    foreach box $grid($layer,$i,$j) {
-                        lassign $box u1 v1 u2 v2
-                        if {$x1 < $u2 && $u1 < $x2 && $y1 < $v2 && $v1 < $y2} {
-                            set hit 1
-                            break
-                        }
-                    }
-                }
+set markers 0
+for {set colour 1} {$colour <= [batch_count]} {incr colour} {
+    foreach line [read_list $eco_dir/batch_$colour.drc.rpt] {
+        if {![regexp {^\s*srcs:} $line]} {
+            continue
+        }
+        incr markers
+        foreach source [regexp -all -inline {net:\S+} $line] {
+            set name [string range $source 4 end]
+            if {$name in {VDD VSS} || [info exists trunk($name)] || $name in $colliders} {
+                continue
             }
+            set net [find_net $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend colliders $name
         }
-        if {$hit} {
-            break
-        }
-    }
-    if {$hit} {
-        odb::dbWire_destroy [$net getWire]
-        lappend colliders [$net getName]
     }
 }
 set file [open $eco_dir/colliders.txt w]
 puts $file [join $colliders \n]
 close $file
-puts "clock_trunk: $held trunk nets held, $trunk_shapes rerouted trunk shapes,\
-[llength $colliders] signal nets beside them to route again"
+puts "clock_trunk: $held trunk nets held, $markers batch violations,\
+[llength $colliders] signal nets named there to route again"
 
 read_guides $eco_dir/guides_all.txt
 apply_clock_layers
