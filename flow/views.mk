@@ -1,5 +1,5 @@
 VIEWS = $(FLOW_BUILD)/views
-VIEWS_SOURCE ?= $(FLOW_BUILD)
+VIEWS_SOURCE ?= $(ECO_BUILD)
 VIEW_SCRIPTS = $(VIEWS_SOURCE)/6_final.odb $(CONFIG) $(RULES) flow/scripts/views.tcl
 VIEW_SDC = constraints/vdp_func.sdc constraints/vdp_shift.sdc $(FLOW_SDC)
 PIN_ORDER = $(foreach edge,west east south,constraints/pins_$(edge).txt)

@@ -1,3 +1,61 @@
+Release 1.1 (in progress)
+=========================
+
+Release 1.1 is to be release 1.0's database with the clock trunk ECO (``runs/eco_trunk.rst``). It is built by
+``make`` in a copy of route-6's clone, whose build folder and stamps were copied with it, brought forward by
+``git pull``. Every stage of release 1.0 was kept, since no input of it changed, except the round after routing:
+its script gained the tile-edge rule, so it ran again (commit 25a84c1). It cleared the same 569 nets as in route-6,
+since the rule found no net that the listed pin had not already cleared, and ``5_2_route.odb``, ``6_final.odb``,
+``6_final.def``, ``6_final.v`` and ``6_final.gds`` came out byte for byte as route-6's, so the finish and the
+ECO's start are release 1.0's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - stage
+     - wall time
+     - source
+   * - synthesis, floorplan, power grid
+     - 3 min 36 s
+     - route-5's record, kept since
+   * - global and detailed placement
+     - 11 min 31 s
+     - route-6
+   * - clock tree
+     - 14 min 38 s
+     - route-6
+   * - global route with repairs
+     - 19 min 33 s
+     - route-6
+   * - detailed route, 12 threads
+     - 2 h 59 min
+     - route-6
+   * - extraction
+     - 2 min
+     - route-6
+   * - round after routing, 12 threads
+     - 58 min
+     - this build, beside another twelve-thread run (49 min in route-6)
+   * - finish
+     - 1 min 8 s
+     - route-6
+   * - ECO: offenders, batch preparation, held wiring
+     - 1 min
+     - this build
+   * - ECO: five batches, 12 threads
+     - 49 min
+     - this build (846, 697, 816, 408 and 40 s of routing)
+   * - ECO: repair, 12 threads
+     - not finished; 83 violations left after eight passes in about an hour
+     - this build
+   * - views, own checks, sign-off
+     - about 1 h 20 min
+     - route-6's (17 min views, about an hour for the own checks and a sign-off run)
+
+The make has not reached the views or the ECO's sign-off run. A full ``make signoff`` from a clean checkout
+therefore takes about eight hours at twelve routing threads on this machine, most of it in detailed routing.
+
 Release 1.0
 ===========
 

@@ -198,6 +198,20 @@ rebuild clears the nets beside them on its first attempt. Started again on route
    [INFO DRT-0199]   Number of violations = 4.
    [INFO DRT-0199]   Number of violations = 4.
    [INFO DRT-0199]   Number of violations = 0.
+
+The cause was found later on route-6's two databases, from the geometry and from the router's source, without a
+router run. The pin was not crowded: no new cell lies in the flop's row or the rows beside it (the nearest hold
+buffer is 0.54 µm away), and neither the kept ``BUFx24`` tree wires nor the padding touch it. On a routed database
+the router's first pass opens every tile of seven gcells (3.990 µm), and a kept net that has a wire end on a pin
+makes that pin a terminal of the tile on the wire's side, which keeps only its own access points. The SE net
+``net2945`` ended at x 143.640 µm (36 tiles) on the pin's M2 strap, which reaches 5 nm into the tile to its left,
+and the nearest access point lay 9 nm to the right. The round (commit 25a84c1) therefore clears, before its first
+pass, every kept net with a wire end or via on a standard cell's pin of its own net exactly on such an edge. On
+route-6 that is ``net2945`` alone, which the listed pin already clears, so the round cleared the same 569 nets
+when it ran again and gave ``5_2_route.odb`` byte for byte. The list stays for that reason. Register-file pins are
+left out of the rule, since four of them lie on tile edges in route-6 and did not stop the router. The edges of
+the router's later passes, which open only tiles with violations, are not covered; route-3's stopped pin
+(``u_apb.request_wdata[16]_reg/SE``) has a kept wire end on such an edge in route-6.
    [INFO DRT-0267] cpu time = 06:37:56, elapsed time = 00:40:24, memory = 16803.56 (MB), peak = 18607.45 (MB)
    eco: after, slow setup 42.3 ps, hold 24.5 ps; fast setup 253.0 ps, hold 8.8 ps, 0 router violations
 

@@ -192,6 +192,17 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 0
      - as signoff-4
      - 10,378
+   * - ``trunk-2``
+     - 4a0ebb7, ``make eco-trunk`` at 12 threads on route-6's finished database
+     - metal-only ECO on the clock trunk: five batches routed, the repair of the signal nets not converged
+       when this was written
+     - 73,955 (no cell changed)
+     - not timed
+     - not timed
+     - not timed
+     - no global route
+     - 267 after the batches (held wiring and obstructions), 83 after eight passes in the repair
+     - 10,378
 
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 
@@ -209,7 +220,8 @@ Records
   that is still below M6.
 - ``route_6.rst``: the run with the restitch fix and the port buffers, the round after routing and its pins
   without an access point, and the sign-off runs of the release database.
-- ``release.rst``: release 1.0 from route-6's finished database, its verdicts and what it leaves open, and the
-  earlier candidate of route-5.
+- ``release.rst``: release 1.0 from route-6's finished database, its verdicts and what it leaves open, the
+  earlier candidate of route-5, and the build of release 1.1 so far.
+- ``eco_trunk.rst``: the clock trunk ECO of release 1.1 (run ``trunk-2``), its method, figures and what failed.
 - ``signoff.csv``: the main figures of run ``signoff-6`` on route-6, written by ``signoff run --record``, against
   which the ``record`` check holds later runs.

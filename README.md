@@ -8,24 +8,29 @@ register-file macros, in an L-shaped outline around the core's L1 data-TLB.
 
 ![routed layout](doc/images/vdp_route.png)
 
-The picture is the finished database of run `route-6`, signal wiring on M2 to M7: predictor banks in the
-northwest, lane banks under the notch, the notch itself in purple.
+The picture is the finished database of run `route-6` (release 1.0), signal wiring on M2 to M7: predictor banks
+in the northwest, lane banks under the notch, the notch itself in purple.
 
 ## Status
 
-Release 1.0 is commit 3e881d8 with the finished database of run `route-6`. The block is not signed off, because
-one product rule is still missed: 525.4 µm of the clock trunk wire lies below M6 (`check_clock_layers`), after
-three attempts at its cause (`runs/route_5.rst`). Every check of the `signoff` command passes on route-6, and every
-other check of the project's own passes.
+Release 1.0 is commit 3e881d8 with the finished database of run `route-6` (`runs/release.rst`). Every check of the
+`signoff` command passes on it, but the block is not signed off, because one product rule is missed: 525.4 µm of
+clock trunk wire lies below M6 (`check_clock_layers`).
 
-Route-6 was built by `make signoff` in one clone of the repository, started again in the same folder as the round
-after routing was repaired, so that each stage was built by the commit that last changed its inputs; at commit
-fdc72ae every stage was kept (`runs/route_6.rst`). That make's whole sign-off run `signoff-5` ended SIGNOFF OPEN
-with 28 checks passed and only `record` open, since `runs/signoff.csv` still held route-1's figures. The run
-`signoff-6` (`signoff run --record`, commit 3abbd10) then recorded route-6's figures and ended SIGNOFF PASS with
-28 checks passed, and the release run `release-2` (`signoff run --release`, commit 3e881d8) ended SIGNOFF PASS with
-29 checks passed (`runs/release.rst`). The sign-off command's verdict is therefore a pass, but the design is
-not signed off while `check_clock_layers` fails.
+Release 1.1 is a metal-only ECO on that database that puts the trunk on M6 and M7 (`make eco-trunk`, run
+`trunk-2`, `runs/eco_trunk.rst`), and it is not finished. The 245 trunk nets with wire below M6 are routed again
+in five batches, with M2 to M5 obstructed outside a window round each of their pins and every other net's wiring
+held, and the 161 signal nets that the new trunk meets are then routed again round the held trunk. No cell
+is added, removed, resized or moved. With the batches' trunk wiring laid on a copy of the database,
+`check_clock_layers` reads 7.4 µm, at eleven places where the trunk drops to M4 or M5 to cross an M5 supply strap
+under an M8 strap; a further step tried on a copy brought that to 1.2 µm. The repair had left 83 violations after eight of its passes when this was written, so the make has not written the ECO's database yet. The ECO's database has
+therefore not been through the project's own checks or its sign-off configuration, `signoff/vdp_eco.toml`, whose
+`frozen` table holds it to release 1.0's cells, netlist, clock tree, pins and outline.
+
+The round after routing now clears, before its first router pass, every kept net that ends on a cell's pin
+exactly on an edge of the router's first-pass tiles: that was why route-6's round stopped on
+`u_verdict.s3_wait[37]_reg/SE` (`flow/scripts/eco.tcl`). The routing stages run at a fixed twelve threads. With
+both changes, the round ran again on route-6's routed database and gave its finished files byte for byte.
 
 RTL freeze is declared: the outline below is fixed, and an RTL change needs a reason from a report, a review or a
 failing test.
@@ -36,7 +41,8 @@ failing test.
 | notch (northeast) | 141.912 µm x 78.84 µm, 11,188 µm² |
 | core area over the L | 25,259 µm² |
 
-Figures below are from sign-off run `signoff-5` on route-6's finished database (commit fdc72ae) unless marked.
+Figures below are release 1.0's, from sign-off run `signoff-5` on route-6's finished database (commit fdc72ae) unless
+marked.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -57,7 +63,7 @@ Figures below are from sign-off run `signoff-5` on route-6's finished database (
 | placed instances | about 50,000 (planned) | 68,978 placed, 73,785 after global route, 73,955 after the round after routing | route-6; the composition is in the specification, section Sizing |
 | static IR drop, VDD and VSS | within 2.5% | 1.11% and 1.05% (4.87% and 6.12% with the kit's own register-file power added, a sensitivity) | signoff-5; sensitivity in `runs/route_6.rst` |
 | power, sustained workload, TT | reported | 49.16 mW, 22.4 mW of it the register files' estimate | signoff-5 |
-| clock trunk on M6 and M7 | no trunk wire below M6 | 525.4 µm below M6 (open; best 441.4 µm in route-5) | `check_clock_layers`, route-6 |
+| clock trunk on M6 and M7 | no trunk wire below M6 | 525.4 µm below M6 in release 1.0; 7.4 µm with the ECO's trunk wiring on an analysis copy (open) | `check_clock_layers`, route-6 and trunk-2 |
 | padding | no violation | none | `check_padding`, route-6 |
 | reserved tracks | no block shape on them | none | `check_reserved_tracks`, route-6 |
 | DRC | none beyond a stock block's | none | signoff-5 |
@@ -78,9 +84,11 @@ kit's views. `make model` also needs Debian's `rumur`.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through detailed placement, `signoff run --early` on the placed database, the floorplan check, the scan shift simulation on the placed netlist and the four-state reset check, each of the last two also on its bad input |
 | `make place` | synthesis, floorplan, power grid and placement into `build/vdp/` |
-| `make finish` | clock tree with the scan chains restitched by leaf net, global route with slew, setup and hold repair, detailed routing, the repair round on the routed database, fill, GDS and the routed picture |
-| `make views` | the hand-off views in `build/vdp/views/`: GDS, LEF abstract with the notch, Liberty at each corner, netlist, SPEF, SDC of both modes, the scan chain order, and the pin order of the three pin edges, checked against the committed order in `constraints/` |
-| `make signoff` | everything from a clean checkout to GDS and the views, the project's own checks, and the full sign-off run (about eleven hours in route-6: eight threads to global route, twelve after) |
+| `make finish` | release 1.0's database: clock tree with the scan chains restitched by leaf net, global route with slew, setup and hold repair, detailed routing, the repair round on the routed database, fill, GDS and the routed picture |
+| `make views` | the hand-off views of the ECO's database in `build/vdp/views/`: GDS, LEF abstract with the notch, Liberty at each corner, netlist, SPEF, SDC of both modes, the scan chain order, and the pin order of the three pin edges, checked against the committed order in `constraints/` |
+| `make eco-trunk` | release 1.1: the clock trunk ECO on the finished database, into `build/vdp/eco/`, one stage a step (`eco/eco.mk`) |
+| `make signoff` | everything from a clean checkout to release 1.0's database, the ECO on it, the views of the ECO's database, the project's own checks (those of the routed database on the ECO's) and the ECO's sign-off run (`signoff/vdp_eco.toml`); about eight hours at twelve routing threads, most of it in detailed routing; `runs/release.rst` gives each stage |
+| `make signoff-base` | release 1.0's database against `signoff/vdp.toml` |
 | `make views-compare` | each Liberty model against the block's own timing, one session a corner |
 | `make model` | the Murphi models of the ordering and replay rules (about six minutes) |
 
