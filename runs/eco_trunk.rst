@@ -95,11 +95,31 @@ The repair took the wires off the 161 signal nets and routed the block again wit
    [INFO DRT-0199]   Number of violations = 93.
    [INFO DRT-0199]   Number of violations = 83.
    [INFO DRT-0199]   Number of violations = 83.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
 
-The passes after the fifth keep few workers busy (a load of two to three on fifteen cores) and took about ten
+The passes from the sixth keep few workers busy (a load of two to three on fifteen cores) and took up to ten
 minutes each. Of the 93 markers that the fifth pass reported (``repair.drc.rpt-5.rpt``), 79 are between signal
 nets, mostly shorts and end-of-line spacing on M2 and M3, 10 between a signal net and the held trunk, and 4
-between a signal net and a supply shape. The repair had not finished when this record was written.
+between a signal net and a supply shape. The last marker stayed through four passes (``repair.drc.rpt-15.rpt``):
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:clknet_0_u_window.slot\[3\].lane\[5\].lane_clk net:net10054
+           bbox = (86.9610, 36.0960) - (87.0120, 36.1200) on Layer M4
+
+It is the held trunk's M4 landing inside the window of ``clkbuf_2_3__f_u_window.slot[3].lane[5].lane_clk/A``
+(the pin spans x 87.012 to 87.072, y 35.937 to 36.153) against ``net10054``, a signal net with no pin there, which
+the router could not take elsewhere. Since the trunk is held, the repair cannot move the other side, and it would
+have run on to its last pass without a change, so it was stopped during its sixteenth pass after 80 minutes, and
+no ECO database was written. Batch 1 had reported the same two nets, so ``net10054`` was among the 161 nets
+routed again, and the repair found no path for it clear of the trunk's landing.
 
 A further step, judged on a copy
 --------------------------------
@@ -139,7 +159,16 @@ What failed on the way
 Not run
 -------
 
-- The repair to the end, ``trunk_apply``, the ECO's GDS, its views and ``make views-compare``, the own checks on the
-  ECO's database and ``signoff run`` on ``signoff/vdp_eco.toml`` (``frozen`` among its checks). Insertion delay
-  and skew at each corner after the ECO are therefore not known yet.
+- ``trunk_apply``, the ECO's GDS, its views and ``make views-compare``, the own checks on the ECO's database and
+  ``signoff run`` on ``signoff/vdp_eco.toml`` (``frozen`` among its checks), since the repair did not end clean.
+  Insertion delay, skew and slack at each corner after the ECO are therefore not known.
 - The further step above as a stage of ``eco/eco.mk``.
+
+Next
+----
+
+- Let the repair release a held trunk net that a violation with a signal net names after a few passes, and route
+  it again in its windows round the rerouted neighbours, or route the repair's nets with the trunk's window areas
+  kept clear on M2 to M5, so that a trunk landing cannot be the only way through.
+- Make the further step a stage between the batches and the repair, and read the layout at the three crossings
+  it leaves (at x 81.3, 181.8 and 82.7 µm), where the supply stacks under the M8 straps leave no M6 or M7 track.

@@ -47,13 +47,14 @@ ECO's start are release 1.0's own.
      - 49 min
      - this build (846, 697, 816, 408 and 40 s of routing)
    * - ECO: repair, 12 threads
-     - not finished; 83 violations left after eight passes in about an hour
+     - stopped after 80 min, one violation left after 15 passes
      - this build
    * - views, own checks, sign-off
      - about 1 h 20 min
      - route-6's (17 min views, about an hour for the own checks and a sign-off run)
 
-The make has not reached the views or the ECO's sign-off run. A full ``make signoff`` from a clean checkout
+The make stopped at the repair (``runs/eco_trunk.rst``) and has not reached the ECO's database, its views or its
+sign-off run. A full ``make signoff`` from a clean checkout
 therefore takes about eight hours at twelve routing threads on this machine, most of it in detailed routing.
 
 Release 1.0

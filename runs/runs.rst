@@ -194,14 +194,14 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 10,378
    * - ``trunk-2``
      - 4a0ebb7, ``make eco-trunk`` at 12 threads on route-6's finished database
-     - metal-only ECO on the clock trunk: five batches routed, the repair of the signal nets not converged
-       when this was written
+     - metal-only ECO on the clock trunk: five batches routed; the repair of the signal nets stopped at one
+       violation after 15 passes, no ECO database
      - 73,955 (no cell changed)
      - not timed
      - not timed
      - not timed
      - no global route
-     - 267 after the batches (held wiring and obstructions), 83 after eight passes in the repair
+     - 267 after the batches (held wiring and obstructions), 1 after the repair's 15 passes
      - 10,378
 
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.

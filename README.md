@@ -20,12 +20,14 @@ clock trunk wire lies below M6 (`check_clock_layers`).
 Release 1.1 is a metal-only ECO on that database that puts the trunk on M6 and M7 (`make eco-trunk`, run
 `trunk-2`, `runs/eco_trunk.rst`), and it is not finished. The 245 trunk nets with wire below M6 are routed again
 in five batches, with M2 to M5 obstructed outside a window round each of their pins and every other net's wiring
-held, and the 161 signal nets that the new trunk meets are then routed again round the held trunk. No cell
-is added, removed, resized or moved. With the batches' trunk wiring laid on a copy of the database,
+held, and the 161 signal nets that the new trunk meets are then routed again round the held trunk. No cell is
+added, removed, resized or moved. With the batches' trunk wiring laid on a copy of the database,
 `check_clock_layers` reads 7.4 µm, at eleven places where the trunk drops to M4 or M5 to cross an M5 supply strap
-under an M8 strap; a further step tried on a copy brought that to 1.2 µm. The repair had left 83 violations after eight of its passes when this was written, so the make has not written the ECO's database yet. The ECO's database has
-therefore not been through the project's own checks or its sign-off configuration, `signoff/vdp_eco.toml`, whose
-`frozen` table holds it to release 1.0's cells, netlist, clock tree, pins and outline.
+under an M8 strap, and a further step tried on a copy brought that to 1.2 µm. The repair of the signal nets came
+down to one short between a held trunk landing and a signal net and stayed there, so it was stopped, and the make
+has not written the ECO's database. That database has therefore not been through the project's own checks or the
+ECO's sign-off configuration, `signoff/vdp_eco.toml`, whose `frozen` table holds it to release 1.0's cells,
+netlist, clock tree, pins and outline.
 
 The round after routing now clears, before its first router pass, every kept net that ends on a cell's pin
 exactly on an edge of the router's first-pass tiles: that was why route-6's round stopped on
