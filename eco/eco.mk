@@ -5,6 +5,7 @@ ECO_FINAL = $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_fin
 TRUNK = env NUM_THREADS=$(ROUTE_THREADS) TRUNK_DIR=$(ECO_BUILD) TRUNK_START=$(FLOW_BUILD)
 TRUNK_COMMON = $(CONFIG) $(RULES) eco/trunk.tcl
 TRUNK_BATCHES = $(ECO_BUILD)/batch_*.def
+TRUNK_FIX = $(ECO_BUILD)/fix.def $(ECO_BUILD)/fix.txt $(ECO_BUILD)/fix.drc.rpt $(ECO_BUILD)/fix_nets.txt $(ECO_BUILD)/fix_released.txt
 
 .PHONY: eco-trunk eco-checks signoff-base
 
@@ -28,12 +29,20 @@ eco-trunk: finish
 		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_batch_$$batch.log; \
 		earlier="$$earlier $(ECO_BUILD)/batch_$$batch.def"; \
 	done
-	$(STAGE) trunk_repair "$(ECO_BUILD)/repair.def $(ECO_BUILD)/repair.txt $(ECO_BUILD)/colliders.txt" \
-		"$(FLOW_BUILD)/6_final.def $(ECO_BUILD)/batches.txt $(TRUNK_BATCHES) $(ECO_BUILD)/batch_*.drc.rpt $(ECO_BUILD)/trunk_nets.txt $(ECO_BUILD)/guides_all.txt $(TRUNK_COMMON) eco/trunk_repair.tcl" \
+	$(STAGE) trunk_fix "$(TRUNK_FIX)" \
+		"$(ECO_BUILD)/hold.odb $(ECO_BUILD)/batches.txt $(TRUNK_BATCHES) $(ECO_BUILD)/windows.txt $(ECO_BUILD)/guides_all.txt $(ECO_BUILD)/trunk_nets.txt $(TRUNK_COMMON) eco/trunk_fix.tcl" \
+		$(TRUNK) $(OPENROAD) eco/trunk_fix.tcl
+	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_fix.log
+	$(STAGE) trunk_repair "$(ECO_BUILD)/repair.def $(ECO_BUILD)/repair.txt $(ECO_BUILD)/repair.drc.rpt $(ECO_BUILD)/colliders.txt" \
+		"$(FLOW_BUILD)/6_final.def $(ECO_BUILD)/batches.txt $(TRUNK_BATCHES) $(ECO_BUILD)/batch_*.drc.rpt $(TRUNK_FIX) $(ECO_BUILD)/trunk_nets.txt $(ECO_BUILD)/guides_all.txt $(TRUNK_COMMON) eco/trunk_repair.tcl" \
 		$(TRUNK) $(OPENROAD) eco/trunk_repair.tcl
 	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_repair.log
+	$(STAGE) trunk_polish "$(ECO_BUILD)/polish.def $(ECO_BUILD)/polish.txt $(ECO_BUILD)/polish_trunks.txt" \
+		"$(FLOW_BUILD)/6_final.def $(ECO_BUILD)/batches.txt $(TRUNK_BATCHES) $(TRUNK_FIX) $(ECO_BUILD)/repair.def $(ECO_BUILD)/repair.txt $(ECO_BUILD)/repair.drc.rpt $(ECO_BUILD)/trunk_nets.txt $(ECO_BUILD)/guides_all.txt $(TRUNK_COMMON) eco/trunk_polish.tcl" \
+		$(TRUNK) $(OPENROAD) eco/trunk_polish.tcl
+	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_polish.log
 	$(STAGE) trunk_apply "$(ECO_FINAL) $(ECO_BUILD)/rerouted.txt" \
-		"$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(ECO_BUILD)/batches.txt $(TRUNK_BATCHES) $(ECO_BUILD)/repair.def $(ECO_BUILD)/repair.txt $(ECO_BUILD)/trunk_nets.txt $(TRUNK_COMMON) eco/trunk_apply.tcl" \
+		"$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(ECO_BUILD)/batches.txt $(TRUNK_BATCHES) $(TRUNK_FIX) $(ECO_BUILD)/polish.def $(ECO_BUILD)/polish.txt $(ECO_BUILD)/polish_trunks.txt $(ECO_BUILD)/trunk_nets.txt $(TRUNK_COMMON) eco/trunk_apply.tcl" \
 		$(TRUNK) $(OPENROAD) eco/trunk_apply.tcl
 	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_apply.log
 	$(STAGE) eco_gds "$(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/layout.png" \

@@ -6,11 +6,18 @@ source eco/trunk.tcl
 # the new trunk wiring meets: they lose their wires and are routed again from their guides, and the
 # router mends whatever else is left round the held trunk. A first try took every signal net within a
 # layer's spacing of a new trunk shape, 3,443 nets, mostly where vias' enclosures were counted on both
-# layers.
+# layers. What is left after repair_passes passes goes to the polish.
+set repair_passes 20
 read_design $start_dir/6_final.def
 set block [ord::get_db_block]
 for {set colour 1} {$colour <= [batch_count]} {incr colour} {
     dict for {name entry} [def_net_entries $eco_dir/batch_$colour.def [batch_nets $colour]] {
+        lay_wire [find_net $name] $entry
+    }
+}
+set fix [read_list $eco_dir/fix_nets.txt]
+if {[llength $fix] > 0} {
+    dict for {name entry} [def_net_entries $eco_dir/fix.def $fix] {
         lay_wire [find_net $name] $entry
     }
 }
@@ -22,9 +29,21 @@ foreach name [read_list $eco_dir/trunk_nets.txt] {
 }
 
 set colliders {}
+foreach name [read_list $eco_dir/fix_released.txt] {
+    set net [find_net $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend colliders $name
+}
 set markers 0
+set reports {}
 for {set colour 1} {$colour <= [batch_count]} {incr colour} {
-    foreach line [read_list $eco_dir/batch_$colour.drc.rpt] {
+    lappend reports $eco_dir/batch_$colour.drc.rpt
+}
+lappend reports $eco_dir/fix.drc.rpt
+foreach report $reports {
+    foreach line [read_list $report] {
         if {![regexp {^\s*srcs:} $line]} {
             continue
         }
@@ -46,12 +65,13 @@ set file [open $eco_dir/colliders.txt w]
 puts $file [join $colliders \n]
 close $file
 puts "clock_trunk: $held trunk nets held, $markers batch violations,\
-[llength $colliders] signal nets named there to route again"
+[llength $colliders] signal nets named there or left out by the fix to route again"
 
 read_guides $eco_dir/guides_all.txt
 apply_clock_layers
 set begin [clock seconds]
-detailed_route -output_drc $eco_dir/repair.drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $eco_dir/repair.drc.rpt -drc_report_iter_step 5 -droute_end_iter $repair_passes \
+    -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "clock_trunk: repair routed in [expr {[clock seconds] - $begin}] s with $violations violations"
 write_def $eco_dir/repair.def
