@@ -5,7 +5,7 @@ ECO_FINAL = $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_fin
 TRUNK = env NUM_THREADS=$(ROUTE_THREADS) TRUNK_DIR=$(ECO_BUILD) TRUNK_START=$(FLOW_BUILD)
 TRUNK_COMMON = $(CONFIG) $(RULES) eco/trunk.tcl
 TRUNK_BATCHES = $(ECO_BUILD)/batch_*.def
-TRUNK_FIX = $(ECO_BUILD)/fix.def $(ECO_BUILD)/fix.txt $(ECO_BUILD)/fix.drc.rpt $(ECO_BUILD)/fix_nets.txt $(ECO_BUILD)/fix_released.txt
+TRUNK_FIX = $(ECO_BUILD)/fix_* eco/trunk_fixes.tcl
 
 .PHONY: eco-trunk eco-checks signoff-base
 
@@ -29,10 +29,19 @@ eco-trunk: finish
 		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_batch_$$batch.log; \
 		earlier="$$earlier $(ECO_BUILD)/batch_$$batch.def"; \
 	done
-	$(STAGE) trunk_fix "$(TRUNK_FIX)" \
+	$(STAGE) trunk_fix "$(ECO_BUILD)/fix_nets.txt $(ECO_BUILD)/fix_released.txt" \
 		"$(ECO_BUILD)/hold.odb $(ECO_BUILD)/batches.txt $(TRUNK_BATCHES) $(ECO_BUILD)/windows.txt $(ECO_BUILD)/guides_all.txt $(ECO_BUILD)/trunk_nets.txt $(TRUNK_COMMON) eco/trunk_fix.tcl" \
 		$(TRUNK) $(OPENROAD) eco/trunk_fix.tcl
 	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_fix.log
+	@rounds=$$(awk '{ if ($$1 > n) n = $$1 } END { print n + 0 }' $(ECO_BUILD)/fix_nets.txt); \
+	earlier=""; \
+	for round in $$(seq 1 $$rounds); do \
+		$(STAGE) trunk_fix_$$round "$(ECO_BUILD)/fix_$$round.def $(ECO_BUILD)/fix_$$round.txt $(ECO_BUILD)/fix_$$round.drc.rpt" \
+			"$(ECO_BUILD)/hold.odb $(ECO_BUILD)/batches.txt $(TRUNK_BATCHES) $(ECO_BUILD)/windows.txt $(ECO_BUILD)/fix_nets.txt $(ECO_BUILD)/fix_released.txt $(ECO_BUILD)/guides_fix_$$round.txt $$earlier $(TRUNK_COMMON) eco/trunk_fixes.tcl eco/trunk_fix_route.tcl" \
+			$(TRUNK) TRUNK_FIX_ROUND=$$round $(OPENROAD) eco/trunk_fix_route.tcl || exit 1; \
+		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_fix_$$round.log; \
+		earlier="$$earlier $(ECO_BUILD)/fix_$$round.def"; \
+	done
 	$(STAGE) trunk_repair "$(ECO_BUILD)/repair.def $(ECO_BUILD)/repair.txt $(ECO_BUILD)/repair.drc.rpt $(ECO_BUILD)/colliders.txt" \
 		"$(FLOW_BUILD)/6_final.def $(ECO_BUILD)/batches.txt $(TRUNK_BATCHES) $(ECO_BUILD)/batch_*.drc.rpt $(TRUNK_FIX) $(ECO_BUILD)/trunk_nets.txt $(ECO_BUILD)/guides_all.txt $(TRUNK_COMMON) eco/trunk_repair.tcl" \
 		$(TRUNK) $(OPENROAD) eco/trunk_repair.tcl

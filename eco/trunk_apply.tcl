@@ -1,4 +1,5 @@
 source eco/trunk.tcl
+source eco/trunk_fixes.tcl
 
 # the ECO database
 # The start database with the rerouted trunk nets' wiring laid from each batch's result, the fix's or
@@ -18,11 +19,9 @@ for {set colour 1} {$colour <= [batch_count]} {incr colour} {
         incr laid
     }
 }
-set fix [read_list $eco_dir/fix_nets.txt]
-if {[llength $fix] > 0} {
-    dict for {name entry} [def_net_entries $eco_dir/fix.def $fix] {
-        lay_wire [find_net $name] $entry
-    }
+set fix [fix_entries]
+dict for {name entry} $fix {
+    lay_wire [find_net $name] $entry
 }
 set polished [read_list $eco_dir/polish_trunks.txt]
 if {[llength $polished] > 0} {
@@ -30,7 +29,7 @@ if {[llength $polished] > 0} {
         lay_wire [find_net $name] $entry
     }
 }
-puts "clock_trunk: $laid trunk nets laid from [batch_count] batches, [llength $fix] of them again from the fix,\
+puts "clock_trunk: $laid trunk nets laid from [batch_count] batches, [dict size $fix] of them again from the fix,\
 [llength $polished] trunk nets from the polish"
 
 # the signal nets whose paths after the polish differ from the start's, compared as sorted lists

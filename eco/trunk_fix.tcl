@@ -3,9 +3,9 @@ source eco/trunk.tcl
 # crossings at the supply straps
 # Where a batch's trunk wire still drops below M6 away from its pins, it is crossing an M5 strap under an
 # M8 strap, and held signal wiring takes the few M6 tracks that the strap's stacks and the reserved tracks
-# leave there. Those nets are routed once more as a batch of their own, with every held signal net that
-# has M6 or M7 wiring within fix_reach_um of such a wire left out, for the repair to route again. A reach
-# of 4 um left the same wire below M6 as 2 um.
+# leave there. Those nets are routed once more, in rounds of their own (trunk_fix_route.tcl), with every
+# held signal net that has M6 or M7 wiring within fix_reach_um of such a wire left out, for the repair to
+# route again. A reach of 4 um left the same wire below M6 as 2 um.
 set fix_reach_um 2.0
 set stub_reach_um 1.0
 read_db $eco_dir/hold.odb
@@ -41,16 +41,10 @@ for {set colour 1} {$colour <= [batch_count]} {incr colour} {
             }
         }
         if {$low} {
-            odb::dbWire_destroy [$net getWire]
             lappend fix $name
-        } else {
-            hold_net $net
         }
     }
 }
-set file [open $eco_dir/fix_nets.txt w]
-puts $file [join $fix \n]
-close $file
 puts "clock_trunk: [llength $fix] trunk nets with [llength $boxes] wires below M6 outside their pin stubs"
 
 set released {}
@@ -110,17 +104,71 @@ puts $file [join $released \n]
 close $file
 puts "clock_trunk: [llength $released] held signal nets with M6 or M7 wiring within $fix_reach_um um left out"
 
-# the nets' guides and windows, as for a batch
-set violations 0
-if {[llength $fix] > 0} {
-    foreach name $fix {
-        set in_fix($name) 1
+# rounds
+# Every window of a round's nets is open on M2 to M5 to every net of that round, so a net whose pins'
+# box, grown by round_reach_um, meets another's window goes to another round. Routed together, two such
+# nets had dropped to M5 inside each other's windows at a strap.
+set round_reach_um 2.0
+set grow [um_to_dbu $round_reach_um]
+foreach name $fix {
+    set windows($name) {}
+    set in_fix($name) 1
+}
+foreach line [read_list $eco_dir/windows.txt] {
+    regexp {^(\S+) (.*)$} $line -> name window
+    if {[info exists in_fix($name)]} {
+        lappend windows($name) $window
     }
-    set input [open $eco_dir/guides_all.txt]
-    set output [open $eco_dir/guides_fix.txt w]
+}
+foreach name $fix {
+    set pins [pin_windows [find_net $name] 0]
+    set x1 [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 0}]]
+    set y1 [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
+    set x2 [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 2}]]
+    set y2 [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 3}]]
+    set span($name) [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+}
+proc meets {box windows} {
+    lassign $box x1 y1 x2 y2
+    foreach window $windows {
+        lassign $window u1 v1 u2 v2
+        if {$x1 < $u2 && $u1 < $x2 && $y1 < $v2 && $v1 < $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+set rounds 0
+foreach name $fix {
+    set used {}
+    foreach other $fix {
+        if {[info exists round($other)]
+                && ([meets $span($name) $windows($other)] || [meets $span($other) $windows($name)])} {
+            lappend used $round($other)
+        }
+    }
+    set number 1
+    while {$number in $used} {
+        incr number
+    }
+    set round($name) $number
+    set rounds [expr {max($rounds, $number)}]
+}
+set file [open $eco_dir/fix_nets.txt w]
+foreach name $fix {
+    puts $file "$round($name) $name"
+}
+close $file
+
+# each round's guides
+set input [open $eco_dir/guides_all.txt]
+set guides [read $input]
+close $input
+for {set number 1} {$number <= $rounds} {incr number} {
+    set output [open $eco_dir/guides_fix_$number.txt w]
     set copy 0
-    while {[gets $input line] >= 0} {
-        if {!$copy && [info exists in_fix($line)]} {
+    foreach line [split $guides \n] {
+        if {!$copy && [info exists round($line)] && $round($line) == $number} {
             set copy 1
         }
         if {$copy} {
@@ -130,62 +178,6 @@ if {[llength $fix] > 0} {
             }
         }
     }
-    close $input
     close $output
-    read_guides $eco_dir/guides_fix.txt
-
-    set windows {}
-    foreach line [read_list $eco_dir/windows.txt] {
-        regexp {^(\S+) (.*)$} $line -> name window
-        if {[info exists in_fix($name)]} {
-            lappend windows $window
-        }
-    }
-    set die [$block getDieArea]
-    set bands [list [$die yMin] [$die yMax]]
-    foreach window $windows {
-        lappend bands [lindex $window 1] [lindex $window 3]
-    }
-    set bands [lsort -integer -unique $bands]
-    set layers [lmap name $window_layers {$tech findLayer $name}]
-    for {set i 0} {$i < [llength $bands] - 1} {incr i} {
-        set low [lindex $bands $i]
-        set high [lindex $bands [expr {$i + 1}]]
-        set spans {}
-        foreach window $windows {
-            lassign $window x1 y1 x2 y2
-            if {$y1 < $high && $y2 > $low} {
-                lappend spans [list $x1 $x2]
-            }
-        }
-        set x [$die xMin]
-        foreach span [lsort -integer -index 0 $spans] {
-            lassign $span x1 x2
-            if {$x1 > $x} {
-                foreach layer $layers {
-                    odb::dbObstruction_create $block $layer $x $low $x1 $high
-                }
-            }
-            set x [expr {max($x, $x2)}]
-        }
-        if {$x < [$die xMax]} {
-            foreach layer $layers {
-                odb::dbObstruction_create $block $layer $x $low [$die xMax] $high
-            }
-        }
-    }
-
-    apply_clock_layers
-    set begin [clock seconds]
-    detailed_route -output_drc $eco_dir/fix.drc.rpt -droute_end_iter $batch_passes -verbose 1
-    set violations [drt::detailed_route_num_drvs]
-    puts "clock_trunk: [llength $fix] nets routed again in [expr {[clock seconds] - $begin}] s with\
-$violations violations"
-    write_def $eco_dir/fix.def
-} else {
-    close [open $eco_dir/fix.drc.rpt w]
-    close [open $eco_dir/fix.def w]
 }
-set file [open $eco_dir/fix.txt w]
-puts $file "violations $violations"
-close $file
+puts "clock_trunk: the fix routes them in $rounds rounds"

@@ -1,4 +1,5 @@
 source eco/trunk.tcl
+source eco/trunk_fixes.tcl
 
 # polish
 # A marker between a held trunk net and a signal net can outlast every pass of the repair, because the
@@ -28,9 +29,9 @@ foreach name [read_list $eco_dir/trunk_nets.txt] {
 
 # a released trunk net gets the wiring that the repair held: its batch's, the fix's or the start's
 proc trunk_entry {name} {
-    set fix [read_list $::eco_dir/fix_nets.txt]
-    if {$name in $fix} {
-        return [dict get [def_net_entries $::eco_dir/fix.def [list $name]] $name]
+    set fix [fix_entries]
+    if {[dict exists $fix $name]} {
+        return [dict get $fix $name]
     }
     for {set colour 1} {$colour <= [batch_count]} {incr colour} {
         if {$name in [batch_nets $colour]} {

@@ -1,4 +1,5 @@
 source eco/trunk.tcl
+source eco/trunk_fixes.tcl
 
 # repair
 # A session from the start DEF with every wire in place. The rerouted trunk nets are laid from the
@@ -15,11 +16,8 @@ for {set colour 1} {$colour <= [batch_count]} {incr colour} {
         lay_wire [find_net $name] $entry
     }
 }
-set fix [read_list $eco_dir/fix_nets.txt]
-if {[llength $fix] > 0} {
-    dict for {name entry} [def_net_entries $eco_dir/fix.def $fix] {
-        lay_wire [find_net $name] $entry
-    }
+dict for {name entry} [fix_entries] {
+    lay_wire [find_net $name] $entry
 }
 set held 0
 foreach name [read_list $eco_dir/trunk_nets.txt] {
@@ -41,7 +39,9 @@ set reports {}
 for {set colour 1} {$colour <= [batch_count]} {incr colour} {
     lappend reports $eco_dir/batch_$colour.drc.rpt
 }
-lappend reports $eco_dir/fix.drc.rpt
+for {set round 1} {$round <= [fix_rounds]} {incr round} {
+    lappend reports $eco_dir/fix_$round.drc.rpt
+}
 foreach report $reports {
     foreach line [read_list $report] {
         if {![regexp {^\s*srcs:} $line]} {
