@@ -25,7 +25,7 @@ dict for {name entry} $fix {
 }
 set polished [read_list $eco_dir/polish_trunks.txt]
 if {[llength $polished] > 0} {
-    dict for {name entry} [def_net_entries $eco_dir/polish.def $polished] {
+    dict for {name entry} [def_net_entries $eco_dir/polish_route.def $polished] {
         lay_wire [find_net $name] $entry
     }
 }

@@ -1,19 +1,15 @@
 source eco/trunk.tcl
-source eco/trunk_fixes.tcl
 
-# polish
-# A marker between a held trunk net and a signal net can outlast every pass of the repair, because the
-# router may move only the signal net (trunk-2: a trunk's M4 landing at a buffer's pin against a signal
-# net passing by). A session from the repair's DEF releases the trunk nets that the repair's last markers
-# name, so that they are routed wires again, takes the wires off the signal nets named there, and routes
-# once more. Every other trunk net stays held.
+# polish, signal side
+# A session from the repair's DEF with the polished trunk wiring laid and every trunk net held. The signal
+# nets that the repair's last markers or the trunk side's markers name lose their wires and are routed
+# once more.
 set polish_passes 20
 set file [open $eco_dir/repair.txt]
 set violations [lindex [read $file] 1]
 close $file
 if {$violations == 0} {
     file copy -force $eco_dir/repair.def $eco_dir/polish.def
-    close [open $eco_dir/polish_trunks.txt w]
     set file [open $eco_dir/polish.txt w]
     puts $file "violations 0"
     close $file
@@ -26,44 +22,31 @@ set block [ord::get_db_block]
 foreach name [read_list $eco_dir/trunk_nets.txt] {
     set trunk($name) 1
 }
-
-# a released trunk net gets the wiring that the repair held: its batch's, the fix's or the start's
-proc trunk_entry {name} {
-    set fix [fix_entries]
-    if {[dict exists $fix $name]} {
-        return [dict get $fix $name]
-    }
-    for {set colour 1} {$colour <= [batch_count]} {incr colour} {
-        if {$name in [batch_nets $colour]} {
-            return [dict get [def_net_entries $::eco_dir/batch_$colour.def [list $name]] $name]
+set trunks [read_list $eco_dir/polish_trunks.txt]
+if {[llength $trunks] > 0} {
+    dict for {name entry} [def_net_entries $eco_dir/polish_route.def $trunks] {
+        set net [find_net $name]
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
         }
+        $net clearSpecial
+        lay_wire $net $entry
+        hold_net $net
     }
-    return [dict get [def_net_entries $::start_dir/6_final.def [list $name]] $name]
 }
 
-set trunks {}
 set signals {}
-foreach line [read_list $eco_dir/repair.drc.rpt] {
-    if {![regexp {^\s*srcs:} $line]} {
-        continue
-    }
-    foreach source [regexp -all -inline {net:\S+} $line] {
-        set name [string range $source 4 end]
-        if {$name in {VDD VSS} || $name in $trunks || $name in $signals} {
+foreach report [list $eco_dir/repair.drc.rpt $eco_dir/polish_route.drc.rpt] {
+    foreach line [read_list $report] {
+        if {![regexp {^\s*srcs:} $line]} {
             continue
         }
-        set net [find_net $name]
-        if {[info exists trunk($name)]} {
-            foreach swire [$net getSWires] {
-                odb::dbSWire_destroy $swire
+        foreach source [regexp -all -inline {net:\S+} $line] {
+            set name [string range $source 4 end]
+            if {$name in {VDD VSS} || [info exists trunk($name)] || $name in $signals} {
+                continue
             }
-            $net clearSpecial
-            foreach iterm [$net getITerms] {
-                $iterm clearSpecial
-            }
-            lay_wire $net [trunk_entry $name]
-            lappend trunks $name
-        } else {
+            set net [find_net $name]
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
@@ -71,14 +54,8 @@ foreach line [read_list $eco_dir/repair.drc.rpt] {
         }
     }
 }
-if {[llength $trunks] + [llength $signals] == 0} {
-    error "clock_trunk: the repair's $violations violations name no signal or trunk net"
-}
-set file [open $eco_dir/polish_trunks.txt w]
-puts $file [join $trunks \n]
-close $file
-puts "clock_trunk: $violations violations after the repair, [llength $trunks] trunk nets released and\
-[llength $signals] signal nets to route again: [concat $trunks $signals]"
+puts "clock_trunk: $violations violations after the repair, [llength $trunks] trunk nets routed again,\
+[llength $signals] signal nets to route again: $signals"
 
 read_guides $eco_dir/guides_all.txt
 apply_clock_layers
