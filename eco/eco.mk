@@ -61,6 +61,8 @@ eco-trunk: finish
 	$(STAGE) eco_gds "$(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/layout.png" \
 		"$(ECO_BUILD)/6_final.def $(CONFIG) flow/scripts/finish.tcl" \
 		env FLOW_BUILD=$(ECO_BUILD) FINISH_STEP=gds $(OPENROAD) flow/scripts/finish.tcl
+	$(STAGE) eco_image "$(ECO_BUILD)/reports/route.png" "$(ECO_BUILD)/6_final.odb flow/scripts/layout_image.tcl" \
+		env FLOW_BUILD=$(ECO_BUILD) $(GUI) -exit flow/scripts/layout_image.tcl
 	$(STAGE) eco_chains "$(ECO_BUILD)/scan_chains_cts.txt" "$(FLOW_BUILD)/scan_chains_cts.txt" \
 		cp $(FLOW_BUILD)/scan_chains_cts.txt $(ECO_BUILD)/scan_chains_cts.txt
 

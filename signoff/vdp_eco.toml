@@ -14,5 +14,5 @@ gds = "$final/6_final.gds"
 [frozen]
 start = "build/vdp/6_final.odb"
 keep = ["ports", "netlist", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "a metal-only ECO: the clock trunk nets with wire below M6 are routed again on M6 and M7, and only their wiring and that of the nets they displace changes"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only ECO: the clock trunk nets with wire below M6 are routed again on M6 and M7, and only their wiring and that of the nets they displace changes, on M1 to M7; the supply layers above, listed here, stay as they were"
