@@ -54,10 +54,14 @@ eco-trunk: finish
 		"$(ECO_BUILD)/repair.def $(ECO_BUILD)/repair.txt $(ECO_BUILD)/repair.drc.rpt $(ECO_BUILD)/polish_trunks.txt $(ECO_BUILD)/polish_route.def $(ECO_BUILD)/polish_route.drc.rpt $(ECO_BUILD)/trunk_nets.txt $(ECO_BUILD)/guides_all.txt $(TRUNK_COMMON) eco/trunk_polish.tcl" \
 		$(TRUNK) $(OPENROAD) eco/trunk_polish.tcl
 	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_polish.log
-	$(STAGE) trunk_apply "$(ECO_FINAL) $(ECO_BUILD)/rerouted.txt" \
+	$(STAGE) trunk_apply "$(ECO_BUILD)/apply.odb $(ECO_BUILD)/rerouted.txt" \
 		"$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(ECO_BUILD)/batches.txt $(TRUNK_BATCHES) $(TRUNK_FIX) $(ECO_BUILD)/polish.def $(ECO_BUILD)/polish.txt $(ECO_BUILD)/polish_trunks.txt $(ECO_BUILD)/polish_route.def $(ECO_BUILD)/trunk_nets.txt $(TRUNK_COMMON) eco/trunk_apply.tcl" \
 		$(TRUNK) $(OPENROAD) eco/trunk_apply.tcl
 	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_apply.log
+	$(STAGE) trunk_final "$(ECO_FINAL)" \
+		"$(ECO_BUILD)/apply.odb $(ECO_BUILD)/guides_all.txt $(TRUNK_COMMON) eco/trunk_final.tcl" \
+		$(TRUNK) $(OPENROAD) eco/trunk_final.tcl
+	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_final.log
 	$(STAGE) eco_gds "$(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/layout.png" \
 		"$(ECO_BUILD)/6_final.def $(CONFIG) flow/scripts/finish.tcl" \
 		env FLOW_BUILD=$(ECO_BUILD) FINISH_STEP=gds $(OPENROAD) flow/scripts/finish.tcl

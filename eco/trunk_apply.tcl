@@ -66,19 +66,4 @@ puts $file [join $rerouted \n]
 close $file
 puts "clock_trunk: [llength $rerouted] signal nets laid from the polish, with wiring before or after on\
 [lsort [dict keys $layers]]"
-write_db $eco_dir/6_final.odb
-write_def $eco_dir/6_final.def
-set physical {}
-foreach inst [$block getInsts] {
-    set signal 0
-    foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} {
-            set signal 1
-            break
-        }
-    }
-    if {!$signal} {
-        lappend physical [[$inst getMaster] getName]
-    }
-}
-write_verilog -remove_cells [lsort -unique $physical] $eco_dir/6_final.v
+write_db $eco_dir/apply.odb
