@@ -70,7 +70,8 @@ eco: finish
 # the project's own checks of the rules and targets that sign-off does not measure
 ROUTE_CHECKS = clock_layers padding reserved_tracks skew vt
 route-checks:
-	@status=0; \
+	@mkdir -p $(FLOW_BUILD)/logs; \
+	status=0; \
 	for check in $(ROUTE_CHECKS); do \
 		$(OPENROAD) scripts/check_$$check.tcl > $(FLOW_BUILD)/logs/check_$$check.log 2>&1; \
 		result=$$?; \
