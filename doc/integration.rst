@@ -4,16 +4,18 @@ Integration notes
 The VDP is delivered as a hard block for the core's floorplan. It sits next to the LSU with its notch around the
 L1 data-TLB macro, which takes the northeast corner of the block's bounding box.
 
-Release 1.0 hands over the finished database of run ``route-6``, on which the whole sign-off run ``signoff-5``
-was made (``runs/route_6.rst`` and ``runs/release.rst``). The block is not signed off, because 525.4 µm of its
-clock trunk wire lies below M6 against the rule that trunks route on M6 and M7 only. Every check of the ``signoff``
-command passes on it. Figures below name the run they come from, and those marked ``route-1``
-come from the first routed database. Geometry that the frozen outline and the scripts fix is marked "fixed".
+Release 1.1 hands over the ECO's finished database of run ``trunk-5``: release 1.0's database (run ``route-6``)
+with its clock trunk moved to M6 and M7 by a metal-only ECO, on which the sign-off runs ``signoff-8`` and
+``release-3`` were made (``runs/eco_trunk.rst`` and ``runs/release.rst``). No cell, pin or port changed, so the
+outline, the abstract's pins and the port budgets are release 1.0's. Every check of the ``signoff`` command passes
+on it, but 15.2 µm of its clock trunk wire still lies below M6 against the rule that trunks route on M6 and M7 only
+(525.4 µm in release 1.0). Figures below name the run they come from, and those marked ``route-1`` come from the
+first routed database. Geometry that the frozen outline and the scripts fix is marked "fixed".
 
 Views
 -----
 
-``make views`` builds the views into ``build/vdp/views/`` from the finished database. ``make view-files`` writes
+``make views`` builds the views into ``build/vdp/views/`` from the ECO's finished database. ``make view-files`` writes
 them alone, and with ``VIEWS_SOURCE`` naming another build's folder it reads that build's finished database and
 writes into ``FLOW_BUILD``.
 
@@ -48,7 +50,7 @@ writes into ``FLOW_BUILD``.
        order in ``constraints/pins_west.txt``, ``pins_east.txt`` and ``pins_south.txt``, which the floorplan
        places
 
-The views of release 1.0 are written from route-6's finished database. Their sizes and their comparison with the
+The views of release 1.1 are written from trunk-5's finished database, those of release 1.0 from route-6's. Their sizes and their comparison with the
 block's own timing are in ``runs/views.rst``.
 
 Reading the Liberty models
@@ -185,8 +187,8 @@ change before it. The sign-off models each input's driver as ``BUFx4_ASAP7_75t_L
    * - interface
      - budget
      - left inside the block at 1.25 ns
-     - worst setup slack, SS (signoff-5)
-     - worst hold slack, FF (signoff-5)
+     - worst setup slack, SS (signoff-5, release 1.0)
+     - worst hold slack, FF (signoff-5, release 1.0)
    * - ``agu_*`` in
      - 500 ps
      - 750 ps less 40 ps of uncertainty and the setup time
@@ -239,48 +241,54 @@ change before it. The sign-off models each input's driver as ``BUFx4_ASAP7_75t_L
      - +19 ps in, +44 ps out
 
 Each slack is the worst of the endpoints whose worst path starts or ends at one of the interface's ports, in
-sign-off's reports of ``func`` (``shift`` for the scan ports). Every port budget is met at both corners.
+sign-off's reports of ``func`` (``shift`` for the scan ports). Every port budget is met at both corners. The slacks by port
+were not taken again on release 1.1, whose worst setup at SS and worst hold at FF over the whole block are 0.4 ps
+and 0.7 ps lower than release 1.0's (signoff-8).
 
 Clocks
 ------
 
 ``clk`` and ``apb_clk`` are asynchronous. Each is balanced inside the block from its pin on the south edge, and the
-port registers on the west and east edges lie within 34 ps (SS), 26 ps (TT) and 21 ps (FF) of the mean arrival
-of ``clk`` (signoff-5).
+port registers on the west and east edges lie within 33 ps (SS), 25 ps (TT) and 20 ps (FF) of the mean arrival
+of ``clk`` (signoff-8).
 
 .. list-table::
    :header-rows: 1
    :widths: 10 24 24 22 20
 
    * - corner
-     - ``clk`` mean, from the pin (route-6)
-     - ``clk`` registers, earliest and latest; Liberty clock tree path (route-6)
-     - ``clk`` mean with the modelled driver (signoff-5)
-     - ``apb_clk`` mean, from the pin (route-6)
+     - ``clk`` mean, from the pin (trunk-5)
+     - ``clk`` registers, earliest and latest; Liberty clock tree path (trunk-5)
+     - ``clk`` mean with the modelled driver (signoff-8)
+     - ``apb_clk`` mean, from the pin (trunk-5)
    * - SS
-     - 308 ps
-     - 272 to 336 ps; 265 to 344 ps
-     - 339 ps
+     - 311 ps
+     - 276 to 338 ps; 269 to 347 ps
+     - 342 ps
      - 111 ps
    * - TT
-     - 235 ps
-     - 208 to 255 ps; 203 to 261 ps
-     - 254 ps
+     - 237 ps
+     - 211 to 259 ps; 206 to 265 ps
+     - 257 ps
      - 83 ps
    * - FF
-     - 193 ps
-     - 170 to 210 ps; 167 to 215 ps
-     - 206 ps
+     - 195 ps
+     - 172 to 214 ps; 169 to 218 ps
+     - 208 ps
      - 67 ps
 
+The clock trunk ECO of release 1.1 made each mean 2 to 3 ps later than release 1.0's (308, 235 and 193 ps from the
+pin, route-6), and moved the earliest and latest registers by as much.
+
 Since the budgets count from the block's mean arrival, the core's tree has to clock the registers at the other end
-of each port as if the block's ``clk`` pin fed a sink 308 ps (SS), 235 ps (TT) and 193 ps (FF) deep, measured from
+of each port as if the block's ``clk`` pin fed a sink 311 ps (SS), 237 ps (TT) and 195 ps (FF) deep, measured from
 the pin, after the core's own driver. The Liberty models carry the earliest and latest register, not the mean, and
-a tree that balances to their latest register misses the mean by 36 ps (SS), 26 ps (TT) and 22 ps (FF). Any
+a tree that balances to their latest register misses the mean by 36 ps (SS), 27 ps (TT) and 23 ps (FF). Any
 difference between the core's arrival at its interface registers and that depth comes out of the core's share of
 the port budgets at setup, and out of the minimum delay of 0 at hold, where the block leaves 11 to 103 ps at FF
-(signoff-5). ``apb_clk`` has the same rule with 111 ps, 83 ps and 67 ps, inside the wide APB budgets but with
-14 ps of hold left at the APB inputs at FF.
+(signoff-5, before the ECO, which lowered the block's worst hold at FF by 0.7 ps). ``apb_clk`` has the same rule
+with 111 ps, 83 ps and 67 ps, inside the wide APB budgets but with 14 ps of hold left at the APB inputs at FF
+(signoff-5).
 
 The depth grows by a factor of 1.6 from FF to SS. Where the core's tree scales otherwise, the balance holds at
 one corner only, and the rest of the range has to fit inside those budgets.

@@ -1,10 +1,12 @@
 Clock trunk ECO
 ===============
 
-Run ``trunk-2`` puts the clock trunk of release 1.0 on M6 and M7 by a metal-only ECO on route-6's finished
-database. It is ``make eco-trunk`` in a copy of route-6's clone, so that every stage of release 1.0 was kept
-from route-6 with its stamp, and the round after routing, whose script changed (below), ran again and gave
-``5_2_route.odb`` and every finished file byte for byte as before.
+Release 1.1 puts the clock trunk of release 1.0 on M6 and M7 by a metal-only ECO on route-6's finished
+database. Run ``trunk-5`` made the ECO's database. It is ``make eco-trunk`` in a copy of route-6's clone, so
+that every stage of release 1.0 was kept from route-6 with its stamp. The round after routing, whose script
+changed (``runs/route_6.rst``), ran again and gave ``5_2_route.odb`` and every finished file byte for byte as
+before. The runs ``trunk-2`` to ``trunk-4`` came first in copies of the same folder, and every stage that they
+share with ``trunk-5`` was kept from them with its stamp.
 
 The rule
 --------
@@ -39,15 +41,26 @@ the signal nets that their new wiring meets. Each step is a stage of ``eco/eco.m
    ``trunk-windows``, ``runs/route_5.rst``).
 #. ``trunk_batch_N`` routes one batch with M2 to M5 obstructed outside its windows and every earlier batch held,
    for at most eight passes, from the nets' own guides of the start database.
-#. ``trunk_repair`` reads the start DEF again, lays the batches' wiring, holds all 1,015 trunk nets, takes the
-   wires off the signal nets that the batches' violations name, and routes the design again with the guides of
-   the start database.
-#. ``trunk_apply`` lays the 245 nets' wiring and that of every net whose paths the repair changed into a copy of
-   the start database, and writes ``build/vdp/eco/6_final.odb``, its DEF and netlist. ``eco_gds`` streams the GDS
-   as ``make finish`` does.
+#. ``trunk_fix`` lays the batches' wiring and finds the nets that still have wire below M6 outside their pin stubs,
+   by the check's own rule. It leaves out every held signal net with M6 or M7 wiring within 2 µm of such a wire,
+   and sorts the nets into rounds, so that no net's pin box grown by 2 µm meets a window of another net of the
+   same round. ``trunk_fix_N`` routes round N as a batch, with the left-out signal nets unrouted.
+#. ``trunk_repair`` reads the start DEF again, lays the batches' and the fix's wiring, holds all 1,015 trunk nets,
+   takes the wires off the signal nets that the batches' and the fix's violations name and those that the fix
+   left out, and routes the design again with the guides of the start database, for at most 20 passes.
+#. ``trunk_polish_route`` reads the repair's DEF when violations are left and routes the trunk nets that the last
+   markers name again alone, with every signal net held as the repair left it and M2 to M5 obstructed outside a
+   0.5 µm window round each of their pins. ``trunk_polish`` then lays that wiring, holds every trunk net, takes the
+   wires off the signal nets that the markers name, and routes for at most 20 passes.
+#. ``trunk_apply`` lays the trunk nets' new wiring and that of every signal net whose paths the polish's DEF
+   changed into a copy of the start database (``apply.odb``).
+#. ``trunk_final`` routes that database once more for at most ten passes, with every net a routed net again, and
+   writes ``build/vdp/eco/6_final.odb``, its DEF and netlist. ``eco_gds`` streams the GDS as ``make finish``
+   does, and ``eco_image`` draws the picture.
 
 The routing stages run at twelve threads, the count that the Makefile pins for every stage that runs the detailed
-router.
+router. The batches of the released database are ``trunk-2``'s, the fix and the repair ``trunk-3``'s, the polish
+``trunk-4``'s, and the apply step and the final pass ``trunk-5``'s.
 
 Results
 -------
@@ -66,7 +79,10 @@ The batches, at twelve threads (the router's own figures):
    clock_trunk: 1015 trunk nets held, 267 batch violations, 161 signal nets named there to route again
 
 The batches' violations are shorts and spacing with held signal wiring (the repair moves those nets) and spacing
-to the obstructions, which go with the scratch session. None is with a supply shape or between trunk nets.
+to the obstructions, which go with the scratch session. None is with a supply shape, but three are shorts between
+trunk nets of two batches: one in batch 2 (``clknet_leaf_100_clk`` and ``delaynet_33_clk``) and two in batch 3
+(``clknet_leaf_57_clk`` with two nets of batch 1). The record of ``trunk-2`` had missed them, and the repair, which
+holds every trunk net, cannot see them (below).
 
 The start database with only the batches' trunk wiring laid, judged by the check (an analysis copy, before the
 repair):
@@ -83,30 +99,39 @@ tracks at every fifth track, leave only a few M6 tracks across the strap, and th
 (146.8, 7.0) µm, for example, ``clknet_leaf_81_clk`` leaves M6 at x 146.812, crosses the VDD strap (x 146.916 to
 147.132) on M4 and climbs back at x 147.24, as the signal net ``net9799`` beside it does.
 
-The repair took the wires off the 161 signal nets and routed the block again with the trunk held:
+The fix found the same 11 nets and 29 wires as the check, left out 194 held signal nets and routed the nets in
+five rounds (run ``trunk-3``):
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 8335.
-   [INFO DRT-0199]   Number of violations = 1861.
-   [INFO DRT-0199]   Number of violations = 1303.
-   [INFO DRT-0199]   Number of violations = 295.
-   [INFO DRT-0199]   Number of violations = 158.
-   [INFO DRT-0199]   Number of violations = 93.
-   [INFO DRT-0199]   Number of violations = 83.
-   [INFO DRT-0199]   Number of violations = 83.
-   [INFO DRT-0199]   Number of violations = 5.
-   [INFO DRT-0199]   Number of violations = 3.
-   [INFO DRT-0199]   Number of violations = 3.
-   [INFO DRT-0199]   Number of violations = 1.
-   [INFO DRT-0199]   Number of violations = 1.
-   [INFO DRT-0199]   Number of violations = 1.
-   [INFO DRT-0199]   Number of violations = 1.
+   clock_trunk: 11 trunk nets with 29 wires below M6 outside their pin stubs
+   clock_trunk: 194 held signal nets with M6 or M7 wiring within 2.0 um left out
+   clock_trunk: the fix routes them in 5 rounds
+   clock_trunk: fix round 1, 4 nets, routed in 181 s with 0 violations
+   clock_trunk: fix round 2, 2 nets, routed in 116 s with 0 violations
+   clock_trunk: fix round 3, 2 nets, routed in 151 s with 1 violations
+   clock_trunk: fix round 4, 2 nets, routed in 110 s with 0 violations
+   clock_trunk: fix round 5, 1 nets, routed in 69 s with 0 violations
 
-The passes from the sixth keep few workers busy (a load of two to three on fifteen cores) and took up to ten
-minutes each. Of the 93 markers that the fifth pass reported (``repair.drc.rpt-5.rpt``), 79 are between signal
-nets, mostly shorts and end-of-line spacing on M2 and M3, 10 between a signal net and the held trunk, and 4
-between a signal net and a supply shape. The last marker stayed through four passes (``repair.drc.rpt-15.rpt``):
+The one marker of round 3 is ``clknet_leaf_36_clk`` against an obstruction of the scratch session. The batches'
+and the fix's trunk wiring laid on the start database, before any repair, then passed the rule:
+
+.. code-block:: text
+
+   check_clock_layers: ok 1015 trunk nets and 1299 leaf nets; trunk wire 12507.8 um, of which 0.0 um below M6
+   outside pin stubs, 0.0 um above M7, 1122.5 um in stubs within 1.0 um of a pin
+
+The repair took the wires off 352 signal nets (158 named by the batches' markers, 194 left out by the fix) and
+routed the block with every trunk net held:
+
+.. code-block:: text
+
+   clock_trunk: 1015 trunk nets held, 268 batch violations, 352 signal nets named there or left out by the fix to
+   route again
+   violations per pass: 10487 2120 1418 373 202 130 91 62 62 3 2 2 1 1 1 1 1 1 1 1 1
+   clock_trunk: repair routed in 4355 s with 1 violations
+
+The last marker is the one that stopped ``trunk-2``'s repair:
 
 .. code-block:: text
 
@@ -114,38 +139,228 @@ between a signal net and a supply shape. The last marker stayed through four pas
            srcs: net:clknet_0_u_window.slot\[3\].lane\[5\].lane_clk net:net10054
            bbox = (86.9610, 36.0960) - (87.0120, 36.1200) on Layer M4
 
-It is the held trunk's M4 landing inside the window of ``clkbuf_2_3__f_u_window.slot[3].lane[5].lane_clk/A``
-(the pin spans x 87.012 to 87.072, y 35.937 to 36.153) against ``net10054``, a signal net with no pin there, which
-the router could not take elsewhere. Since the trunk is held, the repair cannot move the other side, and it would
-have run on to its last pass without a change, so it was stopped during its sixteenth pass after 80 minutes, and
-no ECO database was written. Batch 1 had reported the same two nets, so ``net10054`` was among the 161 nets
-routed again, and the repair found no path for it clear of the trunk's landing.
+It is the held trunk's M4 landing at ``clkbuf_2_3__f_u_window.slot[3].lane[5].lane_clk/A`` (the pin spans x
+87.012 to 87.072, y 35.937 to 36.153) against ``net10054``, a signal net with eleven pins between x 74.5 and
+112.8 µm and none there, which passes the pin on M4. Since the trunk is held, the router may move only the
+signal net, and the marker stayed through the last nine passes.
 
-A further step, judged on a copy
---------------------------------
-
-To give the trunk the crossing tracks at those straps, a step after the batches was tried by hand on an analysis
-copy (six threads, not part of ``eco/eco.mk``): the 11 nets are routed again as a sixth batch with the same
-windows, while every held signal net with M6 or M7 wiring within 2 µm of one of the 29 low shapes is left out of
-the scratch database, to be routed again by the repair.
+The polish first routed the trunk net again alone, round the repaired signal wiring held as it was, with M2 to
+M5 obstructed outside 0.5 µm windows at its five pins, and then routed ``net10054`` again round the new trunk
+(run ``trunk-4``):
 
 .. code-block:: text
 
-   fix: 11 nets, 194 signal nets released
-   fix: violations 1
-   check_clock_layers: FAIL 1015 trunk nets and 1299 leaf nets; trunk wire 12508.0 um, of which 1.2 um below M6
-   outside pin stubs, 0.0 um above M7, 1123.0 um in stubs within 1.0 um of a pin; nets clknet_leaf_36_clk
-   clknet_leaf_77_clk clknet_2_1_0_clk
+   clock_trunk: 1 trunk nets to route again round 69470 held signal nets:
+   {clknet_0_u_window.slot\[3\].lane\[5\].lane_clk}
+   clock_trunk: 1 trunk nets routed in 55 s with 0 violations
+   clock_trunk: 1 violations after the repair, 1 trunk nets routed again, 1 signal nets to route again: net10054
+   violations per pass: 122 9 16 0
+   clock_trunk: polish routed in 667 s with 0 violations
+   clock_trunk: 245 trunk nets laid from 5 batches, 11 of them again from the fix, 1 trunk nets from the polish
+   clock_trunk: 3509 signal nets laid from the polish, with wiring before or after on M1 M2 M3 M4 M5 M6 M7
 
-With a reach of 4 µm (390 signal nets left out) the figure stayed at 1.2 µm on the same three nets, each an M5
-piece of 0.19 to 0.83 µm at a strap. What blocks those three is therefore fixed wiring, the supply stacks, the
-reserved tracks or the held trunk, and not the signal nets. The step has not been through the repair or sign-off.
+The trunk's new wiring reaches that pin on M2 from the pin of the buffer beside it, 1 µm to the west, inside the
+stubs of both pins. The polish's first pass reported 122 markers, and three more passes cleared them. Besides
+the 352 nets whose wires were taken off, the repair and the polish moved 3,157 more signal nets while clearing
+their markers. trunk-4's database therefore differs from release 1.0's in the wiring of 245 trunk nets and 3,509
+signal nets. The final pass (below) moved more, and sign-off's ``frozen`` counts 3,774 nets rerouted on trunk-5's.
+
+Sign-off of trunk-4's database
+------------------------------
+
+On trunk-4's database ``check_clock_layers`` passed, and so did ``check_reserved_tracks`` and ``check_padding``:
+
+.. code-block:: text
+
+   check_clock_layers: ok 1015 trunk nets and 1299 leaf nets; trunk wire 12505.0 um, of which 0.0 um below M6
+   outside pin stubs, 0.0 um above M7, 1123.5 um in stubs within 1.0 um of a pin
+   check_reserved_tracks: ok 211612 shapes on M6 M7, reserved every 5 tracks; on a reserved track: signal 0,
+   supply 0, pin 0, cell 0
+   check_padding: ok 29914 padded cells; closest neighbour with signal pins 0.054 um (one site 0.054 um)
+
+Its sign-off run ``signoff-7`` (``signoff run signoff/vdp_eco.toml --record``, commit eba3af5) ended
+``SIGNOFF FAIL`` with 25 checks passed, ``frozen``, timing and IR drop among them, and three failed:
+
+.. code-block:: text
+
+   FAIL  routing  4 of 17 items passed: 88 markers, corner spacing, end-of-line and spacing on M2 to M6,
+                  4 shorts
+   FAIL  drc      M3.S.6 9, M4.S.2 8, M5.S.2 4, V6.S.1-2-3 1; stock blocks have none
+   FAIL  lvs      fail shorts: 3 shorts: clknet_leaf_29_clk to net10034,
+                  clknet_0_u_out.iss_entry_regs[1].lane[4].lane_clk to clknet_0_u_window.slot[4].lane[1].lane_clk
+                  to clknet_leaf_57_clk, clknet_leaf_100_clk to delaynet_33_clk
+
+Each of the 88 routing markers has a trunk net on one side. Every session of the ECO routed round held wiring,
+which the router takes as fixed: it reports no marker between two held nets, which hid the batches' three shorts
+between trunk nets from the repair, and it judged line ends and corners of routed wiring against held wiring
+less strictly than the sign-off check, which reads every wire as routed. The fourth short, ``clknet_leaf_29_clk``
+to ``net10034``, is a held trunk landing that batch 2 had already reported against another signal net.
+
+The final pass
+--------------
+
+``trunk_final`` (run ``trunk-5``) reads the assembled database with every net routed and routes it again:
+
+.. code-block:: text
+
+   violations per pass: 52 52 52 5 5 0
+   clock_trunk: final pass routed in 2166 s with 0 violations
+
+It cleared every marker by moving trunk wiring, and three trunk nets came back below M6:
+
+.. code-block:: text
+
+   check_clock_layers: FAIL 1015 trunk nets and 1299 leaf nets; trunk wire 12502.6 um, of which 15.2 um below M6
+   outside pin stubs, 0.0 um above M7, 1126.6 um in stubs within 1.0 um of a pin; nets
+   {clknet_0_u_window.slot\[4\].lane\[1\].lane_clk} delaynet_15_clk delaynet_33_clk
+   check_reserved_tracks: ok 211635 shapes on M6 M7, reserved every 5 tracks; on a reserved track: signal 0,
+   supply 0, pin 0, cell 0
+
+Two of the three are the trunk nets of the batches' shorts. The rule therefore stays open at 15.2 µm on the
+released database, against 525.4 µm in release 1.0. trunk-4's database meets the rule and fails routing, DRC and
+LVS, so it cannot be released.
+
+Sign-off of trunk-5's database
+------------------------------
+
+Sign-off run ``signoff-8`` (``signoff run signoff/vdp_eco.toml --record``, commit 4e6e272) ended:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vdp-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+``frozen`` counts 0 cells added, removed, resized or moved, and 3,774 nets rerouted. The lock is not applicable
+because the run was made in a copy of the clone outside the project's folder.
+
+The own checks of the routed database on the ECO's database (``make eco-checks``), with the release 1.0 figures of
+``check_skew`` for comparison (66.2 ps SS, 42.6 ps FF):
+
+.. code-block:: text
+
+   check_clock_layers: FAIL 1015 trunk nets and 1299 leaf nets; trunk wire 12502.6 um, of which 15.2 um below M6
+   outside pin stubs, 0.0 um above M7, 1126.6 um in stubs within 1.0 um of a pin
+   check_padding: ok 29914 padded cells; closest neighbour with signal pins 0.054 um (one site 0.054 um)
+   check_reserved_tracks: ok 211635 shapes on M6 M7, reserved every 5 tracks; on a reserved track: signal 0,
+   supply 0, pin 0, cell 0
+   check_skew: ok clk skew slow 63.9 ps (306 to 370 ps), fast 42.2 ps (184 to 226 ps); 9831 sinks, 32 of them
+   macro clock pins, extracted parasitics (limit 80 ps)
+   check_vt: ok SLVT 0.4% of 69133 instances (SLVT 295, LVT 68822, macro 16; limit 28%)
+   scan_sim: all 8 chains shift, 9879 flops in chains of 1234 to 1235, build/vdp/eco/6_final.v
+   check: all 5 checks pass
+
+Before and after, sign-off's figures (``signoff-6`` on release 1.0, ``signoff-8`` on trunk-5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup at SS, TT and FF, worst
+     - +68.4 ps, +223.2 ps, +299.8 ps
+     - +68.0 ps, +222.8 ps, +299.4 ps
+   * - hold at SS, TT and FF, worst
+     - +28.2 ps, +17.3 ps, +8.8 ps
+     - +25.9 ps, +15.0 ps, +8.1 ps
+   * - mean clock arrival of ``clk``, SS, TT and FF
+     - 339.4 ps, 254.4 ps, 205.8 ps
+     - 342.3 ps, 256.7 ps, 207.8 ps
+   * - mean clock arrival of ``apb_clk``, SS, TT and FF
+     - 114.8 ps, 85.9 ps, 68.8 ps
+     - 115.3 ps, 86.4 ps, 69.4 ps
+   * - ``check_skew``, SS and FF
+     - 66.2 ps, 42.6 ps
+     - 63.9 ps, 42.2 ps
+   * - port registers against the mean arrival of ``clk``, SS and FF
+     - 34.4 ps, 21.4 ps
+     - 33.0 ps, 20.2 ps
+   * - clock spread over every flop, shift mode
+     - 79.8 ps
+     - 79.8 ps
+   * - clock-pin slew
+     - 48.7 ps
+     - 48.9 ps
+   * - static IR drop, VDD
+     - 1.11%
+     - 1.12%
+   * - power, sustained workload, TT
+     - 49.16 mW
+     - 49.18 mW
+   * - wire length
+     - 819,979 µm
+     - 820,633 µm
+   * - vias
+     - 1,137,893
+     - 1,143,358
+   * - ``check_clock_layers``, trunk wire below M6
+     - 525.4 µm on 245 nets
+     - 15.2 µm on 3 nets
+
+The mean clock arrival at the registers rose by 2.0 to 2.9 ps at every corner. Hold lost 2.3 ps at SS and 0.7 ps at FF, and setup 0.4 ps. The clock insertion per corner
+from ``make views-compare`` is in ``doc/integration.rst``.
+
+Wall time
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - stage, twelve routing threads
+     - wall time
+     - run
+   * - offenders, batch preparation, held wiring
+     - 1 min
+     - trunk-2
+   * - five batches
+     - 47 min
+     - trunk-2 (846, 697, 816, 408 and 40 s of routing)
+   * - fix: finding the nets, five rounds
+     - 16 min
+     - trunk-3, beside trunk-3's first repair
+   * - repair
+     - 74 min
+     - trunk-3
+   * - polish: trunk net, signal nets
+     - 2 min, 12 min
+     - trunk-4
+   * - apply
+     - 4 min
+     - trunk-5
+   * - final pass
+     - 37 min
+     - trunk-5
+   * - GDS, picture
+     - 1 min
+     - trunk-5
 
 What failed on the way
 ----------------------
 
-- A first batch with 0.2 µm windows everywhere and every net held ended with 79 violations after twelve passes,
-  21 of them against the M5 straps, which led to the wider windows there.
+- ``trunk-2``'s repair, without a fix step, came down to the same marker between ``net10054`` and the held
+  trunk landing after 11 passes and kept it through four more:
+
+  .. code-block:: text
+
+     8335 1861 1303 295 158 93 83 83 5 3 3 1 1 1 1
+
+  It was stopped during its sixteenth pass after 80 minutes, with no ECO database, and its trunk wiring left
+  7.4 µm below M6 (above).
+- A fix with its 11 nets routed as one batch, tried by hand on an analysis copy, left 1.2 µm on 3 nets
+  (``clknet_leaf_36_clk``, ``clknet_leaf_77_clk`` and ``clknet_2_1_0_clk``), and the same with a reach of 4 µm
+  (390 signal nets left out). Each of the three M5 pieces lay inside a window of another net of the same batch
+  (``clknet_leaf_35_clk`` and ``clknet_leaf_96_clk``), which is open on M2 to M5 to every net of the batch.
+  Rounds that keep such nets apart took the figure to 0.
+- ``trunk-3``'s polish released the trunk net to the router in the whole block, with no obstruction. It ended
+  clean, but the trunk took an M5 jog of 0.28 µm at (86.22, 37.32 to 37.60) µm, 1.4 µm from its nearest pin, so
+  ``check_clock_layers`` read 0.3 µm on ``clknet_0_u_window.slot[3].lane[5].lane_clk``. Its sign-off run was
+  stopped once ``trunk-4`` was under way.
 - ``trunk-1`` held the other signal nets on M6 and M7 only, so that the trunk's via stacks could cross their lower
   wiring. Its batches ended with 23, 19, 4, 1 and 0 violations, but its repair took every signal net within a
   layer's spacing of a new trunk shape, 3,870 nets, and left 69,019 violations after its first pass. It was
@@ -153,22 +368,17 @@ What failed on the way
 - ``trunk-2``'s repair first used the same spacing test, which named 3,443 nets even with every net held in the
   batches, mostly where a via's enclosures were counted on both of its layers. It was stopped before its first
   pass ended, and the repair now takes the nets that the batches' violations name.
+- A first batch with 0.2 µm windows everywhere and every net held ended with 79 violations after twelve passes,
+  21 of them against the M5 straps, which led to the wider windows there.
 - The wire encoder's four-argument point (with an extension and a property) is refused in Tcl, and its
   three-argument form with the extension is the one used.
 
 Not run
 -------
 
-- ``trunk_apply``, the ECO's GDS, its views and ``make views-compare``, the own checks on the ECO's database and
-  ``signoff run`` on ``signoff/vdp_eco.toml`` (``frozen`` among its checks), since the repair did not end clean.
-  Insertion delay, skew and slack at each corner after the ECO are therefore not known.
-- The further step above as a stage of ``eco/eco.mk``.
-
-Next
-----
-
-- Let the repair release a held trunk net that a violation with a signal net names after a few passes, and route
-  it again in its windows round the rerouted neighbours, or route the repair's nets with the trunk's window areas
-  kept clear on M2 to M5, so that a trunk landing cannot be the only way through.
-- Make the further step a stage between the batches and the repair, and read the layout at the three crossings
-  it leaves (at x 81.3, 181.8 and 82.7 µm), where the supply stacks under the M8 straps leave no M6 or M7 track.
+- A rebuild of release 1.1 in one ``make signoff`` from a clean checkout (about nine and a half hours).
+- A step that reaches 0.0 µm and clean routing together. Two are open: hold no wiring in the ECO's sessions but
+  obstruct M2 to M5 only round the trunk nets that a session routes, or follow the final pass with the polish's
+  trunk side for the nets that it moved below M6 and with another final pass, until neither moves.
+- ``trunk-4``'s database was not taken through the final pass with the trunk nets held, which would have shown
+  whether the signal nets alone can clear the markers.

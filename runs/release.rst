@@ -1,13 +1,63 @@
-Release 1.1 (in progress)
-=========================
+Release 1.1
+===========
 
-Release 1.1 is to be release 1.0's database with the clock trunk ECO (``runs/eco_trunk.rst``). It is built by
-``make`` in a copy of route-6's clone, whose build folder and stamps were copied with it, brought forward by
-``git pull``. Every stage of release 1.0 was kept, since no input of it changed, except the round after routing:
-its script gained the tile-edge rule, so it ran again (commit 25a84c1). It cleared the same 569 nets as in route-6,
-since the rule found no net that the listed pin had not already cleared, and ``5_2_route.odb``, ``6_final.odb``,
-``6_final.def``, ``6_final.v`` and ``6_final.gds`` came out byte for byte as route-6's, so the finish and the
-ECO's start are release 1.0's own.
+Release 1.1 is commit c51307c with the ECO's database of run ``trunk-5``: release 1.0's finished database with
+the clock trunk ECO (``runs/eco_trunk.rst``). It was built by ``make`` in copies of route-6's clone, whose build
+folder and stamps were copied with it, brought forward by ``git pull``. Every stage of release 1.0 was kept, since
+no input of it changed, except the round after routing: its script gained the tile-edge rule, so it ran again
+(commit 25a84c1), cleared the same 569 nets as in route-6, and gave ``5_2_route.odb``, ``6_final.odb``,
+``6_final.def``, ``6_final.v`` and ``6_final.gds`` byte for byte as route-6's. The ECO's stages ran over four runs
+(trunk-2 to trunk-5), each copy keeping the stages of the one before whose inputs had not changed, and the
+views, the own checks and the sign-off runs ran on trunk-5's copy at commit 4e6e272. No later commit changes an
+input of any stage.
+
+The sign-off run ``signoff-8`` on trunk-5's database (commit 4e6e272) ended ``SIGNOFF PASS`` with 28 checks
+passed, ``frozen`` among them, and wrote the ``vdp-eco`` rows of ``runs/signoff.csv``. The release run
+``release-3`` (``signoff run signoff/vdp_eco.toml --release``, commit c51307c) ended:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vdp-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The block is not signed off all the same. Every check of the ``signoff`` command passes on the database, and every
+own check but one: 15.2 µm of the clock trunk wire lies below M6 on three trunk nets (``check_clock_layers``),
+against 525.4 µm in release 1.0. The ECO's steps before its final pass reached 0.0 µm, but that database failed
+routing, DRC and LVS at sign-off, and the final pass that cleared those moved three trunk nets below M6 again
+(``runs/eco_trunk.rst``). The database and views are handed over with that item open.
+
+Figures
+-------
+
+Sign-off's figures before and after the ECO are in ``runs/eco_trunk.rst``. Those of the targets are in the
+README. The own checks on the ECO's database:
+
+.. code-block:: text
+
+   check_clock_layers: FAIL 1015 trunk nets and 1299 leaf nets; trunk wire 12502.6 um, of which 15.2 um below M6
+   outside pin stubs, 0.0 um above M7, 1126.6 um in stubs within 1.0 um of a pin
+   check_padding: ok 29914 padded cells; closest neighbour with signal pins 0.054 um (one site 0.054 um)
+   check_reserved_tracks: ok 211635 shapes on M6 M7, reserved every 5 tracks; on a reserved track: signal 0,
+   supply 0, pin 0, cell 0
+   check_skew: ok clk skew slow 63.9 ps (306 to 370 ps), fast 42.2 ps (184 to 226 ps); 9831 sinks, 32 of them
+   macro clock pins, extracted parasitics (limit 80 ps)
+   check_vt: ok SLVT 0.4% of 69133 instances (SLVT 295, LVT 68822, macro 16; limit 28%)
+   scan_sim: all 8 chains shift, 9879 flops in chains of 1234 to 1235, build/vdp/eco/6_final.v
+   check: all 5 checks pass     (floorplan check on the ECO's database)
+
+The checks of the placed database and the RTL (``route-check-cases``, ``xcheck``, ``own-check-cases`` and
+``floorplan-check``) passed in trunk-3's copy, on inputs that no later commit changed. The views of
+``make views`` were built from trunk-5's database, and ``make views-compare`` found every Liberty arc equal to the
+block's own timing within 0.01 ps at each corner. Their sizes are those of release 1.0 within 1% (``vdp.gds``
+166.8 MB, ``vdp.spef`` 208.5 MB, ``vdp.v`` 8.8 MB, each Liberty model 1.1 MB). The ECO's database is
+``build/vdp/eco/6_final.odb`` (238 MB). None of these files is committed.
+
+``doc/images/vdp_route.png`` is ``eco_image``'s picture of trunk-5's database, and
+``doc/images/vdp_clock_tree_eco.png`` shows its 1,015 trunk nets and 1,299 leaf nets, drawn by
+``flow/scripts/images.tcl``.
+
+Wall time
+---------
 
 .. list-table::
    :header-rows: 1
@@ -36,26 +86,43 @@ ECO's start are release 1.0's own.
      - route-6
    * - round after routing, 12 threads
      - 58 min
-     - this build, beside another twelve-thread run (49 min in route-6)
+     - trunk-2's copy, beside another twelve-thread run (49 min in route-6)
    * - finish
      - 1 min 8 s
      - route-6
    * - ECO: offenders, batch preparation, held wiring
      - 1 min
-     - this build
+     - trunk-2
    * - ECO: five batches, 12 threads
-     - 49 min
-     - this build (846, 697, 816, 408 and 40 s of routing)
+     - 47 min
+     - trunk-2
+   * - ECO: fix, five rounds, 12 threads
+     - 16 min
+     - trunk-3
    * - ECO: repair, 12 threads
-     - stopped after 80 min, one violation left after 15 passes
-     - this build
-   * - views, own checks, sign-off
-     - about 1 h 20 min
-     - route-6's (17 min views, about an hour for the own checks and a sign-off run)
+     - 74 min
+     - trunk-3
+   * - ECO: polish, 12 threads
+     - 14 min
+     - trunk-4
+   * - ECO: apply and final pass, 12 threads
+     - 41 min
+     - trunk-5
+   * - ECO: GDS and picture
+     - 1 min
+     - trunk-5
+   * - views and ``make views-compare``
+     - 17 min and 9 min
+     - trunk-5
+   * - own checks
+     - about 20 min
+     - 12 min on the start's databases (trunk-3's copy), 8 min on the ECO's (trunk-5)
+   * - sign-off run
+     - 39 min
+     - signoff-8 (the release run, release-3, took 43 min)
 
-The make stopped at the repair (``runs/eco_trunk.rst``) and has not reached the ECO's database, its views or its
-sign-off run. A full ``make signoff`` from a clean checkout
-therefore takes about eight hours at twelve routing threads on this machine, most of it in detailed routing.
+A full ``make signoff`` from a clean checkout therefore takes about nine and a half hours at twelve routing
+threads on this machine, most of it in detailed routing and the ECO's routing stages.
 
 Release 1.0
 ===========

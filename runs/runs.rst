@@ -203,7 +203,68 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - no global route
      - 267 after the batches (held wiring and obstructions), 1 after the repair's 15 passes
      - 10,378
-
+   * - ``trunk-3``
+     - 2783c84, ``make eco-trunk`` at 12 threads, batches kept from trunk-2
+     - fix in five rounds, repair (1 violation after 20 passes), polish with the trunk net released in the whole
+       block; ECO database with 0.3 µm of trunk wire below M6, sign-off stopped
+     - 73,955 (no cell changed)
+     - not timed
+     - not timed
+     - not timed
+     - no global route
+     - 0 after the polish
+     - 10,378
+   * - ``trunk-4``
+     - ac2ca99, ``make eco-trunk`` at 12 threads, batches, fix and repair kept from trunk-2 and trunk-3
+     - polish in two steps; ``check_clock_layers`` passes (0.0 µm)
+     - 73,955 (no cell changed)
+     - see signoff-7
+     - see signoff-7
+     - see signoff-7
+     - no global route
+     - 0 after the polish; 88 routing markers, 22 DRC and 3 LVS shorts at sign-off
+     - 10,378
+   * - ``signoff-7``
+     - trunk-4's ECO database, commit eba3af5
+     - ``signoff run signoff/vdp_eco.toml --record``, ``SIGNOFF FAIL`` (25 passed; routing, drc and lvs failed)
+     - as trunk-4
+     - +68.0
+     - 0
+     - +8.1 (FF)
+     - no global route
+     - 88 routing markers
+     - 10,378
+   * - ``trunk-5``
+     - dff185f, ``make eco-trunk`` at 12 threads, every earlier stage kept
+     - final pass over the assembled database; the ECO database of release 1.1, ``check_clock_layers`` 15.2 µm
+     - 73,955 (no cell changed)
+     - see signoff-8
+     - see signoff-8
+     - see signoff-8
+     - no global route
+     - 0 after the final pass
+     - 10,378
+   * - ``signoff-8``
+     - trunk-5's ECO database, commit 4e6e272
+     - ``signoff run signoff/vdp_eco.toml --record``, which wrote the ``vdp-eco`` rows of ``signoff.csv``;
+       ``SIGNOFF PASS`` (28 passed)
+     - as trunk-5
+     - +68.0
+     - 0
+     - +8.1 (FF)
+     - no global route
+     - 0
+     - 10,378
+   * - ``release-3``
+     - trunk-5's ECO database, commit c51307c
+     - ``signoff run signoff/vdp_eco.toml --release``, ``SIGNOFF PASS`` (29 passed, record within 2% of signoff-8), see ``release.rst``
+     - as trunk-5
+     - as signoff-8
+     - 0
+     - as signoff-8
+     - no global route
+     - 0
+     - 10,378
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 
 Records
@@ -222,6 +283,7 @@ Records
   without an access point, and the sign-off runs of the release database.
 - ``release.rst``: release 1.0 from route-6's finished database, its verdicts and what it leaves open, the
   earlier candidate of route-5, and the build of release 1.1 so far.
-- ``eco_trunk.rst``: the clock trunk ECO of release 1.1 (run ``trunk-2``), its method, figures and what failed.
-- ``signoff.csv``: the main figures of run ``signoff-6`` on route-6, written by ``signoff run --record``, against
-  which the ``record`` check holds later runs.
+- ``eco_trunk.rst``: the clock trunk ECO of release 1.1 (runs ``trunk-2`` to ``trunk-4``), its method, figures and
+  what failed.
+- ``signoff.csv``: the main figures of run ``signoff-6`` on route-6 (``vdp``) and of ``signoff-8`` on trunk-5
+  (``vdp-eco``), written by ``signoff run --record``, against which the ``record`` check holds later runs.

@@ -8,31 +8,35 @@ register-file macros, in an L-shaped outline around the core's L1 data-TLB.
 
 ![routed layout](doc/images/vdp_route.png)
 
-The picture is the finished database of run `route-6` (release 1.0), signal wiring on M2 to M7: predictor banks
-in the northwest, lane banks under the notch, the notch itself in purple.
+The picture is the ECO's finished database of run `trunk-5` (release 1.1), signal wiring on M2 to M7: predictor
+banks in the northwest, lane banks under the notch, the notch itself in purple.
 
 ## Status
 
-Release 1.0 is commit 3e881d8 with the finished database of run `route-6` (`runs/release.rst`). Every check of the
-`signoff` command passes on it, but the block is not signed off, because one product rule is missed: 525.4 µm of
-clock trunk wire lies below M6 (`check_clock_layers`).
+Release 1.1 is commit c51307c with the ECO's database of run `trunk-5` (`runs/release.rst`). It is release 1.0's
+finished database (commit 3e881d8, run `route-6`) with the clock trunk moved to M6 and M7 by a metal-only ECO
+(`make eco-trunk`, `runs/eco_trunk.rst`). Every check of the `signoff` command passes on it (run `signoff-8`,
+`SIGNOFF PASS`, with `frozen`; release run `release-3`, `SIGNOFF PASS` with the record within 2%), and so does
+every own check but `check_clock_layers`.
 
-Release 1.1 is a metal-only ECO on that database that puts the trunk on M6 and M7 (`make eco-trunk`, run
-`trunk-2`, `runs/eco_trunk.rst`), and it is not finished. The 245 trunk nets with wire below M6 are routed again
-in five batches, with M2 to M5 obstructed outside a window round each of their pins and every other net's wiring
-held, and the 161 signal nets that the new trunk meets are then routed again round the held trunk. No cell is
-added, removed, resized or moved. With the batches' trunk wiring laid on a copy of the database,
-`check_clock_layers` reads 7.4 µm, at eleven places where the trunk drops to M4 or M5 to cross an M5 supply strap
-under an M8 strap, and a further step tried on a copy brought that to 1.2 µm. The repair of the signal nets came
-down to one short between a held trunk landing and a signal net and stayed there, so it was stopped, and the make
-has not written the ECO's database. That database has therefore not been through the project's own checks or the
-ECO's sign-off configuration, `signoff/vdp_eco.toml`, whose `frozen` table holds it to release 1.0's cells,
-netlist, clock tree, pins and outline.
+The ECO routes the 245 trunk nets that had wire below M6 again in five batches, with M2 to M5 obstructed outside
+a window round each of their pins and every other net's wiring held. The 11 nets that still dropped below M6 where
+they cross an M5 supply strap are routed once more in five rounds, with the signal wiring near those crossings
+left out. The 352 displaced signal nets are then routed round the held trunk, the one trunk net that a last short
+names is routed again alone, and a final pass of the router over the whole block, with every net routed as
+itself, clears what the held wiring had hidden. No cell is added, removed, resized or moved, and only wiring on M1
+to M7 changes (sign-off's `frozen`). `check_clock_layers` went from 525.4 µm of trunk wire below M6 to
+15.2 µm on three trunk nets. The batches and the steps after them reached 0.0 µm (run `trunk-4`),
+but every one of them routed round held wiring, and on that database sign-off found 88 routing markers, each
+with a trunk net on one side, 22 DRC markers and three LVS shorts, each on a trunk net. The final pass that clears them moves three trunk
+nets below M6 again. That rule is therefore still missed, and the block is not signed off.
 
-The round after routing now clears, before its first router pass, every kept net that ends on a cell's pin
-exactly on an edge of the router's first-pass tiles: that was why route-6's round stopped on
-`u_verdict.s3_wait[37]_reg/SE` (`flow/scripts/eco.tcl`). The routing stages run at a fixed twelve threads. With
-both changes, the round ran again on route-6's routed database and gave its finished files byte for byte.
+Release 1.1 was built by make in copies of route-6's clone, stage by stage, with every stage of release 1.0 kept
+from route-6 and the ECO's stages run on the commits named in `runs/eco_trunk.rst`. It has not been rebuilt in one
+`make signoff` from a clean checkout, which takes about nine and a half hours (`runs/release.rst`). The routing
+stages run at a fixed twelve threads, and the round after routing now clears every kept net that ends on a cell's
+pin exactly on an edge of the router's first-pass tiles, the cause of route-6's pin without an access point
+(`runs/route_6.rst`). With both changes the round rebuilt route-6's finished files byte for byte.
 
 RTL freeze is declared: the outline below is fixed, and an RTL change needs a reason from a report, a review or a
 failing test.
@@ -43,33 +47,34 @@ failing test.
 | notch (northeast) | 141.912 µm x 78.84 µm, 11,188 µm² |
 | core area over the L | 25,259 µm² |
 
-Figures below are release 1.0's, from sign-off run `signoff-5` on route-6's finished database (commit fdc72ae) unless
-marked.
+Figures below are release 1.1's, from sign-off run `signoff-8` on trunk-5's ECO database (commit 4e6e272) unless
+marked. Release 1.0's are in `runs/release.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| element checks per cycle | at least 8.0 | 8.000 | bench run `test=workload`, signoff-5 |
-| replays per cycle | at least 1.0 | 1.000 | bench run `test=workload`, signoff-5 |
-| verdict latency | at most 6 cycles | 5 | bench run `test=latency`, signoff-5 |
-| line and branch coverage | at least 90% | 100% and 100% | sign-off `coverage`, signoff-5 |
-| mutants caught, all modules | at least 26 of 30 | 30 of 30 | sign-off `mutants`, signoff-5 |
+| element checks per cycle | at least 8.0 | 8.000 | bench run `test=workload`, signoff-8 |
+| replays per cycle | at least 1.0 | 1.000 | bench run `test=workload`, signoff-8 |
+| verdict latency | at most 6 cycles | 5 | bench run `test=latency`, signoff-8 |
+| line and branch coverage | at least 90% | 100% and 100% | sign-off `coverage`, signoff-8 |
+| mutants caught, all modules | at least 26 of 30 | 30 of 30 | sign-off `mutants`, signoff-8 |
 | mutants caught, control logic | at least 14 of 20 | 19 of 20 | same; the survivor cannot be seen at the ports (`doc/verification.rst`) |
-| equivalence with the RTL, gate-level bench | pass | pass, every bench run on the final netlist | signoff-5 |
-| setup at SS, 5% OCV, extracted | slack at least 0 | +68.4 ps | signoff-5 |
-| hold at SS and FF | slack at least 0 | +28.2 ps SS, +8.8 ps FF | signoff-5 |
-| slew and clock-pin slew | within the kit's and 60 ps | 299 ps at most (320 ps), 48.7 ps clock pins | signoff-5 |
-| core-clock skew | within 80 ps | 66.2 ps SS, 42.6 ps FF | `check_skew` on route-6's finished database; sign-off's spread over every flop in shift mode, where the APB registers join `clk`, is 79.8 ps |
-| port registers against the mean arrival | within 62.5 ps | 34.4 ps SS, 21.4 ps FF | signoff-5 |
-| SLVT share | at most 28% | 0.4% (295 cells) | `check_vt`, route-6 |
-| scan chains | 8, within 5% | 8 of 1,234 to 1,235 flops, all shift | `restitch.tcl` and `make scan-sim`, route-6 |
-| placed instances | about 50,000 (planned) | 68,978 placed, 73,785 after global route, 73,955 after the round after routing | route-6; the composition is in the specification, section Sizing |
-| static IR drop, VDD and VSS | within 2.5% | 1.11% and 1.05% (4.87% and 6.12% with the kit's own register-file power added, a sensitivity) | signoff-5; sensitivity in `runs/route_6.rst` |
-| power, sustained workload, TT | reported | 49.16 mW, 22.4 mW of it the register files' estimate | signoff-5 |
-| clock trunk on M6 and M7 | no trunk wire below M6 | 525.4 µm below M6 in release 1.0; 7.4 µm with the ECO's trunk wiring on an analysis copy (open) | `check_clock_layers`, route-6 and trunk-2 |
-| padding | no violation | none | `check_padding`, route-6 |
-| reserved tracks | no block shape on them | none | `check_reserved_tracks`, route-6 |
-| DRC | none beyond a stock block's | none | signoff-5 |
-| LVS, routing, crossings, a buffer on every port | pass | pass | signoff-5 |
+| equivalence with the RTL, gate-level bench | pass | pass, every bench run on the final netlist | signoff-8 |
+| ECO against release 1.0 | metal only | 0 cells added, removed, resized or moved; 3,774 nets rerouted; supply layers above M7 unchanged | sign-off `frozen`, signoff-8 |
+| setup at SS, 5% OCV, extracted | slack at least 0 | +68.0 ps | signoff-8 |
+| hold at SS and FF | slack at least 0 | +25.9 ps SS, +8.1 ps FF | signoff-8 |
+| slew and clock-pin slew | within the kit's and 60 ps | 299 ps at most (320 ps), 48.9 ps clock pins | signoff-8 |
+| core-clock skew | within 80 ps | 63.9 ps SS, 42.2 ps FF | `check_skew` on trunk-5's database; sign-off's spread over every flop in shift mode, where the APB registers join `clk`, is 79.8 ps |
+| port registers against the mean arrival | within 62.5 ps | 33.0 ps SS, 20.2 ps FF | signoff-8 |
+| SLVT share | at most 28% | 0.4% (295 cells) | `check_vt`, trunk-5 |
+| scan chains | 8, within 5% | 8 of 1,234 to 1,235 flops, all shift | `make scan-sim` on trunk-5's netlist |
+| placed instances | about 50,000 (planned) | 68,978 placed, 73,785 after global route, 73,955 after the round after routing | route-6, unchanged by the ECO; the composition is in the specification, section Sizing |
+| static IR drop, VDD and VSS | within 2.5% | 1.12% and 1.05% (4.87% and 6.12% with the kit's own register-file power added to release 1.0, a sensitivity) | signoff-8; sensitivity in `runs/route_6.rst` |
+| power, sustained workload, TT | reported | 49.18 mW, 22.5 mW of it the register files' estimate | signoff-8 |
+| clock trunk on M6 and M7 | no trunk wire below M6 | 15.2 µm below M6 on 3 trunk nets (open), against 525.4 µm in release 1.0 | `check_clock_layers`, trunk-5 and route-6 |
+| padding | no violation | none | `check_padding`, trunk-5 |
+| reserved tracks | no block shape on them | none | `check_reserved_tracks`, trunk-5 |
+| DRC | none beyond a stock block's | none | signoff-8 |
+| LVS, routing, crossings, a buffer on every port | pass | pass | signoff-8 |
 
 The register files have a typical view only, so every figure that rests on them is an estimate, and their power is
 the specification's 2.0 and 0.8 mW each. The open item stands in `signoff/pending` with its figure and cause.
@@ -88,8 +93,8 @@ kit's views. `make model` also needs Debian's `rumur`.
 | `make place` | synthesis, floorplan, power grid and placement into `build/vdp/` |
 | `make finish` | release 1.0's database: clock tree with the scan chains restitched by leaf net, global route with slew, setup and hold repair, detailed routing, the repair round on the routed database, fill, GDS and the routed picture |
 | `make views` | the hand-off views of the ECO's database in `build/vdp/views/`: GDS, LEF abstract with the notch, Liberty at each corner, netlist, SPEF, SDC of both modes, the scan chain order, and the pin order of the three pin edges, checked against the committed order in `constraints/` |
-| `make eco-trunk` | release 1.1: the clock trunk ECO on the finished database, into `build/vdp/eco/`, one stage a step (`eco/eco.mk`) |
-| `make signoff` | everything from a clean checkout to release 1.0's database, the ECO on it, the views of the ECO's database, the project's own checks (those of the routed database on the ECO's) and the ECO's sign-off run (`signoff/vdp_eco.toml`); about eight hours at twelve routing threads, most of it in detailed routing; `runs/release.rst` gives each stage |
+| `make eco-trunk` | release 1.1: the clock trunk ECO on the finished database, into `build/vdp/eco/`, one stage a step (`eco/eco.mk`): batches, fix rounds, repair, polish, apply, final pass, GDS and picture |
+| `make signoff` | everything from a clean checkout to release 1.0's database, the ECO on it, the views of the ECO's database, the project's own checks (those of the routed database on the ECO's) and the ECO's sign-off run (`signoff/vdp_eco.toml`); about nine and a half hours at twelve routing threads, most of it in detailed routing and the ECO's routing stages; `runs/release.rst` gives each stage |
 | `make signoff-base` | release 1.0's database against `signoff/vdp.toml` |
 | `make views-compare` | each Liberty model against the block's own timing, one session a corner |
 | `make model` | the Murphi models of the ordering and replay rules (about six minutes) |
