@@ -7,6 +7,11 @@ TRUNK_COMMON = $(CONFIG) $(RULES) eco/trunk.tcl
 TRUNK_BATCHES = $(ECO_BUILD)/batch_*.def
 TRUNK_FIX = $(ECO_BUILD)/fix_* eco/trunk_fixes.tcl
 
+# A settling round routes again the trunk nets that a final pass moved below M6, then the signal nets that
+# they meet, and runs a final pass of its own. Rounds stop at the first final pass with no trunk wire below
+# M6; one was enough on trunk-5's database.
+SETTLE_ROUNDS = 3
+
 .PHONY: eco-trunk eco-checks signoff-base
 
 eco-trunk: finish
@@ -58,10 +63,35 @@ eco-trunk: finish
 		"$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(ECO_BUILD)/batches.txt $(TRUNK_BATCHES) $(TRUNK_FIX) $(ECO_BUILD)/polish.def $(ECO_BUILD)/polish.txt $(ECO_BUILD)/polish_trunks.txt $(ECO_BUILD)/polish_route.def $(ECO_BUILD)/trunk_nets.txt $(TRUNK_COMMON) eco/trunk_apply.tcl" \
 		$(TRUNK) $(OPENROAD) eco/trunk_apply.tcl
 	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_apply.log
-	$(STAGE) trunk_final "$(ECO_FINAL)" \
+	$(STAGE) trunk_final "$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v" \
 		"$(ECO_BUILD)/apply.odb $(ECO_BUILD)/guides_all.txt $(TRUNK_COMMON) eco/trunk_final.tcl" \
-		$(TRUNK) $(OPENROAD) eco/trunk_final.tcl
+		$(TRUNK) TRUNK_FINAL_FROM=$(ECO_BUILD)/apply.odb TRUNK_FINAL_TO=$(ECO_BUILD)/final $(OPENROAD) eco/trunk_final.tcl
 	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_final.log
+	@from=$(ECO_BUILD)/final; \
+	for round in $$(seq 1 $(SETTLE_ROUNDS)); do \
+		dir=$(ECO_BUILD)/settle_$$round; \
+		settle="$(TRUNK) TRUNK_SETTLE_ROUND=$$round TRUNK_SETTLE_FROM=$$from"; \
+		$(STAGE) trunk_settle_route_$$round "$$dir/trunks.txt $$dir/route.def $$dir/route.drc.rpt" \
+			"$$from.def $(ECO_BUILD)/trunk_nets.txt $(ECO_BUILD)/guides_all.txt $(TRUNK_COMMON) eco/trunk_settle_route.tcl" \
+			$$settle $(OPENROAD) eco/trunk_settle_route.tcl || exit 1; \
+		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_settle_route_$$round.log; \
+		[ -s $$dir/trunks.txt ] || break; \
+		$(STAGE) trunk_settle_signal_$$round "$$dir/signal.def $$dir/signal.txt" \
+			"$$from.def $$dir/trunks.txt $$dir/route.def $$dir/route.drc.rpt $(ECO_BUILD)/trunk_nets.txt $(ECO_BUILD)/guides_all.txt $(TRUNK_COMMON) eco/trunk_settle_signal.tcl" \
+			$$settle $(OPENROAD) eco/trunk_settle_signal.tcl || exit 1; \
+		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_settle_signal_$$round.log; \
+		$(STAGE) trunk_settle_apply_$$round "$$dir/apply.odb" \
+			"$$from.odb $$from.def $$dir/trunks.txt $$dir/route.def $$dir/signal.def $$dir/signal.txt $(ECO_BUILD)/trunk_nets.txt $(TRUNK_COMMON) eco/trunk_settle_apply.tcl" \
+			$$settle $(OPENROAD) eco/trunk_settle_apply.tcl || exit 1; \
+		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_settle_apply_$$round.log; \
+		$(STAGE) trunk_settle_final_$$round "$$dir/final.odb $$dir/final.def $$dir/final.v" \
+			"$$dir/apply.odb $(ECO_BUILD)/guides_all.txt $(TRUNK_COMMON) eco/trunk_final.tcl" \
+			$(TRUNK) TRUNK_FINAL_FROM=$$dir/apply.odb TRUNK_FINAL_TO=$$dir/final $(OPENROAD) eco/trunk_final.tcl || exit 1; \
+		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_settle_final_$$round.log; \
+		from=$$dir/final; \
+	done; \
+	$(STAGE) trunk_settled "$(ECO_FINAL)" "$$from.odb $$from.def $$from.v" \
+		sh -c "cp $$from.odb $(ECO_BUILD)/6_final.odb && cp $$from.def $(ECO_BUILD)/6_final.def && cp $$from.v $(ECO_BUILD)/6_final.v"
 	$(STAGE) eco_gds "$(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/layout.png" \
 		"$(ECO_BUILD)/6_final.def $(CONFIG) flow/scripts/finish.tcl" \
 		env FLOW_BUILD=$(ECO_BUILD) FINISH_STEP=gds $(OPENROAD) flow/scripts/finish.tcl

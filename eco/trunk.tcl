@@ -319,3 +319,95 @@ proc wire_shapes {net} {
     }
     return $shapes
 }
+
+# M2 to M5 closed outside the windows, in bands across the die; gives the count of obstructions a layer
+proc obstruct_outside {windows} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set die [$block getDieArea]
+    set bands [list [$die yMin] [$die yMax]]
+    foreach window $windows {
+        lappend bands [lindex $window 1] [lindex $window 3]
+    }
+    set bands [lsort -integer -unique $bands]
+    set layers [lmap name $::window_layers {$tech findLayer $name}]
+    set obstructions 0
+    for {set i 0} {$i < [llength $bands] - 1} {incr i} {
+        set low [lindex $bands $i]
+        set high [lindex $bands [expr {$i + 1}]]
+        set spans {}
+        foreach window $windows {
+            lassign $window x1 y1 x2 y2
+            if {$y1 < $high && $y2 > $low} {
+                lappend spans [list $x1 $x2]
+            }
+        }
+        set x [$die xMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span x1 x2
+            if {$x1 > $x} {
+                foreach layer $layers {
+                    odb::dbObstruction_create $block $layer $x $low $x1 $high
+                }
+                incr obstructions
+            }
+            set x [expr {max($x, $x2)}]
+        }
+        if {$x < [$die xMax]} {
+            foreach layer $layers {
+                odb::dbObstruction_create $block $layer $x $low [$die xMax] $high
+            }
+            incr obstructions
+        }
+    }
+    return $obstructions
+}
+
+# a trunk net's wires below M6 outside its pin stubs, as boxes, by the rule's 1 um stub
+proc low_shapes {net} {
+    set tech [ord::get_db_tech]
+    set bottom_level [[$tech findLayer [lindex $::clock_layers 0]] getRoutingLevel]
+    set stubs [pin_windows $net [um_to_dbu 1.0]]
+    set boxes {}
+    foreach shape [wire_shapes $net] {
+        lassign $shape layers x1 y1 x2 y2
+        if {[llength $layers] > 1 || [[$tech findLayer $layers] getRoutingLevel] >= $bottom_level} {
+            continue
+        }
+        set stub 0
+        foreach box $stubs {
+            lassign $box u1 v1 u2 v2
+            if {$x1 >= $u1 && $y1 >= $v1 && $x2 <= $u2 && $y2 <= $v2} {
+                set stub 1
+                break
+            }
+        }
+        if {!$stub} {
+            lappend boxes [list $x1 $y1 $x2 $y2]
+        }
+    }
+    return $boxes
+}
+
+# the guides of the named nets, copied from the start database's guides
+proc write_guides {names path} {
+    foreach name $names {
+        set wanted($name) 1
+    }
+    set input [open $::eco_dir/guides_all.txt]
+    set output [open $path w]
+    set copy 0
+    while {[gets $input line] >= 0} {
+        if {!$copy && [info exists wanted($line)]} {
+            set copy 1
+        }
+        if {$copy} {
+            puts $output $line
+            if {$line eq ")"} {
+                set copy 0
+            }
+        }
+    }
+    close $input
+    close $output
+}

@@ -6,21 +6,24 @@ source eco/trunk.tcl
 # than against routed wiring. On the assembled database LVS found three shorts that no session had
 # reported (trunk-4): two between trunk nets of different batches and one between a trunk net and a signal
 # net. Here every net is a routed net again, and the router finds and repairs what is left in place.
+# The settling rounds run the same pass on their own databases.
 set final_passes 10
-read_db $eco_dir/apply.odb
+set from $::env(TRUNK_FINAL_FROM)
+set to $::env(TRUNK_FINAL_TO)
+read_db $from
 set block [ord::get_db_block]
 read_guides $eco_dir/guides_all.txt
 apply_clock_layers
 set begin [clock seconds]
-detailed_route -output_drc $eco_dir/final.drc.rpt -droute_end_iter $final_passes -verbose 1
+detailed_route -output_drc $to.drc.rpt -droute_end_iter $final_passes -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "clock_trunk: final pass routed in [expr {[clock seconds] - $begin}] s with $violations violations"
 if {$violations != 0} {
     error "clock_trunk: the final pass ended with $violations violations"
 }
 
-write_db $eco_dir/6_final.odb
-write_def $eco_dir/6_final.def
+write_db $to.odb
+write_def $to.def
 set physical {}
 foreach inst [$block getInsts] {
     set signal 0
@@ -34,4 +37,4 @@ foreach inst [$block getInsts] {
         lappend physical [[$inst getMaster] getName]
     }
 }
-write_verilog -remove_cells [lsort -unique $physical] $eco_dir/6_final.v
+write_verilog -remove_cells [lsort -unique $physical] $to.v

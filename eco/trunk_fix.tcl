@@ -7,40 +7,17 @@ source eco/trunk.tcl
 # held signal net that has M6 or M7 wiring within fix_reach_um of such a wire left out, for the repair to
 # route again. A reach of 4 um left the same wire below M6 as 2 um.
 set fix_reach_um 2.0
-set stub_reach_um 1.0
 read_db $eco_dir/hold.odb
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set bottom_level [[$tech findLayer [lindex $clock_layers 0]] getRoutingLevel]
-
-set reach [um_to_dbu $stub_reach_um]
 set fix {}
 set boxes {}
 for {set colour 1} {$colour <= [batch_count]} {incr colour} {
     dict for {name entry} [def_net_entries $eco_dir/batch_$colour.def [batch_nets $colour]] {
         set net [find_net $name]
         lay_wire $net $entry
-        set stubs [pin_windows $net $reach]
-        set low 0
-        foreach shape [wire_shapes $net] {
-            lassign $shape layers x1 y1 x2 y2
-            if {[llength $layers] > 1 || [[$tech findLayer $layers] getRoutingLevel] >= $bottom_level} {
-                continue
-            }
-            set stub 0
-            foreach box $stubs {
-                lassign $box u1 v1 u2 v2
-                if {$x1 >= $u1 && $y1 >= $v1 && $x2 <= $u2 && $y2 <= $v2} {
-                    set stub 1
-                    break
-                }
-            }
-            if {!$stub} {
-                lappend boxes [list $x1 $y1 $x2 $y2]
-                set low 1
-            }
-        }
-        if {$low} {
+        set low [low_shapes $net]
+        if {[llength $low] > 0} {
+            lappend boxes {*}$low
             lappend fix $name
         }
     }

@@ -8,7 +8,6 @@ source eco/trunk_fixes.tcl
 set number $::env(TRUNK_FIX_ROUND)
 read_db $eco_dir/hold.odb
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set fix [fix_nets]
 for {set colour 1} {$colour <= [batch_count]} {incr colour} {
     dict for {name entry} [def_net_entries $eco_dir/batch_$colour.def [batch_nets $colour]] {
@@ -48,39 +47,7 @@ foreach line [read_list $eco_dir/windows.txt] {
         lappend windows $window
     }
 }
-set die [$block getDieArea]
-set bands [list [$die yMin] [$die yMax]]
-foreach window $windows {
-    lappend bands [lindex $window 1] [lindex $window 3]
-}
-set bands [lsort -integer -unique $bands]
-set layers [lmap name $window_layers {$tech findLayer $name}]
-for {set i 0} {$i < [llength $bands] - 1} {incr i} {
-    set low [lindex $bands $i]
-    set high [lindex $bands [expr {$i + 1}]]
-    set spans {}
-    foreach window $windows {
-        lassign $window x1 y1 x2 y2
-        if {$y1 < $high && $y2 > $low} {
-            lappend spans [list $x1 $x2]
-        }
-    }
-    set x [$die xMin]
-    foreach span [lsort -integer -index 0 $spans] {
-        lassign $span x1 x2
-        if {$x1 > $x} {
-            foreach layer $layers {
-                odb::dbObstruction_create $block $layer $x $low $x1 $high
-            }
-        }
-        set x [expr {max($x, $x2)}]
-    }
-    if {$x < [$die xMax]} {
-        foreach layer $layers {
-            odb::dbObstruction_create $block $layer $x $low [$die xMax] $high
-        }
-    }
-}
+obstruct_outside $windows
 
 apply_clock_layers
 set begin [clock seconds]

@@ -22,7 +22,6 @@ if {$violations == 0} {
 
 read_design $eco_dir/repair.def
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 foreach name [read_list $eco_dir/trunk_nets.txt] {
     set trunk($name) 1
 }
@@ -64,61 +63,14 @@ foreach net [$block getNets] {
 }
 puts "clock_trunk: [llength $trunks] trunk nets to route again round $held held signal nets: $trunks"
 
-set input [open $eco_dir/guides_all.txt]
-set output [open $eco_dir/guides_polish.txt w]
-set copy 0
-while {[gets $input line] >= 0} {
-    if {!$copy && $line in $trunks} {
-        set copy 1
-    }
-    if {$copy} {
-        puts $output $line
-        if {$line eq ")"} {
-            set copy 0
-        }
-    }
-}
-close $input
-close $output
+write_guides $trunks $eco_dir/guides_polish.txt
 read_guides $eco_dir/guides_polish.txt
 
 set windows {}
 foreach name $trunks {
     lappend windows {*}[pin_windows [find_net $name] [um_to_dbu $strap_window_um]]
 }
-set die [$block getDieArea]
-set bands [list [$die yMin] [$die yMax]]
-foreach window $windows {
-    lappend bands [lindex $window 1] [lindex $window 3]
-}
-set bands [lsort -integer -unique $bands]
-set layers [lmap name $window_layers {$tech findLayer $name}]
-for {set i 0} {$i < [llength $bands] - 1} {incr i} {
-    set low [lindex $bands $i]
-    set high [lindex $bands [expr {$i + 1}]]
-    set spans {}
-    foreach window $windows {
-        lassign $window x1 y1 x2 y2
-        if {$y1 < $high && $y2 > $low} {
-            lappend spans [list $x1 $x2]
-        }
-    }
-    set x [$die xMin]
-    foreach span [lsort -integer -index 0 $spans] {
-        lassign $span x1 x2
-        if {$x1 > $x} {
-            foreach layer $layers {
-                odb::dbObstruction_create $block $layer $x $low $x1 $high
-            }
-        }
-        set x [expr {max($x, $x2)}]
-    }
-    if {$x < [$die xMax]} {
-        foreach layer $layers {
-            odb::dbObstruction_create $block $layer $x $low [$die xMax] $high
-        }
-    }
-}
+obstruct_outside $windows
 
 apply_clock_layers
 set begin [clock seconds]

@@ -6,7 +6,6 @@ source eco/trunk.tcl
 set colour $::env(TRUNK_BATCH)
 read_db $eco_dir/hold.odb
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 for {set earlier 1} {$earlier < $colour} {incr earlier} {
     set names [batch_nets $earlier]
     dict for {name entry} [def_net_entries $eco_dir/batch_$earlier.def $names] {
@@ -33,42 +32,7 @@ foreach line [read_list $eco_dir/windows.txt] {
         lappend windows $window
     }
 }
-set die [$block getDieArea]
-set bands [list [$die yMin] [$die yMax]]
-foreach window $windows {
-    lappend bands [lindex $window 1] [lindex $window 3]
-}
-set bands [lsort -integer -unique $bands]
-set layers [lmap name $window_layers {$tech findLayer $name}]
-set obstructions 0
-for {set i 0} {$i < [llength $bands] - 1} {incr i} {
-    set low [lindex $bands $i]
-    set high [lindex $bands [expr {$i + 1}]]
-    set spans {}
-    foreach window $windows {
-        lassign $window x1 y1 x2 y2
-        if {$y1 < $high && $y2 > $low} {
-            lappend spans [list $x1 $x2]
-        }
-    }
-    set x [$die xMin]
-    foreach span [lsort -integer -index 0 $spans] {
-        lassign $span x1 x2
-        if {$x1 > $x} {
-            foreach layer $layers {
-                odb::dbObstruction_create $block $layer $x $low $x1 $high
-            }
-            incr obstructions
-        }
-        set x [expr {max($x, $x2)}]
-    }
-    if {$x < [$die xMax]} {
-        foreach layer $layers {
-            odb::dbObstruction_create $block $layer $x $low [$die xMax] $high
-        }
-        incr obstructions
-    }
-}
+set obstructions [obstruct_outside $windows]
 puts "clock_trunk: batch $colour, [llength $names] nets, [llength $windows] windows,\
 $obstructions obstructions on each of $window_layers"
 
