@@ -6,7 +6,9 @@ database. Run ``trunk-5`` made the ECO's database. It is ``make eco-trunk`` in a
 that every stage of release 1.0 was kept from route-6 with its stamp. The round after routing, whose script
 changed (``runs/route_6.rst``), ran again and gave ``5_2_route.odb`` and every finished file byte for byte as
 before. The runs ``trunk-2`` to ``trunk-4`` came first in copies of the same folder, and every stage that they
-share with ``trunk-5`` was kept from them with its stamp.
+share with ``trunk-5`` was kept from them with its stamp. trunk-5's database passes every check of sign-off but
+leaves 15.2 µm of trunk wire below M6. ``trunk-6`` and ``trunk-7`` then tried two ways past that on copies of
+trunk-5's folder, and trunk-7's became the settling rounds of the ECO (commit c7aaf2b).
 
 The rule
 --------
@@ -55,8 +57,15 @@ the signal nets that their new wiring meets. Each step is a stage of ``eco/eco.m
 #. ``trunk_apply`` lays the trunk nets' new wiring and that of every signal net whose paths the polish's DEF
    changed into a copy of the start database (``apply.odb``).
 #. ``trunk_final`` routes that database once more for at most ten passes, with every net a routed net again, and
-   writes ``build/vdp/eco/6_final.odb``, its DEF and netlist. ``eco_gds`` streams the GDS as ``make finish``
-   does, and ``eco_image`` draws the picture.
+   writes ``final.odb``, its DEF and netlist.
+#. A settling round (from commit c7aaf2b) follows when the final pass has left a trunk net below M6.
+   ``trunk_settle_route_N`` finds those nets by the check's rule and routes them alone, as the polish's trunk side
+   does, from the final pass's DEF. ``trunk_settle_signal_N`` holds every trunk net and routes again the signal
+   nets that the trunk side's markers name, ``trunk_settle_apply_N`` lays both into the final pass's database, and
+   ``trunk_settle_final_N`` runs the final pass on it. Rounds stop at the first one whose trunk side finds no net
+   below M6, after three at most. ``trunk_settled`` copies the last final pass's files to
+   ``build/vdp/eco/6_final.odb``, its DEF and netlist, ``eco_gds`` streams the GDS as ``make finish`` does, and
+   ``eco_image`` draws the picture.
 
 The routing stages run at twelve threads, the count that the Makefile pins for every stage that runs the detailed
 router. The batches of the released database are ``trunk-2``'s, the fix and the repair ``trunk-3``'s, the polish
@@ -305,6 +314,150 @@ Before and after, sign-off's figures (``signoff-6`` on release 1.0, ``signoff-8`
 The mean clock arrival at the registers rose by 2.0 to 2.9 ps at every corner. Hold lost 2.3 ps at SS and 0.7 ps at FF, and setup 0.4 ps. The clock insertion per corner
 from ``make views-compare`` is in ``doc/integration.rst``.
 
+The whole trunk in one session (trunk-6)
+----------------------------------------
+
+trunk-5's three nets below M6 are the nets of the trunk-to-trunk markers that sign-off found on trunk-4's
+database: the two shorts with ``clknet_leaf_57_clk`` and the short between ``clknet_leaf_100_clk`` and
+``delaynet_33_clk``, and the line-end markers between ``delaynet_15_clk`` and the kept trunk net
+``clknet_0_u_seq.age_row[17].row_clk``. None of the 40 or so markers between a trunk net and a signal net moved a
+trunk net below M6 in the final pass. ``trunk-6`` therefore routed all 1,015 trunk nets as routed nets of one
+session after the fix, so that the router would see the markers between trunk nets and mend them with M2 to M5
+still closed: the 245 rerouted nets with their batch and fix wiring, the 770 kept nets with their own, each kept
+net's low wiring given a window grown by 0.1 µm, and every signal net held. It was run by hand on a copy of
+trunk-5's folder, from a script that was not committed.
+
+The first try cut the area outside 12,634 windows into bands, 155,947 obstructions on each layer. The router took
+3 min 51 s for a tenth of its first pass and was stopped after 27 minutes. With each gap that the next band
+repeats merged into it, 9,462 obstructions a layer were left, and the session ran to its end:
+
+.. code-block:: text
+
+   clock_trunk: 1015 trunk nets routed together (245 rerouted, 770 kept) round 69276 held signal nets, 12634
+   windows, 9462 obstructions on each of M2 M3 M4 M5
+   violations per pass: 787 785 785 490 417 397 383 378 371
+   clock_trunk: whole trunk routed in 5193 s with 371 violations
+   clock_trunk: after the whole trunk, 7 nets with 8.2 um below M6 outside their pin stubs: clknet_leaf_63_clk
+   clknet_leaf_65_clk clknet_leaf_100_clk {clknet_0_u_seq.entry\[25\].u_wait_gate.gated_clk}
+   {clknet_0_u_seq.entry\[14\].u_wait_gate.gated_clk} {clknet_0_u_out.rpl_entry_regs\[2\].lane\[5\].lane_clk}
+   delaynet_30_clk
+
+Its first pass reported all ten trunk-to-trunk markers of trunk-4's sign-off, and after the eighth pass one was
+left (the short between ``clknet_0_u_window.slot[4].lane[1].lane_clk`` and ``clknet_leaf_57_clk``). The other
+markers, by the side that they name:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - markers
+     - first pass
+     - last pass
+   * - rerouted trunk net against held signal wiring
+     - 197
+     - 151
+   * - kept trunk net against held signal wiring
+     - 191
+     - 48
+   * - kept trunk net against an obstruction
+     - 352
+     - 149
+   * - rerouted trunk net against an obstruction
+     - 35
+     - 22
+   * - between two trunk nets
+     - 10
+     - 1
+
+The kept nets had passed sign-off's routing check in release 1.0 against the same signal wiring, so their 191
+markers come from the router's other reading of held wiring, here stricter, mostly line-end keep-out on M6. With
+every window open to every net, seven nets dropped into windows of other nets, 8.2 µm in all. The session
+therefore left more trunk wire below M6 than the batches and the fix, with 371 markers for the repair, and was
+not taken further.
+
+A settling round (trunk-7)
+--------------------------
+
+The final pass is the only session that judges every wire as sign-off does, so the nets that it moves below M6
+are routed again after it, and the block gets a final pass of its own again. ``trunk-7`` tried that by hand on a
+copy of trunk-5's ECO database, with the polish's two scripts, before it became the settling round of
+``eco/eco.mk``. The trunk side found the three nets by the check's rule and routed them alone, with every other
+net held and M2 to M5 obstructed outside 0.5 µm windows at their pins:
+
+.. code-block:: text
+
+   clock_trunk: 3 trunk nets to route again round 69470 held signal nets: {clknet_0_u_window.slot\[4\].lane\[1\].lane_clk}
+   delaynet_15_clk delaynet_33_clk
+   violations per pass: 54 18 9 4 4 1 1 1
+   clock_trunk: 3 trunk nets routed in 258 s with 1 violations
+
+The last marker is a short on M6 between ``delaynet_33_clk`` and the held signal net ``s1_addr[130]``. The signal
+side routed that net again round the held trunk (72 8 5 1 1 0 violations a pass, 1,049 s), and moved 15 more
+signal nets while doing so. With the three trunk nets and the 16 signal nets laid into trunk-5's database, the
+final pass found nothing to mend:
+
+.. code-block:: text
+
+   settle: 3 trunk nets and 16 signal nets laid
+   violations per pass: 0
+   clock_trunk: final pass routed in 1214 s with 0 violations
+   check_clock_layers: ok 1015 trunk nets and 1299 leaf nets; trunk wire 12500.1 um, of which 0.0 um below M6
+   outside pin stubs, 0.0 um above M7, 1126.9 um in stubs within 1.0 um of a pin
+   check_padding: ok 29914 padded cells; closest neighbour with signal pins 0.054 um (one site 0.054 um)
+
+The stages ``trunk_settle_route``, ``trunk_settle_signal``, ``trunk_settle_apply`` and ``trunk_settle_final``
+(commit c7aaf2b) do the same from the final pass's database, for at most three rounds, and stop at the first
+round whose trunk side finds no net below M6. ``trunk_final`` now writes ``final.odb``, and the last final pass
+becomes ``6_final.odb``. The committed scripts, run by hand in that order on trunk-5's database, gave trunk-7's
+final DEF line for line (the date line aside), and a second round's trunk side then found nothing:
+
+.. code-block:: text
+
+   clock_trunk: settling round 1, 3 trunk nets below M6 to route again round 70482 held nets:
+   {clknet_0_u_window.slot\[4\].lane\[1\].lane_clk} delaynet_15_clk delaynet_33_clk
+   clock_trunk: settling round 1, 3 trunk nets routed in 292 s with 1 violations
+   clock_trunk: settling round 1, 1 signal nets to route again: {s1_addr\[130\]}
+   clock_trunk: settling round 1, signal side routed in 1179 s with 0 violations
+   clock_trunk: settling round 1, 3 trunk nets and 16 signal nets laid, 0 violations left by the signal side
+   clock_trunk: final pass routed in 1078 s with 0 violations
+   clock_trunk: settling round 2, no trunk wire below M6
+
+The loop of ``eco/eco.mk`` itself was tried only on empty stand-in stages, which showed it stopping after the
+second round's trunk side and copying the first round's files.
+
+Sign-off of trunk-7's database
+------------------------------
+
+The own checks of the routed database (``make eco-checks``) and a sign-off run, ``signoff-9`` (``signoff run
+signoff/vdp_eco.toml``, commit 076c1ae), were run on trunk-7's database in a copy of the clone, with the GDS
+streamed from its DEF as ``eco_gds`` does:
+
+.. code-block:: text
+
+   check_clock_layers: ok 1015 trunk nets and 1299 leaf nets; trunk wire 12500.1 um, of which 0.0 um below M6
+   outside pin stubs, 0.0 um above M7, 1126.9 um in stubs within 1.0 um of a pin
+   check_reserved_tracks: ok 211620 shapes on M6 M7, reserved every 5 tracks; on a reserved track: signal 0,
+   supply 0, pin 0, cell 0
+   check_skew: ok clk skew slow 64.0 ps (306 to 370 ps), fast 41.3 ps (184 to 225 ps); 9831 sinks, 32 of them
+   macro clock pins, extracted parasitics (limit 80 ps)
+   scan_sim: all 8 chains shift, 9879 flops in chains of 1234 to 1235, build/vdp/eco/6_final.v
+   check: all 5 checks pass
+
+   PASS  frozen       11 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS vdp-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+``frozen`` counts 0 cells added, removed, resized or moved, and 3,779 nets rerouted against release 1.0. Against
+trunk-5, setup at SS stays at +68.0 ps and hold at +25.9, +15.0 and +8.1 ps (SS, TT, FF). The port registers lie
+within 32.9 ps of the mean arrival at SS and 20.2 ps at FF, the clock-pin slew is 48.9 ps, the drop 1.12% on
+VDD and 1.05% on VSS, and the power 49.18 mW. Every own check and every check of the command passes on this
+database, but it was made by hand from the committed scripts, not by make, so it is not a release. The release
+that carries it is the one that ``make signoff`` builds from a clean checkout of commit c7aaf2b
+(``release.rst``).
+
 Wall time
 ---------
 
@@ -336,6 +489,9 @@ Wall time
    * - final pass
      - 37 min
      - trunk-5
+   * - settling round: trunk side, signal side, apply, final pass
+     - 5 min, 18 min, 2 min, 21 min
+     - trunk-7, beside other routing runs
    * - GDS, picture
      - 1 min
      - trunk-5
@@ -376,9 +532,8 @@ What failed on the way
 Not run
 -------
 
-- A rebuild of release 1.1 in one ``make signoff`` from a clean checkout (about nine and a half hours).
-- A step that reaches 0.0 µm and clean routing together. Two are open: hold no wiring in the ECO's sessions but
-  obstruct M2 to M5 only round the trunk nets that a session routes, or follow the final pass with the polish's
-  trunk side for the nets that it moved below M6 and with another final pass, until neither moves.
+- A build of the ECO with its settling rounds by make. One ``make signoff`` from a clean checkout of commit
+  c7aaf2b was started and had not finished when this record was written (``release.rst``).
+- The ECO's sessions with no held wiring, obstructing M2 to M5 only round the trunk nets that a session routes.
 - ``trunk-4``'s database was not taken through the final pass with the trunk nets held, which would have shown
   whether the signal nets alone can clear the markers.

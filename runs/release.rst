@@ -1,3 +1,18 @@
+Build from a clean checkout
+===========================
+
+Release 1.1's database came from copies of route-6's clone. The build that is to replace it is one ``make
+signoff`` in a fresh clone of commit c7aaf2b under ``/var/cache``, with an empty home folder, at the Makefile's
+defaults (eight threads, twelve for every stage that runs the detailed router). It builds release 1.0's database,
+the ECO with its settling rounds, the views, the own checks and the sign-off run ``signoff/vdp_eco.toml``. It was
+started at 20:48 UTC on 2026-12-25 and had reached global routing when this record was written, so it must be started
+again on the same commit in the same folder, where every finished stage is kept by its stamp. Its verdict and wall
+time by stage will be recorded here.
+
+A first such make, on commit 076c1ae, was started at 17:19 UTC the same day and stopped in detailed routing at
+20:48, once the settling rounds were committed. Its router gave 53700, 30528 and 33581 violations in its first
+three passes, as route-6's did.
+
 Release 1.1
 ===========
 

@@ -265,6 +265,38 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - no global route
      - 0
      - 10,378
+   * - ``trunk-6``
+     - trunk-5's folder, by hand, from a script that was not committed
+     - every trunk net routed in one session after the fix, round the held signal nets; 371 violations after eight
+       passes and 8.2 µm of trunk wire below M6 on 7 nets; not taken further
+     - 73,955 (no cell changed)
+     - not timed
+     - not timed
+     - not timed
+     - no global route
+     - 371 (held wiring and obstructions)
+     - 10,378
+   * - ``trunk-7``
+     - trunk-5's ECO database, by hand, with the polish's scripts of commit 076c1ae
+     - one settling round: three trunk nets routed again, 16 signal nets, final pass; ``check_clock_layers``
+       passes (0.0 µm)
+     - 73,955 (no cell changed)
+     - see signoff-9
+     - see signoff-9
+     - see signoff-9
+     - no global route
+     - 0 after the final pass
+     - 10,378
+   * - ``signoff-9``
+     - trunk-7's database, commit 076c1ae
+     - ``signoff run signoff/vdp_eco.toml``, ``SIGNOFF PASS`` (29 passed, ``frozen`` among them, record within 2% of signoff-8)
+     - as trunk-7
+     - +68.0
+     - 0
+     - +8.1 (FF)
+     - no global route
+     - 0
+     - 10,378
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 
 Records
@@ -283,7 +315,7 @@ Records
   without an access point, and the sign-off runs of the release database.
 - ``release.rst``: release 1.0 from route-6's finished database, its verdicts and what it leaves open, the
   earlier candidate of route-5, and the build of release 1.1 so far.
-- ``eco_trunk.rst``: the clock trunk ECO of release 1.1 (runs ``trunk-2`` to ``trunk-4``), its method, figures and
+- ``eco_trunk.rst``: the clock trunk ECO of release 1.1 (runs ``trunk-2`` to ``trunk-7``), its method, figures and
   what failed.
 - ``signoff.csv``: the main figures of run ``signoff-6`` on route-6 (``vdp``) and of ``signoff-8`` on trunk-5
   (``vdp-eco``), written by ``signoff run --record``, against which the ``record`` check holds later runs.

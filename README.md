@@ -29,11 +29,20 @@ to M7 changes (sign-off's `frozen`). `check_clock_layers` went from 525.4 µm of
 15.2 µm on three trunk nets. The batches and the steps after them reached 0.0 µm (run `trunk-4`),
 but every one of them routed round held wiring, and on that database sign-off found 88 routing markers, each
 with a trunk net on one side, 22 DRC markers and three LVS shorts, each on a trunk net. The final pass that clears them moves three trunk
-nets below M6 again. That rule is therefore still missed, and the block is not signed off.
+nets below M6 again. That rule is therefore still missed on release 1.1, and the block is not signed off.
+
+Since commit c7aaf2b the ECO ends with settling rounds: the trunk nets that a final pass moves below M6 are routed
+again alone in their pin windows, then the signal nets that they meet, and the block gets another final pass.
+On a copy of trunk-5's database one round (run `trunk-7`) left 0.0 µm of trunk wire below M6 with 0 router
+violations. Every own check passes there, and sign-off run `signoff-9` on it ended `SIGNOFF PASS` with 29 checks
+passed, `frozen` among them (0 cells changed, 3,779 nets rerouted). That database was made by hand from the
+committed scripts, so it is not released. An attempt that routed every trunk net in one session (`trunk-6`) left
+more wire below M6 and was dropped (`runs/eco_trunk.rst`).
 
 Release 1.1 was built by make in copies of route-6's clone, stage by stage, with every stage of release 1.0 kept
-from route-6 and the ECO's stages run on the commits named in `runs/eco_trunk.rst`. It has not been rebuilt in one
-`make signoff` from a clean checkout, which takes about nine and a half hours (`runs/release.rst`). The routing
+from route-6 and the ECO's stages run on the commits named in `runs/eco_trunk.rst`. One `make signoff` from a clean
+checkout of c7aaf2b, which builds release 1.0's database, the ECO with its settling rounds, the views and the
+sign-off run, has been started and is not finished (`runs/release.rst`). It takes about ten hours. The routing
 stages run at a fixed twelve threads, and the round after routing now clears every kept net that ends on a cell's
 pin exactly on an edge of the router's first-pass tiles, the cause of route-6's pin without an access point
 (`runs/route_6.rst`). With both changes the round rebuilt route-6's finished files byte for byte.
@@ -70,7 +79,7 @@ marked. Release 1.0's are in `runs/release.rst`.
 | placed instances | about 50,000 (planned) | 68,978 placed, 73,785 after global route, 73,955 after the round after routing | route-6, unchanged by the ECO; the composition is in the specification, section Sizing |
 | static IR drop, VDD and VSS | within 2.5% | 1.12% and 1.05% (4.87% and 6.12% with the kit's own register-file power added to release 1.0, a sensitivity) | signoff-8; sensitivity in `runs/route_6.rst` |
 | power, sustained workload, TT | reported | 49.18 mW, 22.5 mW of it the register files' estimate | signoff-8 |
-| clock trunk on M6 and M7 | no trunk wire below M6 | 15.2 µm below M6 on 3 trunk nets (open), against 525.4 µm in release 1.0 | `check_clock_layers`, trunk-5 and route-6 |
+| clock trunk on M6 and M7 | no trunk wire below M6 | 15.2 µm below M6 on 3 trunk nets (open), against 525.4 µm in release 1.0; 0.0 µm after one settling round on a copy (trunk-7, not released) | `check_clock_layers`, trunk-5, route-6 and trunk-7 |
 | padding | no violation | none | `check_padding`, trunk-5 |
 | reserved tracks | no block shape on them | none | `check_reserved_tracks`, trunk-5 |
 | DRC | none beyond a stock block's | none | signoff-8 |
@@ -93,8 +102,8 @@ kit's views. `make model` also needs Debian's `rumur`.
 | `make place` | synthesis, floorplan, power grid and placement into `build/vdp/` |
 | `make finish` | release 1.0's database: clock tree with the scan chains restitched by leaf net, global route with slew, setup and hold repair, detailed routing, the repair round on the routed database, fill, GDS and the routed picture |
 | `make views` | the hand-off views of the ECO's database in `build/vdp/views/`: GDS, LEF abstract with the notch, Liberty at each corner, netlist, SPEF, SDC of both modes, the scan chain order, and the pin order of the three pin edges, checked against the committed order in `constraints/` |
-| `make eco-trunk` | release 1.1: the clock trunk ECO on the finished database, into `build/vdp/eco/`, one stage a step (`eco/eco.mk`): batches, fix rounds, repair, polish, apply, final pass, GDS and picture |
-| `make signoff` | everything from a clean checkout to release 1.0's database, the ECO on it, the views of the ECO's database, the project's own checks (those of the routed database on the ECO's) and the ECO's sign-off run (`signoff/vdp_eco.toml`); about nine and a half hours at twelve routing threads, most of it in detailed routing and the ECO's routing stages; `runs/release.rst` gives each stage |
+| `make eco-trunk` | release 1.1: the clock trunk ECO on the finished database, into `build/vdp/eco/`, one stage a step (`eco/eco.mk`): batches, fix rounds, repair, polish, apply, final pass, settling rounds, GDS and picture |
+| `make signoff` | everything from a clean checkout to release 1.0's database, the ECO on it, the views of the ECO's database, the project's own checks (those of the routed database on the ECO's) and the ECO's sign-off run (`signoff/vdp_eco.toml`); about ten hours at twelve routing threads, most of it in detailed routing and the ECO's routing stages; `runs/release.rst` gives each stage |
 | `make signoff-base` | release 1.0's database against `signoff/vdp.toml` |
 | `make views-compare` | each Liberty model against the block's own timing, one session a corner |
 | `make model` | the Murphi models of the ordering and replay rules (about six minutes) |
