@@ -317,11 +317,11 @@ from ``make views-compare`` is in ``doc/integration.rst``.
 The whole trunk in one session (trunk-6)
 ----------------------------------------
 
-trunk-5's three nets below M6 are the nets of the trunk-to-trunk markers that sign-off found on trunk-4's
-database: the two shorts with ``clknet_leaf_57_clk`` and the short between ``clknet_leaf_100_clk`` and
-``delaynet_33_clk``, and the line-end markers between ``delaynet_15_clk`` and the kept trunk net
-``clknet_0_u_seq.age_row[17].row_clk``. None of the 40 or so markers between a trunk net and a signal net moved a
-trunk net below M6 in the final pass. ``trunk-6`` therefore routed all 1,015 trunk nets as routed nets of one
+Sign-off's 88 routing markers on trunk-4's database name 42 pairs of a trunk net and a signal net and 10 pairs
+of two trunk nets. trunk-5's three nets below M6 all belong to four of the pairs of two trunk nets: the two
+shorts with ``clknet_leaf_57_clk``, the short between ``clknet_leaf_100_clk`` and ``delaynet_33_clk``, and the
+line-end markers between ``delaynet_15_clk`` and the kept trunk net ``clknet_0_u_seq.age_row[17].row_clk``. No
+trunk net of the other pairs was moved below M6 by the final pass. ``trunk-6`` therefore routed all 1,015 trunk nets as routed nets of one
 session after the fix, so that the router would see the markers between trunk nets and mend them with M2 to M5
 still closed: the 245 rerouted nets with their batch and fix wiring, the 770 kept nets with their own, each kept
 net's low wiring given a window grown by 0.1 µm, and every signal net held. It was run by hand on a copy of
@@ -342,8 +342,8 @@ repeats merged into it, 9,462 obstructions a layer were left, and the session ra
    {clknet_0_u_seq.entry\[14\].u_wait_gate.gated_clk} {clknet_0_u_out.rpl_entry_regs\[2\].lane\[5\].lane_clk}
    delaynet_30_clk
 
-Its first pass reported all ten trunk-to-trunk markers of trunk-4's sign-off, and after the eighth pass one was
-left (the short between ``clknet_0_u_window.slot[4].lane[1].lane_clk`` and ``clknet_leaf_57_clk``). The other
+Its first pass reported ten markers between trunk nets, on five of sign-off's ten pairs, the four with trunk-5's
+three nets among them, and after the eighth pass one was left (the short between ``clknet_0_u_window.slot[4].lane[1].lane_clk`` and ``clknet_leaf_57_clk``). The other
 markers, by the side that they name:
 
 .. list-table::
