@@ -5,7 +5,7 @@ Release 1.1's database came from copies of route-6's clone. The build that is to
 signoff`` in a fresh clone of commit c7aaf2b under ``/var/cache``, with an empty home folder, at the Makefile's
 defaults (eight threads, twelve for every stage that runs the detailed router). It builds release 1.0's database,
 the ECO with its settling rounds, the views, the own checks and the sign-off run ``signoff/vdp_eco.toml``. It was
-started at 20:48 UTC on 2026-12-25 and had reached global routing when this record was written, so it must be started
+started at 20:48 UTC on 2026-12-25 and had reached detailed routing (two passes, 53700 and 30528 violations, as in route-6) when this record was written, so it must be started
 again on the same commit in the same folder, where every finished stage is kept by its stamp. Its verdict and wall
 time by stage will be recorded here.
 
