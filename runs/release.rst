@@ -4,12 +4,73 @@ Build from a clean checkout
 Release 1.1's database came from copies of route-6's clone. The build that is to replace it is one ``make
 signoff`` in a fresh clone of commit c7aaf2b under ``/var/cache``, with an empty home folder, at the Makefile's
 defaults (eight threads, twelve for every stage that runs the detailed router). It builds release 1.0's database,
-the ECO with its settling rounds, the views, the own checks and the sign-off run ``signoff/vdp_eco.toml``. It was
-started at 20:48 UTC on 2026-12-25 and had reached detailed routing (two passes, 53700 and 30528 violations, as in route-6) when this record was written, so it must be started
-again on the same commit in the same folder, where every finished stage is kept by its stamp. Its verdict and wall
-time by stage will be recorded here.
+the ECO with its settling rounds, the views, the own checks and the sign-off run ``signoff/vdp_eco.toml``.
 
-A first such make, on commit 076c1ae, was started at 17:19 UTC the same day and stopped in detailed routing at
+A first such make was started at 20:48 UTC on 2026-12-25 and stopped in detailed routing after two passes (53700
+and 30528 violations, as in route-6). It was started again on the same commit in the same folder at 22:48. Every
+stage before detailed routing was kept by its stamp, and the detailed router ran again from its start, with
+nothing else running on the machine. This second make had finished the ECO's apply step and was in the ECO's final
+pass at about 04:30 UTC on 2026-12-26, when its machine was shut down. The folder under ``/var/cache`` went with
+the machine, so the make could not be started again in it.
+
+A third make of the same commit started at 04:30 UTC on 2026-12-26, from a fresh clone on another machine of the
+same kind (15 cores, 48 GiB), with an empty home folder and nothing else running. It has to build every stage
+again. Its verdict and wall time by stage will be recorded here. The figures below are those of the second make,
+as far as it ran.
+
+Up to the ECO the second make rebuilt release 1.0's database exactly. The detailed router's counts matched
+route-6's pass for pass down to 0, and the round after routing cleared the same 569 nets on its first attempt,
+with the same figures:
+
+.. code-block:: text
+
+   eco: before, slow setup 40.8 ps, hold -1.2 ps; fast setup 251.7 ps, hold -0.7 ps
+   eco: blocked pin u_verdict.s3_wait\[37\]_reg/SE, 68 nets beside it to route again
+   eco: 0 nets end on a pin at a router tile edge of 3.99 um and are routed again
+   eco: 170 new or resized cells, 322 cells beside them, 569 nets to route again
+   eco: after, slow setup 42.3 ps, hold 24.5 ps; fast setup 253.0 ps, hold 8.8 ps, 0 router violations
+
+``6_final.def`` and ``6_final.v`` are byte for byte those of route-6 (MD5 ``bfa28112...`` and ``65080e0f...``).
+The ECO's batches gave the violation counts of trunk-2 (166 and 81 in the first two batches), its repair the
+counts of trunk-3 pass for pass (10487 down to 1), its polish those of trunk-4 (0 violations after
+``net10054``), and its apply laid the 3,509 signal nets of trunk-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - stage
+     - wall time
+   * - synthesis, floorplan, power grid
+     - 3 min 22 s
+   * - global and detailed placement
+     - 9 min 28 s
+   * - clock tree with the hold buffer report
+     - 16 min
+   * - global route with repairs
+     - 17 min 37 s
+   * - detailed route, 12 threads
+     - 2 h 15 min 56 s
+   * - extraction
+     - 1 min 40 s
+   * - round after routing, 12 threads
+     - 37 min 20 s
+   * - finish, GDS, picture
+     - 1 min 3 s
+   * - ECO: offenders, batch preparation, held wiring
+     - 1 min 42 s
+   * - ECO: five batches, 12 threads
+     - 42 min 49 s
+   * - ECO: fix, five rounds, 12 threads
+     - 10 min 44 s
+   * - ECO: repair, 12 threads
+     - 1 h 3 min 25 s
+   * - ECO: polish, 12 threads
+     - 12 min 30 s
+   * - ECO: apply
+     - 3 min 21 s
+
+A first make, on commit 076c1ae, was started at 17:19 UTC the same day and stopped in detailed routing at
 20:48, once the settling rounds were committed. Its router gave 53700, 30528 and 33581 violations in its first
 three passes, as route-6's did.
 

@@ -42,10 +42,38 @@ more wire below M6 and was dropped (`runs/eco_trunk.rst`).
 Release 1.1 was built by make in copies of route-6's clone, stage by stage, with every stage of release 1.0 kept
 from route-6 and the ECO's stages run on the commits named in `runs/eco_trunk.rst`. One `make signoff` from a clean
 checkout of c7aaf2b, which builds release 1.0's database, the ECO with its settling rounds, the views and the
-sign-off run, has been started and is not finished (`runs/release.rst`). It takes about ten hours. The routing
+sign-off run, has been started three times and is not finished. The second start ran into the ECO's final pass:
+up to the ECO it rebuilt release 1.0's database byte for byte, and the ECO's stages repeated trunk-2 to trunk-5
+(`runs/release.rst`, with the wall time of each stage so far). Its folder was lost with its machine, and the
+third start, from a fresh clone on another machine, builds every stage again. It takes about ten hours. The routing
 stages run at a fixed twelve threads, and the round after routing now clears every kept net that ends on a cell's
 pin exactly on an edge of the router's first-pass tiles, the cause of route-6's pin without an access point
 (`runs/route_6.rst`). With both changes the round rebuilt route-6's finished files byte for byte.
+
+Wall time of `make signoff` from a clean checkout, by stage, at twelve routing threads with nothing else running
+(`runs/release.rst`). Stages that the make has not yet reached are timed from the runs named.
+
+| stage | wall time | run |
+|---|---|---|
+| synthesis, floorplan, power grid | 3 min 22 s | second make of c7aaf2b |
+| global and detailed placement | 9 min 28 s | second make of c7aaf2b |
+| clock tree with the hold buffer report | 16 min | second make of c7aaf2b |
+| global route with repairs | 17 min 37 s | second make of c7aaf2b |
+| detailed route | 2 h 15 min 56 s | second make of c7aaf2b |
+| extraction | 1 min 40 s | second make of c7aaf2b |
+| round after routing | 37 min 20 s | second make of c7aaf2b |
+| finish, GDS, picture | 1 min 3 s | second make of c7aaf2b |
+| ECO: offenders, batch preparation, held wiring | 1 min 42 s | second make of c7aaf2b |
+| ECO: five batches | 42 min 49 s | second make of c7aaf2b |
+| ECO: fix, five rounds | 10 min 44 s | second make of c7aaf2b |
+| ECO: repair | 1 h 3 min 25 s | second make of c7aaf2b |
+| ECO: polish | 12 min 30 s | second make of c7aaf2b |
+| ECO: apply | 3 min 21 s | second make of c7aaf2b |
+| ECO: final pass | about 37 min | trunk-5 |
+| ECO: one settling round and its final pass | about 46 min | trunk-7 |
+| views and `make views-compare` | 17 min and 9 min | trunk-5 |
+| own checks | about 20 min | trunk-3 and trunk-5 |
+| sign-off run | 39 min | signoff-8 |
 
 RTL freeze is declared: the outline below is fixed, and an RTL change needs a reason from a report, a review or a
 failing test.
