@@ -4,13 +4,13 @@ Integration notes
 The VDP is delivered as a hard block for the core's floorplan. It sits next to the LSU with its notch around the
 L1 data-TLB macro, which takes the northeast corner of the block's bounding box.
 
-Release 1.1 hands over the ECO's finished database of run ``trunk-5``: release 1.0's database (run ``route-6``)
-with its clock trunk moved to M6 and M7 by a metal-only ECO, on which the sign-off runs ``signoff-8`` and
-``release-3`` were made (``runs/eco_trunk.rst`` and ``runs/release.rst``). No cell, pin or port changed, so the
-outline, the abstract's pins and the port budgets are release 1.0's. Every check of the ``signoff`` command passes
-on it, but 15.2 µm of its clock trunk wire still lies below M6 against the rule that trunks route on M6 and M7 only
-(525.4 µm in release 1.0). Figures below name the run they come from, and those marked ``route-1`` come from the
-first routed database. Geometry that the frozen outline and the scripts fix is marked "fixed".
+Release 1.1 hands over the ECO's finished database that one ``make signoff`` of commit c7aaf2b built (run
+``build-1``): release 1.0's database (run ``route-6``) with its clock trunk moved to M6 and M7 by a metal-only
+ECO, on which the sign-off runs ``signoff-10``, ``signoff-11`` and ``release-4`` were made (``runs/eco_trunk.rst``
+and ``runs/release.rst``). No cell, pin or port changed, so the outline, the abstract's pins and the port budgets
+are release 1.0's. Every check of the ``signoff`` command and every own check passes on it, and no clock trunk
+wire lies below M6 or above M7 outside pin stubs (525.4 µm below M6 in release 1.0). Figures below name the run
+they come from, and those marked ``route-1`` come from the first routed database. Geometry that the frozen outline and the scripts fix is marked "fixed".
 
 Views
 -----
@@ -50,14 +50,14 @@ writes into ``FLOW_BUILD``.
        order in ``constraints/pins_west.txt``, ``pins_east.txt`` and ``pins_south.txt``, which the floorplan
        places
 
-The views of release 1.1 are written from trunk-5's finished database, those of release 1.0 from route-6's. Their sizes and their comparison with the
-block's own timing are in ``runs/views.rst``.
+The views of release 1.1 are written from build-1's finished database by the same make, those of release 1.0 from
+route-6's. Their sizes and their comparison with the block's own timing are in ``runs/views.rst``.
 
 Reading the Liberty models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the settings of the model, each arc equals the block's own timing within 0.01 ps at every corner (route-1,
-route-5 and route-6, ``make views-compare``).
+route-5, route-6 and build-1, ``make views-compare``).
 Three things are left out, and the core has to allow for them:
 
 - On-chip variation. The block's 5% derates make its requirements harder than the model's by up to 36 ps for
@@ -243,24 +243,24 @@ change before it. The sign-off models each input's driver as ``BUFx4_ASAP7_75t_L
 Each slack is the worst of the endpoints whose worst path starts or ends at one of the interface's ports, in
 sign-off's reports of ``func`` (``shift`` for the scan ports). Every port budget is met at both corners. The slacks by port
 were not taken again on release 1.1, whose worst setup at SS and worst hold at FF over the whole block are 0.4 ps
-and 0.7 ps lower than release 1.0's (signoff-8).
+and 0.7 ps lower than release 1.0's (signoff-10).
 
 Clocks
 ------
 
 ``clk`` and ``apb_clk`` are asynchronous. Each is balanced inside the block from its pin on the south edge, and the
 port registers on the west and east edges lie within 33 ps (SS), 25 ps (TT) and 20 ps (FF) of the mean arrival
-of ``clk`` (signoff-8).
+of ``clk`` (signoff-10).
 
 .. list-table::
    :header-rows: 1
    :widths: 10 24 24 22 20
 
    * - corner
-     - ``clk`` mean, from the pin (trunk-5)
-     - ``clk`` registers, earliest and latest; Liberty clock tree path (trunk-5)
-     - ``clk`` mean with the modelled driver (signoff-8)
-     - ``apb_clk`` mean, from the pin (trunk-5)
+     - ``clk`` mean, from the pin (build-1)
+     - ``clk`` registers, earliest and latest; Liberty clock tree path (build-1)
+     - ``clk`` mean with the modelled driver (signoff-10)
+     - ``apb_clk`` mean, from the pin (build-1)
    * - SS
      - 311 ps
      - 276 to 338 ps; 269 to 347 ps
@@ -268,12 +268,12 @@ of ``clk`` (signoff-8).
      - 111 ps
    * - TT
      - 237 ps
-     - 211 to 259 ps; 206 to 265 ps
+     - 211 to 258 ps; 206 to 264 ps
      - 257 ps
      - 83 ps
    * - FF
      - 195 ps
-     - 172 to 214 ps; 169 to 218 ps
+     - 172 to 213 ps; 169 to 217 ps
      - 208 ps
      - 67 ps
 

@@ -8,7 +8,10 @@ changed (``runs/route_6.rst``), ran again and gave ``5_2_route.odb`` and every f
 before. The runs ``trunk-2`` to ``trunk-4`` came first in copies of the same folder, and every stage that they
 share with ``trunk-5`` was kept from them with its stamp. trunk-5's database passes every check of sign-off but
 leaves 15.2 µm of trunk wire below M6. ``trunk-6`` and ``trunk-7`` then tried two ways past that on copies of
-trunk-5's folder, and trunk-7's became the settling rounds of the ECO (commit c7aaf2b).
+trunk-5's folder, and trunk-7's became the settling rounds of the ECO (commit c7aaf2b). One ``make signoff`` of
+c7aaf2b from a fresh clone (``build-1``) then built release 1.0's database, the ECO with one settling round and
+its sign-off in one make, and gave trunk-7's figures: 0.0 µm below M6, every own check passing and ``signoff-10``
+ending ``SIGNOFF PASS`` (below, and ``release.rst``).
 
 The rule
 --------
@@ -529,11 +532,35 @@ What failed on the way
 - The wire encoder's four-argument point (with an extension and a property) is refused in Tcl, and its
   three-argument form with the extension is the one used.
 
+Built by make (build-1)
+-----------------------
+
+``build-1`` is one ``make signoff`` in a fresh clone of commit c7aaf2b with an empty home folder and nothing else
+running (``release.rst``, with its wall time by stage). Its round after routing gave route-6's files byte for
+byte, its batches, fix, repair, polish and apply the lines of trunk-2 to trunk-5, its final pass 0 violations in
+1108 s, and its settling round the lines of trunk-7 (three trunk nets, then the signal net ``s1_addr[130]``, 16
+signal nets laid, a final pass with 0 violations in 447 s, and a second round with no trunk wire below M6). The
+own checks then read:
+
+.. code-block:: text
+
+   check_clock_layers: ok 1015 trunk nets and 1299 leaf nets; trunk wire 12500.1 um, of which 0.0 um below M6
+   outside pin stubs, 0.0 um above M7, 1126.9 um in stubs within 1.0 um of a pin
+
+and the make's sign-off run ``signoff-10`` ended ``SIGNOFF PASS`` with 29 checks passed, ``frozen`` counting 0
+cells added, removed, resized or moved and 3,779 nets rerouted, as on trunk-7. That database is release 1.1.
+
+In each scratch session that reads a DEF copy of the block (hold, repair, polish and its route, and the settling
+round's two sides), OpenROAD's DEF reader prints ``[WARNING ODB-0387] error: Non-default rule (clock_trunk) has no
+rule for layer M8`` (and M9) and then ``[WARNING ODB-0149] DEF parser returns an error!``, and goes on: the trunk
+rule is made for M1 to M7 only (``flow/scripts/route.tcl``), and the DEF writer's copy of it lists no M8 or M9.
+The rule gives each layer its own width and spacing, so a session that lost it would route as with it. Whether
+the reader keeps the rule in those sessions, and whether the earlier runs' logs had the same warnings, was not
+checked. The ECO's stages do not pass their logs through ``scripts/check_flow_log.sh`` as the flow's views do.
+
 Not run
 -------
 
-- A build of the ECO with its settling rounds by make. One ``make signoff`` from a clean checkout of commit
-  c7aaf2b was started and had not finished when this record was written (``release.rst``).
 - The ECO's sessions with no held wiring, obstructing M2 to M5 only round the trunk nets that a session routes.
 - ``trunk-4``'s database was not taken through the final pass with the trunk nets held, which would have shown
   whether the signal nets alone can clear the markers.

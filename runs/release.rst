@@ -1,26 +1,39 @@
-Build from a clean checkout
-===========================
+Release 1.1
+===========
 
-Release 1.1's database came from copies of route-6's clone. The build that is to replace it is one ``make
-signoff`` in a fresh clone of commit c7aaf2b under ``/var/cache``, with an empty home folder, at the Makefile's
-defaults (eight threads, twelve for every stage that runs the detailed router). It builds release 1.0's database,
-the ECO with its settling rounds, the views, the own checks and the sign-off run ``signoff/vdp_eco.toml``.
+Release 1.1 is the database that one ``make signoff`` built from a fresh clone of commit c7aaf2b (run ``build-1``):
+release 1.0's database, rebuilt byte for byte, with the clock trunk ECO and its settling rounds on it
+(``runs/eco_trunk.rst``). Later commits change only records, the picture and ``signoff/pending``. It replaces the
+database first handed over as release 1.1 (trunk-5, below), whose clock trunk still had 15.2 µm below M6.
 
-A first such make was started at 20:48 UTC on 2026-12-25 and stopped in detailed routing after two passes (53700
-and 30528 violations, as in route-6). It was started again on the same commit in the same folder at 22:48. Every
-stage before detailed routing was kept by its stamp, and the detailed router ran again from its start, with
-nothing else running on the machine. This second make had finished the ECO's apply step and was in the ECO's final
-pass at about 04:30 UTC on 2026-12-26, when its machine was shut down. The folder under ``/var/cache`` went with
-the machine, so the make could not be started again in it.
+The make ran in a clone under ``/var/cache``, with an empty home folder, at the Makefile's defaults (eight
+threads, twelve for every stage that runs the detailed router), on a machine with 15 cores and 48 GiB and nothing
+else running. It started at 04:30:02 UTC on 2026-12-26 and ended at 08:47:50, 4 h 17 min 48 s, with exit status 0.
+It built every stage, the views, the own checks and the sign-off run ``signoff/vdp_eco.toml`` (run
+``signoff-10``), which ended:
 
-A third make of the same commit started at 04:30 UTC on 2026-12-26, from a fresh clone on another machine of the
-same kind (15 cores, 48 GiB), with an empty home folder and nothing else running. It has to build every stage
-again. Its verdict and wall time by stage will be recorded here. The figures below are those of the second make,
-as far as it ran.
+.. code-block:: text
 
-Up to the ECO the second make rebuilt release 1.0's database exactly. The detailed router's counts matched
-route-6's pass for pass down to 0, and the round after routing cleared the same 569 nets on its first attempt,
-with the same figures:
+   PASS  frozen       11 of 11 items passed, 253 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vdp-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The figures of ``runs/signoff.csv`` were then written by ``signoff run signoff/vdp_eco.toml --record`` on the
+same database (run ``signoff-11``), and the release run is ``release-4`` (below).
+
+Three makes of c7aaf2b were started. The first, at 20:48 UTC on 2026-12-25, was stopped in detailed routing
+after two passes. The second, on the same commit in the same folder at 22:48, kept every stage before detailed
+routing by its stamp and had reached the ECO's final pass when its machine was shut down at about 04:30 on
+2026-12-26. The folder went with the machine, so the third make, ``build-1``, started again from a fresh clone on
+another machine and built every stage; it alone made the database. A make of commit 076c1ae before them was
+stopped in detailed routing once the settling rounds were committed.
+
+What the make repeated
+----------------------
+
+Every stage gave the counts and figures of the runs that it repeats. The detailed router's violations, pass for
+pass, were route-6's (53700, 30528, 33581, 7195, 2710, 1169, 500, 291, 151, ... 0, in 31 passes), and the round
+after routing wrote route-6's lines:
 
 .. code-block:: text
 
@@ -30,54 +43,174 @@ with the same figures:
    eco: 170 new or resized cells, 322 cells beside them, 569 nets to route again
    eco: after, slow setup 42.3 ps, hold 24.5 ps; fast setup 253.0 ps, hold 8.8 ps, 0 router violations
 
-``6_final.def`` and ``6_final.v`` are byte for byte those of route-6 (MD5 ``bfa28112...`` and ``65080e0f...``).
-The ECO's batches gave the violation counts of trunk-2 (166 and 81 in the first two batches), its repair the
-counts of trunk-3 pass for pass (10487 down to 1), its polish those of trunk-4 (0 violations after
-``net10054``), and its apply laid the 3,509 signal nets of trunk-5.
+``6_final.def`` and ``6_final.v`` are byte for byte route-6's (MD5 ``bfa28112c8ea33af79d589875d8bba93`` and
+``65080e0fb2e5a49734914d58d81c46fb``). The ECO's steps then gave the figures of trunk-2 to trunk-5 and trunk-7:
+
+.. code-block:: text
+
+   clock_trunk: batch 1 routed in 472 s with 166 violations
+   clock_trunk: batch 2 routed in 375 s with 81 violations
+   clock_trunk: batch 3 routed in 355 s with 18 violations
+   clock_trunk: batch 4 routed in 192 s with 2 violations
+   clock_trunk: batch 5 routed in 24 s with 0 violations
+   clock_trunk: 1 violations after the repair, 1 trunk nets routed again, 1 signal nets to route again: net10054
+   clock_trunk: polish routed in 339 s with 0 violations
+   clock_trunk: 245 trunk nets laid from 5 batches, 11 of them again from the fix, 1 trunk nets from the polish
+   clock_trunk: 3509 signal nets laid from the polish, with wiring before or after on M1 M2 M3 M4 M5 M6 M7
+   clock_trunk: final pass routed in 1108 s with 0 violations
+   clock_trunk: settling round 1, 3 trunk nets routed in 107 s with 1 violations
+   clock_trunk: settling round 1, 1 signal nets to route again: {s1_addr\[130\]}
+   clock_trunk: settling round 1, signal side routed in 395 s with 0 violations
+   clock_trunk: settling round 1, 3 trunk nets and 16 signal nets laid, 0 violations left by the signal side
+   clock_trunk: final pass routed in 447 s with 0 violations
+   clock_trunk: settling round 2, no trunk wire below M6
+
+The repair's counts were trunk-3's pass for pass (10487, 2120, 1418, 373, ... 1). The own checks on the ECO's
+database, as the make printed them:
+
+.. code-block:: text
+
+   check_clock_layers: ok 1015 trunk nets and 1299 leaf nets; trunk wire 12500.1 um, of which 0.0 um below M6
+   outside pin stubs, 0.0 um above M7, 1126.9 um in stubs within 1.0 um of a pin
+   check_padding: ok 29914 padded cells; closest neighbour with signal pins 0.054 um (one site 0.054 um)
+   check_reserved_tracks: ok 211620 shapes on M6 M7, reserved every 5 tracks; on a reserved track: signal 0,
+   supply 0, pin 0, cell 0
+   check_skew: ok clk skew slow 64.0 ps (306 to 370 ps), fast 41.3 ps (184 to 225 ps); 9831 sinks, 32 of them
+   macro clock pins, extracted parasitics (limit 80 ps)
+   check_vt: ok SLVT 0.4% of 69133 instances (SLVT 295, LVT 68822, macro 16; limit 28%)
+   scan_sim: all 8 chains shift, 9879 flops in chains of 1234 to 1235, build/vdp/eco/6_final.v
+   check: all 6 checks pass     (floorplan check on the placed database)
+   xcheck: ok, no unknown output in 640 cycles after reset
+
+Each own check also failed on its bad input in the same make (``route-check-cases`` and ``own-check-cases``).
+These are trunk-7's figures, and ``frozen`` counted trunk-7's 3,779 rerouted nets: the make built trunk-7's
+database from the committed files.
+
+Before and after
+----------------
+
+Sign-off's figures on release 1.0 (``signoff-6``) and on release 1.1 (``signoff-10``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup at SS, TT and FF, worst
+     - +68.4 ps, +223.2 ps, +299.8 ps
+     - +68.0 ps, +223.5 ps, +299.3 ps
+   * - hold at SS, TT and FF, worst
+     - +28.2 ps, +17.3 ps, +8.8 ps
+     - +25.9 ps, +15.0 ps, +8.1 ps
+   * - mean clock arrival of ``clk``, SS, TT and FF
+     - 339.4 ps, 254.4 ps, 205.8 ps
+     - 342.3 ps, 256.6 ps, 207.7 ps
+   * - mean clock arrival of ``apb_clk``, SS, TT and FF
+     - 114.8 ps, 85.9 ps, 68.8 ps
+     - 115.3 ps, 86.4 ps, 69.4 ps
+   * - ``check_skew``, SS and FF
+     - 66.2 ps, 42.6 ps
+     - 64.0 ps, 41.3 ps
+   * - port registers against the mean arrival of ``clk``, SS and FF
+     - 34.4 ps, 21.4 ps
+     - 32.9 ps, 20.2 ps
+   * - clock spread over every flop, shift mode, SS (``clock_skew_ns``)
+     - 79.8 ps
+     - 79.9 ps
+   * - clock-pin slew
+     - 48.7 ps
+     - 48.9 ps
+   * - static IR drop, VDD and VSS
+     - 1.11%, 1.05%
+     - 1.12%, 1.05%
+   * - power, sustained workload, TT
+     - 49.16 mW
+     - 49.18 mW
+   * - wire length, vias
+     - 819,979 µm, 1,137,893
+     - 820,631 µm, 1,143,367
+   * - ``frozen``
+     - (no ECO)
+     - 0 cells added, removed, resized or moved; 3,779 nets rerouted; V7, M8, V8 and M9 unchanged
+   * - ``check_clock_layers``, trunk wire below M6
+     - 525.4 µm on 245 nets
+     - 0.0 µm
+
+Views
+-----
+
+The make wrote the views from the ECO's database (``make views`` as part of ``make signoff``), and ``make
+views-compare``, run after it in the same folder, found every one of the 3,436 arcs of each Liberty model equal
+to the block's own timing at model settings within 0.01 ps at SS, TT and FF. Their sizes and the clock insertion
+at each corner are in ``runs/views.rst``. ``vdp.gds`` is 166.8 MB, ``vdp.spef`` 208.5 MB, ``vdp.v`` 8.8 MB and
+each Liberty model 1.1 MB; the ECO's database ``build/vdp/eco/6_final.odb`` is 238 MB. None of these files is
+committed. ``doc/images/vdp_route.png`` is the make's ``eco_image`` picture of the database.
+
+Wall time
+---------
+
+``build-1``'s wall time by stage, from the make's log (each stage's ``done in`` line) and, for the own checks and
+the sign-off run, from the times of the files that they wrote:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
 
    * - stage
      - wall time
    * - synthesis, floorplan, power grid
-     - 3 min 22 s
-   * - global and detailed placement
-     - 9 min 28 s
+     - 1 min 37 s
+   * - global and detailed placement, picture
+     - 4 min 25 s
    * - clock tree with the hold buffer report
-     - 16 min
-   * - global route with repairs
-     - 17 min 37 s
+     - 6 min 8 s
+   * - global route with repairs, congestion picture
+     - 8 min 35 s
    * - detailed route, 12 threads
-     - 2 h 15 min 56 s
+     - 1 h 12 min 35 s
    * - extraction
-     - 1 min 40 s
+     - 40 s
    * - round after routing, 12 threads
-     - 37 min 20 s
+     - 21 min 21 s
    * - finish, GDS, picture
-     - 1 min 3 s
+     - 32 s
    * - ECO: offenders, batch preparation, held wiring
-     - 1 min 42 s
+     - 48 s
    * - ECO: five batches, 12 threads
-     - 42 min 49 s
-   * - ECO: fix, five rounds, 12 threads
-     - 10 min 44 s
+     - 24 min 36 s
+   * - ECO: fix, finding the nets and five rounds, 12 threads
+     - 6 min 18 s
    * - ECO: repair, 12 threads
-     - 1 h 3 min 25 s
+     - 30 min 10 s
    * - ECO: polish, 12 threads
-     - 12 min 30 s
+     - 6 min 49 s
    * - ECO: apply
-     - 3 min 21 s
+     - 1 min 32 s
+   * - ECO: final pass, 12 threads
+     - 18 min 48 s
+   * - ECO: settling round 1 (trunk side, signal side, apply, final pass), 12 threads
+     - 17 min 48 s
+   * - ECO: settling round 2 (the check), GDS, picture, chains
+     - 25 s
+   * - views
+     - 6 min 6 s
+   * - own checks
+     - 9 min 12 s
+   * - sign-off run, eight threads
+     - 19 min 37 s
+   * - the whole make
+     - 4 h 17 min 48 s
 
-A first make, on commit 076c1ae, was started at 17:19 UTC the same day and stopped in detailed routing at
-20:48, once the settling rounds were committed. Its router gave 53700, 30528 and 33581 violations in its first
-three passes, as route-6's did.
+The stages add up to 14 s more than the whole make, since each ``done in`` is rounded to the second and the own
+checks and the sign-off run are timed from file times. The second make, on the earlier machine, took about twice
+as long for each stage it ran (detailed route 2 h 15 min 56 s, the ECO's repair 1 h 3 min 25 s).
 
-Release 1.1
-===========
+Release 1.1 as first handed over (trunk-5)
+==========================================
 
-Release 1.1 is commit c51307c with the ECO's database of run ``trunk-5``: release 1.0's finished database with
+Release 1.1 was first handed over as commit c51307c with the ECO's database of run ``trunk-5``: release 1.0's finished database with
 the clock trunk ECO (``runs/eco_trunk.rst``). It was built by ``make`` in copies of route-6's clone, whose build
 folder and stamps were copied with it, brought forward by ``git pull``. Every stage of release 1.0 was kept, since
 no input of it changed, except the round after routing: its script gained the tile-edge rule, so it ran again

@@ -297,6 +297,38 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - no global route
      - 0
      - 10,378
+   * - ``build-1``
+     - c7aaf2b, a fresh clone, one ``make signoff``, eight threads and twelve for routing
+     - release 1.0's database byte for byte, the ECO with one settling round, views, own checks and sign-off,
+       in 4 h 17 min 48 s; every own check passes, ``check_clock_layers`` 0.0 µm
+     - 73,955 (no cell changed by the ECO)
+     - see signoff-10
+     - see signoff-10
+     - see signoff-10
+     - 0
+     - 0 after the final pass
+     - 10,378
+   * - ``signoff-10``
+     - build-1's database, in the make
+     - ``signoff run signoff/vdp_eco.toml``, ``SIGNOFF PASS`` (29 passed, ``frozen`` among them, 3,779 nets
+       rerouted; record within 2% of signoff-8)
+     - as build-1
+     - +68.0
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 10,378
+   * - ``signoff-11``
+     - build-1's database, c7aaf2b
+     - ``signoff run signoff/vdp_eco.toml --record``, ``SIGNOFF PASS`` (28 passed, ``frozen`` among them; 17 figures written to ``signoff.csv``, those of signoff-8 but power 49.1756 mW for 49.1759 and wire 820,631 µm for 820,633)
+     - as build-1
+     - +68.0
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 10,378
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 
 Records
@@ -313,9 +345,10 @@ Records
   that is still below M6.
 - ``route_6.rst``: the run with the restitch fix and the port buffers, the round after routing and its pins
   without an access point, and the sign-off runs of the release database.
-- ``release.rst``: release 1.0 from route-6's finished database, its verdicts and what it leaves open, the
-  earlier candidate of route-5, and the build of release 1.1 so far.
+- ``release.rst``: release 1.1 as built by one make from a clean checkout (``build-1``), its verdicts, what the
+  make repeated and its wall time by stage; release 1.1 as first handed over (trunk-5); release 1.0 from route-6's
+  finished database and the earlier candidate of route-5.
 - ``eco_trunk.rst``: the clock trunk ECO of release 1.1 (runs ``trunk-2`` to ``trunk-7``), its method, figures and
   what failed.
-- ``signoff.csv``: the main figures of run ``signoff-6`` on route-6 (``vdp``) and of ``signoff-8`` on trunk-5
-  (``vdp-eco``), written by ``signoff run --record``, against which the ``record`` check holds later runs.
+- ``signoff.csv``: the main figures of run ``signoff-6`` on route-6 (``vdp``) and of ``signoff-11`` on build-1's
+  database (``vdp-eco``), written by ``signoff run --record``, against which the ``record`` check holds later runs.

@@ -28,8 +28,8 @@ vdp-eco,exceptions,11
 vdp-eco,hold_slack_ns,0.00805
 vdp-eco,max_delays_ns,1.25
 vdp-eco,period_ns,1.25
-vdp-eco,power_mw,49.1759
+vdp-eco,power_mw,49.1756
 vdp-eco,setup_slack_ns,0.067978
 vdp-eco,synth_cells,57362
 vdp-eco,timed_endpoints,44410
-vdp-eco,wire_length_um,820633
+vdp-eco,wire_length_um,820631

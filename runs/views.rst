@@ -561,11 +561,51 @@ sign-off's ``clock_arrival_clk_func`` of ``signoff-5`` (339.4, 254.4 and 205.8 p
 shorter than route-5's at SS, and ``apb_clk`` about 24 ps longer, since the round after routing put a buffer
 between its port and the test clock mux.
 
+Views of release 1.1 (build-1)
+------------------------------
+
+``make signoff`` of commit c7aaf2b (``build-1``, ``runs/release.rst``) wrote the views from the ECO's finished
+database, in 6 min 6 s, each Liberty model in a session with only its corner loaded. ``make views-compare`` then
+ran on them in the same folder, one session a corner, and printed for each corner ``compare_views: ok ... model
+settings equal the Liberty within 0.01 ps on 3436 arcs``. Their sizes: ``vdp.gds`` 166.8 MB, ``vdp.spef``
+208.5 MB, ``vdp.v`` 8.8 MB, ``vdp.lef`` 267 kB, each Liberty model 1.1 MB, ``vdp.sdc`` 511 kB and
+``vdp_shift.sdc`` 493 kB. The clock insertion that the three sessions printed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - corner
+     - Liberty ``clk``, min to max (rise)
+     - registers, min, mean and max, model settings
+     - mean as signed off (``BUFx4`` on ``clk``)
+     - ``apb_clk``: Liberty min to max; registers' mean
+   * - SS
+     - 269.4 to 346.9
+     - 276.3, 310.7, 338.4
+     - 342.3
+     - 105.9 to 116.8; 111.0
+   * - TT
+     - 205.9 to 263.7
+     - 210.7, 237.2, 257.7
+     - 256.6
+     - 79.4 to 87.8; 83.3
+   * - FF
+     - 168.8 to 217.3
+     - 172.4, 195.0, 212.6
+     - 207.7
+     - 64.2 to 70.7; 67.2
+
+The mean as signed off equals sign-off's ``clock_arrival_clk_func`` of ``signoff-10`` (342.3, 256.6 and 207.7 ps).
+Against route-6 the registers' mean is 2.8 ps (SS), 2.3 ps (TT) and 2.0 ps (FF) later, and the Liberty range
+moved by 2 to 4 ps at each end.
+
 Not done
 --------
 
 - The views of route-1 and route-5 are unfit for hand-over: route-1's database is the one before its hold repair
-  round, and route-5's netlist is not equivalent to the RTL. Route-6's views are those of release 1.0.
+  round, and route-5's netlist is not equivalent to the RTL. Route-6's views are those of release 1.0, build-1's those of
+  release 1.1.
 - One SPEF is written, which every corner reads, because the kit has one extraction rule set; sign-off's own
   SS, TT and FF files of the same database are the same extraction.
 - No Liberty model of the shift mode is written; the scan ports in shift are covered by ``vdp_shift.sdc``.
