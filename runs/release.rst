@@ -19,7 +19,20 @@ It built every stage, the views, the own checks and the sign-off run ``signoff/v
    SIGNOFF PASS vdp-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 The figures of ``runs/signoff.csv`` were then written by ``signoff run signoff/vdp_eco.toml --record`` on the
-same database (run ``signoff-11``), and the release run is ``release-4`` (below).
+same database (run ``signoff-11``, ``SIGNOFF PASS`` with 28 passed). With those figures and an empty
+``signoff/pending`` committed as b7cd458, the clone was moved to that commit, which changes no input of a stage,
+and the release run ``release-4`` (``signoff run signoff/vdp_eco.toml --release``, twelve threads, 14 min 26 s)
+ended:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 268 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vdp-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+``lock`` was not applicable in the clone, which has no locked limits beside it; ``signoff run
+signoff/vdp_eco.toml --only lock`` in the project's own checkout passed at the same commit. Every check of the
+command and every own check passes on release 1.1's database, nothing is open, and the block is signed off.
 
 Three makes of c7aaf2b were started. The first, at 20:48 UTC on 2026-12-25, was stopped in detailed routing
 after two passes. The second, on the same commit in the same folder at 22:48, kept every stage before detailed

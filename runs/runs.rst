@@ -329,6 +329,16 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 0
      - 0
      - 10,378
+   * - ``release-4``
+     - build-1's database, commit b7cd458
+     - ``signoff run signoff/vdp_eco.toml --release``: ``SIGNOFF PASS`` (29 passed, ``frozen`` among them, record 19 of 19 within 2%, nothing open), 14 min 26 s at twelve threads
+     - as build-1
+     - +68.0
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 10,378
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 
 Records

@@ -20,8 +20,9 @@ Release 1.1 is the database that one `make signoff` built from a fresh clone of 
 (`make eco-trunk`, `runs/eco_trunk.rst`), writes the views, runs the project's own checks and ends with the ECO's
 sign-off run. That run (`signoff-10`) ended `SIGNOFF PASS` with 29 checks passed, `frozen` among them, and every
 own check passed on the ECO's database, `check_clock_layers` among them with 0.0 µm of trunk wire below M6. The
-release run is `release-4` (below). The block is signed off with the three product rule checks clean: clock
-trunk layers, reserved tracks and padding.
+release run `release-4` (`signoff run signoff/vdp_eco.toml --release`, commit b7cd458, with `signoff/pending`
+empty) ended `SIGNOFF PASS` with 29 checks passed and the record within 2%. The block is signed off, with the
+three product rule checks clean: clock trunk layers, reserved tracks and padding.
 
 The ECO routes the 245 trunk nets that had wire below M6 again in five batches, with M2 to M5 obstructed outside
 a window round each of their pins and every other net's wiring held. The 11 nets that still dropped below M6 where
@@ -70,7 +71,6 @@ for the routing stages, on a machine with 15 cores and nothing else running (`ru
 | own checks | 9 min 12 s |
 | sign-off run, eight threads | 19 min 37 s |
 | the whole make | 4 h 17 min 48 s |
-
 
 RTL freeze is declared: the outline below is fixed, and an RTL change needs a reason from a report, a review or a
 failing test.
