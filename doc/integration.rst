@@ -304,26 +304,26 @@ Power and IR drop
      - value
      - source
    * - power on the sustained workload (``test=workload``), TT, func mode
-     - 49.16 mW
-     - signoff-5
+     - 49.18 mW
+     - signoff-10
    * - of which clock tree, sequential and combinational cells
      - 6.86, 4.66 and 15.20 mW
-     - signoff-5
+     - signoff-10
    * - of which the register files
      - 22.45 mW (2.0 mW per 128x64 and 0.8 mW per 32x46 macro, the specification's figures)
-     - signoff-5
+     - signoff-10
    * - of which leakage
      - 0.11 mW
-     - signoff-5
+     - signoff-10
    * - static drop on VDD
-     - 1.11% (7.79 mV at 0.70 V), worst at ``clkbuf_3_6__f_clk`` (149.47 µm, 52.65 µm)
-     - signoff-5
+     - 1.12% (7.83 mV at 0.70 V), worst at ``clkbuf_3_6__f_clk`` (149.47 µm, 52.65 µm)
+     - signoff-10
    * - static drop on VSS
      - 1.05% (7.38 mV), worst at ``clkbuf_leaf_61_clk`` (167.40 µm, 48.06 µm)
-     - signoff-5
+     - signoff-10
    * - left to the core's grid down to the block's pins
-     - 1.39% (9.7 mV) on VDD, 1.45% (10.1 mV) on VSS
-     - signoff-5
+     - 1.38% (9.7 mV) on VDD, 1.45% (10.1 mV) on VSS
+     - signoff-10
 
 The drop inside the block and the drop in the core's grid above it add, and the 2.5% limit covers both, so the
 core's grid has to hold its own drop, from the supply to the block's M9 straps, within the share above. The
