@@ -144,10 +144,10 @@ module vdp_out (
 
       for (l = 0; l < 8; l = l + 1) begin : lane
         wire lane_clk;
-        reg go;
-        reg hold;
-        reg [39:0] addr;
-        reg [1:0] size;
+        reg go_n;
+        reg hold_n;
+        reg [39:0] addr_n;
+        reg [1:0] size_n;
 
         vdp_clock_gate u_gate (
           .clk(clk),
@@ -156,17 +156,19 @@ module vdp_out (
           .gated_clk(lane_clk)
         );
 
+        // stored inverted, so that the inverted output of the scan flop gives the port value and the
+        // copy from the S4 register, which stores the true value, needs no inverter
         always @(posedge lane_clk) begin
-          go <= push_go[l];
-          hold <= push_hold[l];
-          addr <= push_addr[40*l+39:40*l];
-          size <= push_size[2*l+1:2*l];
+          go_n <= ~push_go[l];
+          hold_n <= ~push_hold[l];
+          addr_n <= ~push_addr[40*l+39:40*l];
+          size_n <= ~push_size[2*l+1:2*l];
         end
 
-        assign iss_go[8*i+l] = go;
-        assign iss_hold[8*i+l] = hold;
-        assign iss_addr[320*i+40*l+39:320*i+40*l] = addr;
-        assign iss_size[16*i+2*l+1:16*i+2*l] = size;
+        assign iss_go[8*i+l] = ~go_n;
+        assign iss_hold[8*i+l] = ~hold_n;
+        assign iss_addr[320*i+40*l+39:320*i+40*l] = ~addr_n;
+        assign iss_size[16*i+2*l+1:16*i+2*l] = ~size_n;
       end
     end
   endgenerate
@@ -280,9 +282,9 @@ module vdp_out (
 
       for (l = 0; l < 8; l = l + 1) begin : lane
         wire lane_clk;
-        reg go;
-        reg [39:0] addr;
-        reg [1:0] size;
+        reg go_n;
+        reg [39:0] addr_n;
+        reg [1:0] size_n;
 
         vdp_clock_gate u_gate (
           .clk(clk),
@@ -291,15 +293,16 @@ module vdp_out (
           .gated_clk(lane_clk)
         );
 
+        // stored inverted for the port, as in the issue entries
         always @(posedge lane_clk) begin
-          go <= replay_go[l];
-          addr <= replay_addr[40*l+39:40*l];
-          size <= replay_size[2*l+1:2*l];
+          go_n <= ~replay_go[l];
+          addr_n <= ~replay_addr[40*l+39:40*l];
+          size_n <= ~replay_size[2*l+1:2*l];
         end
 
-        assign rpl_go[8*i+l] = go;
-        assign rpl_addr[320*i+40*l+39:320*i+40*l] = addr;
-        assign rpl_size[16*i+2*l+1:16*i+2*l] = size;
+        assign rpl_go[8*i+l] = ~go_n;
+        assign rpl_addr[320*i+40*l+39:320*i+40*l] = ~addr_n;
+        assign rpl_size[16*i+2*l+1:16*i+2*l] = ~size_n;
       end
     end
   endgenerate

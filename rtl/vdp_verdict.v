@@ -215,8 +215,8 @@ module vdp_verdict #(
       reg [39:0] s2_lane_addr;
       reg [1:0] s2_lane_size;
       reg s3_lane_mask;
-      reg [39:0] s3_lane_addr;
-      reg [1:0] s3_lane_size;
+      reg [39:0] s3_lane_addr_n;
+      reg [1:0] s3_lane_size_n;
       reg s4_lane_go;
       reg s4_lane_hold;
       reg [39:0] s4_lane_addr;
@@ -249,17 +249,20 @@ module vdp_verdict #(
         s2_lane_size <= s1_size[2*l+1:2*l];
       end
 
+      // The scan flop has only an inverted output, so a register copied from another needs an inverter
+      // unless the two store opposite polarities. S3 keeps address and size inverted, which removes
+      // that inverter from every copy between the S2 register and the issue register.
       always @(posedge s3_lane_clk) begin
         s3_lane_mask <= s2_lane_mask;
-        s3_lane_addr <= s2_lane_addr;
-        s3_lane_size <= s2_lane_size;
+        s3_lane_addr_n <= ~s2_lane_addr;
+        s3_lane_size_n <= ~s2_lane_size;
       end
 
       always @(posedge s4_lane_clk) begin
         s4_lane_go <= go_lanes[l];
         s4_lane_hold <= hold_lanes[l];
-        s4_lane_addr <= s3_lane_addr;
-        s4_lane_size <= s3_lane_size;
+        s4_lane_addr <= ~s3_lane_addr_n;
+        s4_lane_size <= ~s3_lane_size_n;
       end
 
       assign s3_mask[l] = s3_lane_mask;

@@ -12,9 +12,12 @@ set block [ord::get_db_block]
 set order {macros "scan flops" "other flops" "clock gates" "tap cells" "fill cells" "clock tree buffers"
     "hold buffers" "repair buffers" "inverters" "other logic"}
 set counts [dict create]
+set areas [dict create]
 foreach class $order {
     dict set counts $class 0
+    dict set areas $class 0.0
 }
+set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell [$master getName]
@@ -43,6 +46,7 @@ foreach inst [$block getInsts] {
         set class "other logic"
     }
     dict incr counts $class
+    dict set areas $class [expr {[dict get $areas $class] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set placed 0
 foreach class $order {
@@ -51,6 +55,7 @@ foreach class $order {
     }
 }
 puts "report_cells: $placed placed instances without fill in $database"
+puts [format "  %-20s %7s %10s" class count "area um2"]
 foreach class $order {
-    puts [format "  %-20s %7d" $class [dict get $counts $class]]
+    puts [format "  %-20s %7d %10.1f" $class [dict get $counts $class] [dict get $areas $class]]
 }

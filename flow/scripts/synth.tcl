@@ -43,8 +43,8 @@ set rtl_files [lsearch -all -inline -not -regexp [lsort [glob $rtl_dir/*.v]] {/v
 read_slang --keep-hierarchy --no-implicit-memories --top $design {*}$rtl_files
 hierarchy -check -top $design
 
-# units keep their hierarchy until mapping so that cells can be counted by unit, and the synchronisers so
-# that their flops keep names that the scan stitch can find
+# units and synchronisers keep their hierarchy through the generic synthesis, so that register names
+# carry the instance path that the scan stitch looks for
 set units {vdp_in vdp_pred vdp_train vdp_lfst vdp_window vdp_cmp_array vdp_verdict vdp_seq vdp_out vdp_apb vdp_csr}
 set synchronisers {vdp_sync vdp_reset_sync}
 tee -q -o $build_dir/synth/modules.txt select -list-mod *
@@ -79,6 +79,12 @@ foreach pattern $dont_use {
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
 
+# The units are flattened ahead of mapping, so that the mapper can take an inverter behind a register
+# into the logic of the unit that reads it.
+setattr -mod -unset keep_hierarchy *
+flatten
+opt_clean -purge
+
 setundef -zero
 set file [open $build_dir/synth/abc.constr w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
@@ -95,17 +101,21 @@ abc -D $clock_period_ps -constr $build_dir/synth/abc.constr {*}$liberty_args {*}
     -script "+strash;dch -f;map -B 0.9 {D};topo;stime -c;upsize -c {D};dnsize -c {D}"
 opt_clean -purge
 
-# count by unit
-set stat_args [concat {*}[lmap lib $synth_libs {list -liberty $lib}]]
-tee -q -o $report_dir/synth_stat_units.txt stat {*}$stat_args
-
-setattr -mod -unset keep_hierarchy *
-flatten
+# abc puts a buffer where a register output is copied straight into another register; placement
+# buffers what needs it, so these go
+set file [open $build_dir/synth/remove_buffers.v w]
+puts $file "module BUFx2_ASAP7_75t_L (input A, output Y);"
+puts $file "  assign Y = A;"
+puts $file "endmodule"
+close $file
+techmap -map $build_dir/synth/remove_buffers.v t:BUFx2_ASAP7_75t_L
 opt_clean -purge
+
 splitnets
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 opt_clean -purge
 
 tee -o $report_dir/synth_check.txt check -assert -mapped
+set stat_args [concat {*}[lmap lib $synth_libs {list -liberty $lib}]]
 tee -o $report_dir/synth_stat.txt stat {*}$stat_args
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
