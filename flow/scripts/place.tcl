@@ -65,9 +65,67 @@ set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 buffer_ports
 
-# tie cells next to their loads
+# tie cells
+# Every constant input gets a tie cell next to it, except the register files' unused write mask and
+# data bits, which share one tie cell per macro and level beside the pin edge. A tie cell on each of
+# those 736 pins was a tenth of the placed cells that are not flops or logic.
+proc share_macro_ties {master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set groups [dict create]
+    foreach tie [$block getInsts] {
+        if {[$tie getMaster] ne $master} {
+            continue
+        }
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $tie} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+            dict lappend groups [[lindex $loads 0] getInst] [list $tie $net [lindex $loads 0]]
+        }
+    }
+    set removed 0
+    dict for {macro members} $groups {
+        lassign [lindex $members 0] kept kept_net
+        set low 1e12
+        set high -1e12
+        foreach member $members {
+            lassign $member tie net pin
+            set box [$pin getBBox]
+            set low [expr {min($low, [$box yMin])}]
+            set high [expr {max($high, [$box yMax])}]
+            set pin_x [$box xMin]
+            if {$tie ne $kept} {
+                $pin disconnect
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $net
+                $pin connect $kept_net
+                incr removed
+            }
+        }
+        set box [$macro getBBox]
+        if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+            set x [expr {[$box xMin] - 2 * [$master getWidth]}]
+        } else {
+            set x [expr {[$box xMax] + [$master getWidth]}]
+        }
+        $kept setLocation $x [expr {round(($low + $high) / 2.0 - $row_height / 2.0)}]
+        $kept setPlacementStatus PLACED
+    }
+    puts "ties: [expr {$removed + [dict size $groups]}] register-file pins share [dict size $groups] $master_name cells"
+}
 foreach tie [list $tie_high $tie_low] {
     repair_tie_fanout [join $tie /]
+    share_macro_ties [lindex $tie 0]
 }
 estimate_parasitics -placement
 
