@@ -44,7 +44,8 @@ writes into ``FLOW_BUILD``.
        pins resolved; the reasons for the exceptions stay in ``constraints/``
    * - scan chains, ``vdp_scan_chains.txt``
      - each chain's ``scan_in`` and ``scan_out`` port and its flops in shift order, from ``scan_in`` to
-       ``scan_out``, as the flow stitched them after the clock tree
+       ``scan_out``, as the flow stitched them after the clock tree, each flop with its load polarity and the
+       polarity of its register (section Test)
    * - pin order, ``vdp_pin_order_west.txt``, ``_east.txt``, ``_south.txt``
      - each pin with its layer and position, read back from the final database and checked against the committed
        order in ``constraints/pins_west.txt``, ``pins_east.txt`` and ``pins_south.txt``, which the floorplan
@@ -384,6 +385,52 @@ Test
 
 In route-6 chain 3 begins on an APB register, so in functional mode ``scan_in[3]`` meets ``apb_clk`` and is timed
 as a crossing, not against the port budget. No chain ends on an APB register.
+
+Chain order view
+~~~~~~~~~~~~~~~~
+
+``vdp_scan_chains.txt`` gives each chain as a header line ``chain N scan_in[N] scan_out[N] LENGTH``, followed by
+one line per flop in shift order, the flop next to ``scan_in`` first. A flop line holds three fields separated by
+spaces, for example ``u_in.lane[1].skid_lane_addr[7]_reg true value`` or
+``u_verdict.lane[3].s3_lane_addr_n[5]_reg inverted complement``. Any other line is an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - field
+     - values
+     - meaning
+   * - instance
+     - netlist name
+     - the scan flop, named as its RTL register
+   * - load polarity
+     - ``true``, ``inverted``
+     - the number of inversions between ``scan_in`` and the flop's SI pin, modulo 2; every earlier flop of the
+       chain counts one, because the scan flop has only QN, and so does every inverter on the path
+   * - register
+     - ``value``, ``complement``
+     - ``complement`` for a register that the RTL stores inverted, whose name ends in ``_n`` ahead of its bit
+       index and ``_reg`` (``addr_n[7]_reg``, ``go_n_reg``), and ``value`` for every other register
+
+After n shift cycles, the flop on line k of its chain (k = 1 next to ``scan_in``, k ≤ n) holds the bit applied
+at ``scan_in`` in the k-th cycle from the last, unchanged when its load polarity is ``true`` and inverted when it
+is ``inverted``. A full load takes LENGTH cycles, and the first bit applied ends in the last flop. To give a
+register a functional value, the bit applied is that value, inverted once for an ``inverted`` load polarity and
+once more for a ``complement`` register.
+
+``scan_out`` takes the last flop's QN with no inversion after it. The whole chain therefore inverts when the last
+flop's load polarity is ``true``. The unload polarity of a flop follows from the two load polarities: the state it
+captured appears at ``scan_out`` after LENGTH − k shift cycles (the last flop's before the first shift),
+unchanged when its load polarity differs from the last flop's and inverted when the two are equal.
+
+``make scan-sim`` checks the view against the netlist. It traces every chain from ``scan_out`` back to
+``scan_in`` through the flops' SI pins, buffers and inverters, and fails on a flop whose position or load polarity
+differs from the view, on an odd number of inverters after the last flop, and on a register field that
+disagrees with the register's name. In Verilator it then shifts random bits through all eight chains, compares
+``scan_out`` with the bits applied one chain length earlier, and after the last shift compares the QN of every
+flop with the state that the view's load polarity gives. The view of release 1.1 lists the instance alone,
+because it was written before the two fields were added.
 
 Squash
 ------

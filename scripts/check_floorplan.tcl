@@ -295,8 +295,8 @@ while {[gets $channel line] >= 0} {
         set chain $index
         dict set chains $chain [list $scan_in $scan_out $length]
         set chain_flops($chain) {}
-    } elseif {$chain ne "" && [regexp {^\S+$} $line]} {
-        lappend chain_flops($chain) $line
+    } elseif {$chain ne "" && [regexp {^(\S+)\s+(true|inverted)\s+(value|complement)$} $line -> name]} {
+        lappend chain_flops($chain) $name
     } elseif {$line ne ""} {
         lappend problems "unparsed line: $line"
     }

@@ -89,6 +89,11 @@ module scan_shift_tb;
     .scan_out(scan_out)
   );
 
+  // QN of every flop of the chain file, and its chain, position from scan_in and load polarity
+  `include "scan_cells.vh"
+  reg [31:0] cell_data [0:CELLS-1];
+  reg [8*1024-1:0] cell_file;
+
   // shift clock at 100 MHz; in test mode the APB registers also take clk through the clock mux
   always #5 clk = ~clk;
   always #5 apb_clk = ~apb_clk;
@@ -97,6 +102,8 @@ module scan_shift_tb;
   integer invert [0:CHAINS-1];
   integer errors [0:CHAINS-1];
   integer first_error [0:CHAINS-1];
+  integer load_errors [0:CHAINS-1];
+  integer loaded [0:CHAINS-1];
   reg [MAX_CYCLES-1:0] sent [0:CHAINS-1];
   reg [63:0] state;
   reg [8*16-1:0] name;
@@ -104,6 +111,8 @@ module scan_shift_tb;
   integer chain;
   integer cycle;
   integer cycles;
+  integer flop;
+  integer position;
   reg expected;
 
   initial begin
@@ -123,6 +132,8 @@ module scan_shift_tb;
       invert[chain] = value;
       errors[chain] = 0;
       first_error[chain] = -1;
+      load_errors[chain] = 0;
+      loaded[chain] = 0;
       if (length[chain] + SPARE_CYCLES > cycles) begin
         cycles = length[chain] + SPARE_CYCLES;
       end
@@ -131,6 +142,11 @@ module scan_shift_tb;
       $display("scan_sim: FAIL chains longer than %0d flops", MAX_CYCLES - SPARE_CYCLES);
       $finish;
     end
+    if (!$value$plusargs("cells=%s", cell_file)) begin
+      $display("scan_sim: FAIL no +cells");
+      $finish;
+    end
+    $readmemh(cell_file, cell_data);
     state = 64'h9e3779b97f4a7c15;
 
     // resets released before the shift; in test mode they bypass the synchronisers
@@ -161,14 +177,35 @@ module scan_shift_tb;
       @(negedge clk);
     end
 
+    // The last shift has loaded every chain: the flop at position k from scan_in holds the bit
+    // sent k + 1 cycles ago, inverted if its load polarity is, and shows it inverted at QN.
+    for (flop = 0; flop < CELLS; flop = flop + 1) begin
+      chain = cell_data[flop][31:28];
+      position = cell_data[flop][15:0];
+      expected = ~(sent[chain][cycles - 1 - position] ^ cell_data[flop][24]);
+      loaded[chain] = loaded[chain] + 1;
+      if (cell_qn[flop] !== expected) begin
+        if (load_errors[chain] < 10) begin
+          $display("scan_sim: chain %0d cell %0d QN is %b after the load, expected %b", chain, position + 1,
+                   cell_qn[flop], expected);
+        end
+        load_errors[chain] = load_errors[chain] + 1;
+      end
+    end
+
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-      if (errors[chain] == 0) begin
-        $display("scan_sim: chain %0d ok, length %0d, %0s, %0d bits compared", chain, length[chain],
-                 invert[chain] ? "inverting" : "non-inverting", cycles - length[chain]);
+      if (errors[chain] == 0 && load_errors[chain] == 0 && loaded[chain] == length[chain]) begin
+        $display("scan_sim: chain %0d ok, length %0d, %0s, %0d bits compared, %0d cell states after the load",
+                 chain, length[chain], invert[chain] ? "inverting" : "non-inverting", cycles - length[chain],
+                 loaded[chain]);
+      end else if (errors[chain] == 0) begin
+        $display("scan_sim: chain %0d FAIL, length %0d, %0s, %0d bits compared, %0d of %0d cell states wrong after the load",
+                 chain, length[chain], invert[chain] ? "inverting" : "non-inverting", cycles - length[chain],
+                 load_errors[chain], loaded[chain]);
       end else begin
-        $display("scan_sim: chain %0d FAIL, length %0d, %0s, %0d of %0d bits wrong, first at shift %0d",
+        $display("scan_sim: chain %0d FAIL, length %0d, %0s, %0d of %0d bits wrong, first at shift %0d, %0d of %0d cell states wrong after the load",
                  chain, length[chain], invert[chain] ? "inverting" : "non-inverting", errors[chain],
-                 cycles - length[chain], first_error[chain]);
+                 cycles - length[chain], first_error[chain], load_errors[chain], loaded[chain]);
       end
     end
     $finish;

@@ -229,15 +229,7 @@ proc restitch_scan_chains {chain_file} {
         }
     }
 
-    set file [open $chain_file w]
-    foreach chain [lsort -integer -index 0 $chains] {
-        lassign $chain index x head_net tail_connector order
-        puts $file "chain $index scan_in\[$index\] scan_out\[$index\] [llength $order]"
-        foreach inst $order {
-            puts $file [string map {\\ ""} [$inst getName]]
-        }
-    }
-    close $file
+    write_chains $chain_file [lmap chain $chains {list [lindex $chain 0] [lindex $chain 4]}]
     puts "scan: restitched $::scan_chain_count chains of $shortest to $longest flops by leaf net,\
 $leaf_changes of $hops shift hops change leaf net, $removed unloaded buffers removed, order in $chain_file"
 }

@@ -236,14 +236,80 @@ proc stitch_scan_chains {chain_file} {
         }
     }
 
+    write_chains $chain_file [lmap chain $chains {list [lindex $chain 0] [lindex $chain 4]}]
+    puts "scan: $::scan_chain_count chains of $shortest to $longest flops, order in $chain_file"
+}
+
+# buffer, inverter or neither, by the kit's Liberty
+set repeater_kinds {}
+proc repeater_kind {master} {
+    set name [$master getName]
+    if {![dict exists $::repeater_kinds $name]} {
+        set kind none
+        set cells [get_lib_cells -quiet */$name]
+        if {![$master isBlock] && [llength $cells] > 0} {
+            if {[get_property [lindex $cells 0] is_buffer]} {
+                set kind buffer
+            } elseif {[get_property [lindex $cells 0] is_inverter]} {
+                set kind inverter
+            }
+        }
+        dict set ::repeater_kinds $name $kind
+    }
+    return [dict get $::repeater_kinds $name]
+}
+
+# inversions from one net to another through buffers and inverters, or -1 if it is not reached
+proc path_inversions {from to} {
+    set frontier [list [list $from 0]]
+    for {set depth 0} {$depth <= 16 && [llength $frontier] > 0} {incr depth} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry net inversions
+            if {$net eq $to} {
+                return $inversions
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set kind [repeater_kind [$inst getMaster]]
+                if {![$iterm isInputSignal] || $kind eq "none"} {
+                    continue
+                }
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [list [$out getNet] [expr {$inversions + ($kind eq "inverter")}]]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return -1
+}
+
+# chain order view (Integration notes, section Test): each flop with its load polarity, the inversions
+# from scan_in to its SI modulo 2, and whether the RTL stores its register inverted (a name ending in _n)
+proc write_chains {chain_file chains} {
+    set block [ord::get_db_block]
     set file [open $chain_file w]
     foreach chain [lsort -integer -index 0 $chains] {
-        lassign $chain index x scan_in scan_out order
+        lassign $chain index order
         puts $file "chain $index scan_in\[$index\] scan_out\[$index\] [llength $order]"
+        set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+        set inversions 0
         foreach inst $order {
-            puts $file [string map {\\ ""} [$inst getName]]
+            set name [string map {\\ ""} [$inst getName]]
+            set step [path_inversions $net [[$inst findITerm SI] getNet]]
+            if {$step < 0} {
+                error "scan: chain $index does not reach SI of $name"
+            }
+            set inversions [expr {($inversions + $step) % 2}]
+            set polarity [expr {$inversions ? "inverted" : "true"}]
+            set register [expr {[regexp {_n(\[[0-9]+\])*_reg$} $name] ? "complement" : "value"}]
+            puts $file "$name $polarity $register"
+            incr inversions
+            set net [[$inst findITerm QN] getNet]
         }
     }
     close $file
-    puts "scan: $::scan_chain_count chains of $shortest to $longest flops, order in $chain_file"
 }

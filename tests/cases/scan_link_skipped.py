@@ -15,7 +15,7 @@ with open(chain_file) as file:
         if line.startswith("chain "):
             chain = line.split()[1]
         elif line and chain == "3":
-            flops.append(line)
+            flops.append(line.split()[0])
 skipped = flops[len(flops) // 2 - 1]
 follower = flops[len(flops) // 2]
 
