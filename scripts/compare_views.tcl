@@ -418,8 +418,8 @@ while {[gets $channel line] >= 0} {
     if {[regexp {^chain\s+(\d+)\s+(\S+)\s+(\S+)\s+\d+$} $line -> index scan_in scan_out]} {
         dict set chains $index [list $scan_in $scan_out]
         set registers($index) {}
-    } elseif {[info exists index] && [regexp {^\S+$} $line]} {
-        lappend registers($index) $line
+    } elseif {[info exists index] && [regexp {^(\S+)\s+(true|inverted)\s+(value|complement)$} $line -> name]} {
+        lappend registers($index) $name
     } elseif {[string trim $line] ne ""} {
         fail "$chain_file: unread line '$line'"
     }
