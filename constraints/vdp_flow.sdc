@@ -118,8 +118,11 @@ if {$vdp_mode eq "flow"} {
     set_multicycle_path 7 -hold -from [get_ports {scan_en test_mode}]
 
     # with test_mode free the apb registers also see clk through the test clock mux; their ports meet clk only
-    # there, in shift, where the shift constraints time them against clk
-    set_false_path -from [get_ports apb_p* -filter "direction == input"] -to [get_clocks clk]
+    # there, in shift, where the shift constraints time them against clk from its mean arrival. Their inputs
+    # get that clk delay for hold as well, so that hold repair covers shift, and only their setup is cut.
+    set ports [get_ports apb_p* -filter "direction == input"]
+    set_input_delay {*}$core -min 0 -add_delay $ports
+    set_false_path -setup -from $ports -to [get_clocks clk]
     set_false_path -from [get_clocks clk] -to [get_ports apb_p* -filter "direction == output"]
 
     # apb_rst_n reaches the apb outputs combinationally only through its synchroniser's test bypass, which

@@ -46,8 +46,117 @@ set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $c
 
 apply_padding
 
+# reset to the readies
+# Each port's ready is gated by its synchronised reset, which rst_n reaches in test mode through the
+# synchroniser's bypass, and sign-off bounds rst_n to the ports. Synthesis shares that reset and its
+# inverse with the reset of every unit, whose tree left the bound 15.6 and 25.6 ps short at global route
+# (runs/area_power.rst). The readies get a private copy of the cells between the synchroniser and their
+# gates, and the tree goes behind a buffer of its own, so that the bypass gate drives only a few loads.
+proc signal_iterms {inst direction} {
+    set iterms {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {($direction eq "input" && [$iterm isInputSignal]) || ($direction eq "output" && [$iterm isOutputSignal])} {
+            lappend iterms $iterm
+        }
+    }
+    return $iterms
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc isolate_ready_reset {reset_name ports} {
+    set block [ord::get_db_block]
+    set reset [$block findNet $reset_name]
+    if {$reset eq "NULL"} {
+        error "place: no net $reset_name"
+    }
+
+    # the cells between the reset and each ready gate, found backwards from the port
+    set chains [dict create]
+    set direct {}
+    foreach port $ports {
+        set gate [net_driver [[$block findBTerm $port] getNet]]
+        if {$gate eq ""} {
+            error "place: nothing drives $port"
+        }
+        set found 0
+        foreach input [signal_iterms $gate input] {
+            set chain {}
+            set net [$input getNet]
+            while {$net ne $reset && [llength $chain] < 3} {
+                set cell [net_driver $net]
+                if {$cell eq "" || [llength [signal_iterms $cell input]] != 1} {
+                    break
+                }
+                set chain [linsert $chain 0 $cell]
+                set net [[lindex [signal_iterms $cell input] 0] getNet]
+            }
+            if {$net ne $reset} {
+                continue
+            }
+            set found 1
+            if {[llength $chain] == 0} {
+                lappend direct $input
+            } else {
+                dict lappend chains $chain $input
+            }
+        }
+        if {!$found} {
+            error "place: $port is not gated by $reset_name"
+        }
+    }
+
+    # a private copy of each chain for the ready gates
+    set heads {}
+    set copies 0
+    dict for {chain inputs} $chains {
+        set net $reset
+        foreach cell $chain {
+            set copy [odb::dbInst_create $block [$cell getMaster] "ready_reset_[incr copies]"]
+            [lindex [signal_iterms $copy input] 0] connect $net
+            if {$net eq $reset} {
+                lappend heads [lindex [signal_iterms $copy input] 0]
+            }
+            set net [odb::dbNet_create $block "ready_reset_net_$copies"]
+            [lindex [signal_iterms $copy output] 0] connect $net
+        }
+        foreach input $inputs {
+            $input disconnect
+            $input connect $net
+        }
+    }
+
+    # every other load of the reset behind one buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] reset_tree_buffer]
+    set tree [odb::dbNet_create $block reset_tree_n]
+    set moved 0
+    foreach iterm [$reset getITerms] {
+        if {[$iterm isInputSignal] && $iterm ni $heads && $iterm ni $direct} {
+            $iterm disconnect
+            $iterm connect $tree
+            incr moved
+        }
+    }
+    [lindex [signal_iterms $buffer input] 0] connect $reset
+    [lindex [signal_iterms $buffer output] 0] connect $tree
+    puts "place: $reset_name drives [llength $direct] ready gates, $copies copied cells for the others,\
+and a buffer for $moved other loads"
+}
+
 if {$step eq "global"} {
     swap_scan_flops
+    global_connect
+    isolate_ready_reset core_rst_n {agu_ready lsu_cmt_ready lsu_vio_ready}
     global_connect
     read_sdc constraints/vdp_flow.sdc
 

@@ -215,6 +215,14 @@ proc global_route_overflow {report} {
     return $overflow
 }
 
+# markers of an earlier route would read as the next route's
+proc clear_route_markers {} {
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+}
+
 # reports of an earlier run would read as this run's
 foreach report {congestion_first.rpt congestion_repair_design.rpt congestion_repair_timing.rpt congestion.rpt} {
     file delete -force $report_dir/$report
@@ -257,6 +265,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # hold buffers and resizing leave a few slews over; these are mended last
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+clear_route_markers
 global_route -start_incremental
 legalise
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt

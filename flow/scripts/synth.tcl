@@ -80,8 +80,14 @@ dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
 
 # The units are flattened ahead of mapping, so that the mapper can take an inverter behind a register
-# into the logic of the unit that reads it.
-setattr -mod -unset keep_hierarchy *
+# into the logic of the unit that reads it. The synchronisers stay whole until after mapping: mapped
+# with the readies, the reset synchroniser's test bypass took the reset through three more gates to the
+# ports, which missed the reset bound.
+foreach module $modules {
+    if {[lindex [split $module \$] 0] in $units} {
+        setattr -mod -unset keep_hierarchy $module
+    }
+}
 flatten
 opt_clean -purge
 
@@ -109,6 +115,10 @@ puts $file "  assign Y = A;"
 puts $file "endmodule"
 close $file
 techmap -map $build_dir/synth/remove_buffers.v t:BUFx2_ASAP7_75t_L
+opt_clean -purge
+
+setattr -mod -unset keep_hierarchy *
+flatten
 opt_clean -purge
 
 splitnets
