@@ -92,8 +92,8 @@ The causes, largest first:
 What the candidates recovered
 -----------------------------
 
-The candidates of the clock power record change only the tree stage. The best of them, ``clock-7`` (the patch
-``runs/clock_7_cts.patch``), rebuilds the subtree of each clock gate whose registers lie within 20 µm from one
+The candidates of the clock power record change only the tree stage. The best of them, ``clock-7``, which the flow
+takes from commit 9eec182, rebuilds the subtree of each clock gate whose registers lie within 20 µm from one
 buffer for each cluster of at most 24, so that a gate's registers share a leaf net and the chains, restitched by
 leaf net, hop between leaves far less often. At the tree stage, from placement estimates:
 
@@ -204,7 +204,25 @@ After global route, with the repair of that stage (placement estimates, as above
      - -111
 
 The repair after global route added 356 cells to clock-7 against 180 to release 1.1, and took the functional
-misses to +2.4 ps (SS) and +0.3 ps (FF). Shift mode stays at -0.7 ps at FF on the APB ports.
+misses to +2.4 ps (SS) and +0.3 ps (FF). Shift mode stayed at -0.7 ps at FF on the APB ports, whose paths the
+flow's constraints did not time against ``clk``; they do from commit 9eec182 on.
+
+On the new netlist of release 2.0 with clock-7 (run ``area-4``) the tree stage placed 2,352 hold cells and the
+repair after global route 364 more, 2,716 in all, against release 1.1's 2,520: the APB inputs' shift paths and
+the functional paths of the flattened synthesis take more cells than the shorter shift hops save, and the tree
+stage placed 169 cells that drive another hold cell. ``report_hold_buffers.tcl`` on the tree stage's database:
+
+.. code-block:: text
+
+   report_hold_buffers: 2352 hold buffers in build/s14syn/5_cts.odb
+     scan input (SI) of a flop       434
+     data input (D) of a flop        962
+     register-file input               5
+     another hold buffer             169
+     logic gate                      782
+     port                              0
+
+The hold cells are therefore not recovered in release 2.0 so far.
 
 Not recovered
 -------------

@@ -339,6 +339,46 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 0
      - 0
      - 10,378
+   * - ``area-1``
+     - 55db45f with the shared macro ties of 367d598
+     - global route; the flattened units and the RTL copies stored inverted
+     - 70,725
+     - -15.6 (rst_n to lsu_vio_ready)
+     - -15.6
+     - -2.2 (FF)
+     - 0
+     - not routed
+     - 10,209
+   * - ``area-2``
+     - as area-1, the synchronisers whole through mapping
+     - global route
+     - 70,997
+     - -25.6 (rst_n to lsu_vio_ready)
+     - -25.6
+     - +1.0 (FF)
+     - 0
+     - not routed
+     - 10,229
+   * - ``area-3``
+     - as area-2, with the readies' private reset branch
+     - global route
+     - 71,093
+     - -9.3 (rst_n to lsu_cmt_ready)
+     - -9.3
+     - +8.9 (FF)
+     - 0
+     - not routed
+     - 10,337
+   * - ``area-4``
+     - 9eec182
+     - global route, with the compact gated subtrees and the APB shift hold in the flow
+     - 70,555
+     - +30.8
+     - 0
+     - +6.9 (FF)
+     - 0
+     - not routed
+     - 9,885
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 
 Records
@@ -360,5 +400,9 @@ Records
   finished database and the earlier candidate of route-5.
 - ``eco_trunk.rst``: the clock trunk ECO of release 1.1 (runs ``trunk-2`` to ``trunk-7``), its method, figures and
   what failed.
+- ``area_power.rst``: release 2.0's area and power recovery by class, with runs ``area-1`` to ``area-4``.
+- ``clock_power.rst``: the clock network's power at the tree stage, its candidates (``clock-0`` to ``clock-9``)
+  and the one the flow takes.
+- ``hold_buffers.rst``: the hold cells of release 1.1 sorted by cause.
 - ``signoff.csv``: the main figures of run ``signoff-6`` on route-6 (``vdp``) and of ``signoff-11`` on build-1's
   database (``vdp-eco``), written by ``signoff run --record``, against which the ``record`` check holds later runs.

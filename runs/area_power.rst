@@ -1,0 +1,165 @@
+Area and power recovery for release 2.0
+=======================================
+
+Release 1.1 has 73,955 instances after the round after routing, 10,378 µm² of cell area and 49.18 mW on the
+sustained workload at TT (``signoff-10``). The block is instanced 96 times per processor, so each class of cell
+was taken to its cause on release 1.1's databases and changed where the cause allowed. Power by class comes from
+``scripts/report_cells.tcl`` with sign-off's per-instance power table (``POWER_TABLE``); counts and areas from the
+same script.
+
+.. list-table:: Release 1.1 by class, finished database of ``build-1`` with ``signoff-10``'s power table
+   :header-rows: 1
+   :widths: 34 14 14 14
+
+   * - class
+     - count
+     - area (µm²)
+     - power (mW)
+   * - scan flops
+     - 9,879
+     - 3,600.9
+     - 4.654
+   * - inverters
+     - 11,179
+     - 518.4
+     - 2.332
+   * - repair buffers, one on each signal port included
+     - 6,648
+     - 757.5
+     - 8.783
+   * - clock tree buffers
+     - 1,841
+     - 766.6
+     - 5.978
+   * - hold buffers and delay cells
+     - 2,689
+     - 269.5
+     - 0.348
+   * - clock gates
+     - 436
+     - 114.4
+     - 0.315
+   * - other logic, tie cells included
+     - 36,441
+     - 4,349.3
+     - 4.311
+   * - tap cells
+     - 4,822
+     - 140.6
+     - 0.000
+
+Tap cells are counted as instances but not in sign-off's ``cell_area_um2``.
+
+Inverters behind the scan flops
+-------------------------------
+
+ASAP7's scan flop has only an inverted output, so every register whose true value is read needs an inverter
+behind it. ``scripts/report_qn_inverters.py`` on release 1.1's synthesis found 8,421 of the 9,883 flops with an
+inverter behind QN. Two causes dominate. A register copied from another register, as along the pipeline from
+S2 to the issue entries, takes the true value at D and so needs the inverter of the register before it; these
+copies cost 2,240 inverters on the S2, S3, S4 and issue address registers alone. The other cause was the
+synthesis hierarchy: each unit was mapped on its own, so an inverter at a unit's output port could not be
+taken into the logic of the unit that reads it.
+
+.. code-block:: text
+
+   report_qn_inverters: 9883 flops, 8421 with an inverter behind QN, in .../1_synth.v
+             flops inverted only          both   D from copy  ...  register
+               640           640             0           640  ...  u_out.iss_addr[]_reg
+               960           640             0             0  ...  u_out.rpl_addr[]_reg
+               320           320             0           320  ...  u_verdict.lane[].s2_lane_addr[]_reg
+               320           320             0           320  ...  u_verdict.lane[].s3_lane_addr[]_reg
+               320           320             0           320  ...  u_verdict.s4_addr[]_reg
+
+Three changes were tried on the first synthesis, each judged on synthesis and placement and the last two with
+sign-off's ``equiv`` and ``rtl`` checks (``signoff run ... --only equiv,rtl`` with its own ``--out``, reading
+``points.txt``):
+
+1. A polarity choice in synthesis. After ``dfflibmap`` a script chose for each register whether it stores the
+   complement, solving the copy graph as a forest, and inverted D and QN of the chosen ones. Synthesis fell
+   from 57,378 to 54,984 cells and from 11,173 to 5,859 inverters. Sign-off's ``rtl`` check failed: 9,821
+   of 9,846 registers differed when the changed registers kept their names, and when they were renamed
+   7,923 registers of each side had no partner. The proof is not given up, so the inversion was moved to the
+   RTL.
+2. The units flattened ahead of mapping, with no polarity change: 56,663 cells and 8,928 inverters.
+3. The units flattened ahead of mapping, and the RTL registers whose copies cost the inverters store the
+   complement: S3's lane address and size (``s3_lane_addr_n``, ``s3_lane_size_n``), and the issue and replay
+   entries' address, size, go and hold bits (``addr_n`` and the others), so that QN gives the port its value.
+   The Sizing report is the reason for the RTL change. This is kept.
+
+.. list-table:: Synthesis (slow corner Liberty areas)
+   :header-rows: 1
+   :widths: 34 16 16 16
+
+   * - synthesis
+     - cells
+     - inverters
+     - area (µm²)
+   * - release 1.1
+     - 57,378
+     - 11,173
+     - 7,808
+   * - 1, polarity chosen in synthesis (not proved)
+     - 54,984
+     - 5,859
+     - 7,821
+   * - 2, flattened before mapping
+     - 56,663
+     - 8,928
+     - 7,871
+   * - 3, flattened, and the RTL copies stored inverted
+     - 54,631
+     - 7,037
+     - 7,767
+
+On the third, ``equiv`` and ``rtl`` pass (``rtl`` with the same 135 points of ``u_csr`` resting on random runs as
+release 1.1), and ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` pass on the changed RTL with the
+same single survivor as before (``doc/verification.rst``). The inverters that remain stand mostly where both
+polarities are read: the comparison array maps each bit compare to an AO22 that takes the true and the
+complement of both operands, so the window's granules and the S1 address keep theirs.
+
+Mapping the synchronisers with the flattened units (run ``area-1``) took the reset synchroniser's test bypass
+into the logic of the readies, and the bound from ``rst_n`` to ``lsu_vio_ready`` missed by 15.6 ps at global
+route. The synchronisers now stay whole until after mapping (run ``area-2``: 55,053 cells, 7,143 inverters,
+7,803 µm²), which keeps their cells and names as in release 1.1, but the bound still missed, by 25.6 ps, because
+the bypass gate drives the reset of every unit as well as the four ready gates. Release 1.1 had met it by
+9.5 ps at global route only after the timing repair happened to isolate the readies' branch. Placement now puts
+that reset tree behind a buffer of its own, so that the bypass gate drives only the ready gates (run
+``area-3``).
+
+A fourth attempt allowed the kit's ``XNOR2xp5`` and ``XOR2xp5``, which the platform bars with every other cell of
+less than unit strength. Synthesis gave 54,519 cells and 7,578 µm², but the placed design only 70 instances and
+71 µm² fewer, because repair then sized larger buffers. The pin access of those cells was never checked by a
+routed run, so they stay barred. A fifth attempt mapped the comparison array on its own without the AO22 family,
+to force one XNOR per bit: 60,219 cells and 8,108 µm², so it was dropped.
+
+Tie cells on the register files
+-------------------------------
+
+``repair_tie_fanout`` gives each constant input a tie cell of its own. 736 of them tied the register files'
+unused write mask and data bits, which lie together on each macro's pin edge. The placement stage now lets one
+tie cell per macro and level drive all of them, beside the pin edge: 743 tie cells became 31.
+
+Repair buffers
+--------------
+
+Of release 1.1's 6,648 repair buffers, 1,211 are the buffers on the signal ports that sign-off asks for. The
+rest come almost all from the repair that timing-driven global placement runs and keeps (named ``place*``): in
+the first synthesis of the flattened units it found 947 slew and 451 capacitance violations and 65 long wires on
+979 nets, inserted 6,890 buffers and kept 4,763 after removing and rebuffering. Final ``repair_design`` then has
+little left (26 buffers on 12 nets). Traced back through the buffers to the first cell that is not one, 2,789 of
+release 1.1's repair buffers and 6.08 of their 8.78 mW stand behind ``INVx4`` inverters: the complements of the
+window's granules and the S1 address that fan out across the comparison array. Their power is the switching of
+the array's operand wires, which the buffers drive.
+
+Two changes were tried at placement on the first synthesis of the flattened units:
+
+- ``-keep_resize_below_overflow 0``, so that global placement reverts its repair and the final ``repair_design``
+  buffers the finished placement: 8,213 buffers on 1,114 nets and 2,729 endpoints short of setup before timing
+  repair, against 4,763 kept. Dropped.
+- ``repair_design -buffer_gain 4``: the option is deprecated in the installed OpenROAD and stops with
+  ``[ERROR EST-0104] inconsistent parasitics state``. Dropped.
+
+The array's operand nets are the cause, and they stay as long as each bit compare reads both polarities of both
+operands. Mapping the compare to one XNOR gate a bit would halve those nets, and was tried under inverters above
+(the fourth and fifth attempts), without a result that kept area and timing.

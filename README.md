@@ -12,7 +12,40 @@ The picture is release 1.1's finished database, drawn by the make's `eco_image` 
 (`flow/scripts/layout_image.tcl`), signal wiring on M2 to M7: predictor
 banks in the northwest, lane banks under the notch, the notch itself in purple.
 
+## Release 2.0, in progress
+
+Release 2.0 recovers area and power without changing the function, the ports, the register map, the outline or
+the six-scatter window. It is not built yet: no `make signoff` of it has run, and release 1.1 remains the release.
+What has changed at the head of main, with the figures of run `area-4` after global route (flow estimates) against
+release 1.1's route-6 at the same stage (`runs/area_power.rst`, `runs/clock_power.rst`, `runs/hold_buffers.rst`):
+
+- Synthesis maps the flattened units, and the RTL keeps S3's lane address and size and the issue and replay
+  entries inverted, so that copies between registers need no inverter behind the scan flop's QN. Synthesised
+  cells 57,378 to 55,053, inverters 11,173 to 7,143. Sign-off's `equiv` and `rtl` pass on the new synthesis; the
+  bench, coverage and mutants pass on the new RTL.
+- One tie cell per register file and level drives the unused write mask and data bits: 743 tie cells to 31.
+- Clock gates whose registers lie close get one small buffer per cluster in place of the tree builder's BUFx24
+  subtree: 1,841 to 1,024 clock buffers and 767 to 290 µm².
+- The flow repairs the shift-mode hold of the APB inputs, and gives the readies' gates a reset branch of their own.
+- The scan chain order view gives each flop's load polarity and whether its register holds a complement
+  (`doc/integration.rst`), and `make scan-sim` checks both for every flop.
+
+| figure after global route | release 1.1 (route-6) | area-4 |
+|---|---|---|
+| instances | 73,785 | 70,555 |
+| cell area without taps and macros | 10,365.6 µm² | 9,885 µm² |
+| setup at SS, hold at SS and FF | +9.5, +21.9, +7.2 ps | +30.8, +23.5, +6.9 ps |
+| overflow | 0 | 0 |
+
+Open: the instance target of release 2.0 (at most 66,500) is not reached by these changes; power and the
+finished area are not measured until the design is routed and signed off; the flow that routes the clock trunk
+on M6 and M7 before the signal nets is being brought in, so that the release needs no trunk ECO. Until then
+`make signoff` at the head of main builds this design and runs release 1.1's trunk ECO on it.
+
 ## Release 1.1
+
+Release 1.1 is rebuilt by one `make signoff` of commit c7aaf2b from a clean checkout, with the lock that the head
+of main uses. Later commits change its RTL, synthesis and flow, so the head of main no longer rebuilds it.
 
 Release 1.1 is the database that one `make signoff` built from a fresh clone of commit c7aaf2b (run `build-1`,
 `runs/release.rst`; no later commit changes an input of its stages). The make builds release 1.0's finished database
