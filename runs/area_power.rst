@@ -76,7 +76,8 @@ sign-off's ``equiv`` and ``rtl`` checks (``signoff run ... --only equiv,rtl`` wi
 ``points.txt``):
 
 1. A polarity choice in synthesis. After ``dfflibmap`` a script chose for each register whether it stores the
-   complement, solving the copy graph as a forest, and inverted D and QN of the chosen ones. Synthesis fell
+   complement, solving the copy graph as a forest, and inverted D and QN of the chosen ones (the script was not
+   kept). Synthesis fell
    from 57,378 to 54,984 cells and from 11,173 to 5,859 inverters. Sign-off's ``rtl`` check failed: 9,821
    of 9,846 registers differed when the changed registers kept their names, and when they were renamed
    7,923 registers of each side had no partner. The proof is not given up, so the inversion was moved to the
