@@ -135,12 +135,13 @@ set_global_routing_layer_adjustment [join $clock_layers -] 0
 # The global router gives layers to nets with a non-default rule first. Without one, the trunk
 # nets came last in route-1, found M6 or M7 full at an edge and were moved to M4 and M5 for the
 # rest of their length. The rule keeps each layer's own width and spacing, so it takes no extra track.
+# It has an entry on every routing layer, M8 and M9 included although the layer limits keep the trunk
+# off them, because the DEF reader rejects a rule that lacks a layer (ODB-0387) and the trunk stages
+# read DEF copies of the block.
 set tech [ord::get_db_tech]
 set trunk_rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
-set top_level [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
 foreach layer [$tech getLayers] {
-    set level [$layer getRoutingLevel]
-    if {$level >= 1 && $level <= $top_level} {
+    if {[$layer getRoutingLevel] >= 1} {
         set layer_rule [odb::dbTechLayerRule_create $trunk_rule $layer]
         $layer_rule setWidth [$layer getWidth]
         $layer_rule setSpacing [$layer getSpacing]
