@@ -4,7 +4,7 @@ FINAL = $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_fina
 CHECK_DB ?= $(FLOW_BUILD)/6_final.odb
 export CHECK_DB
 
-.PHONY: cts global_route detail_route route_eco finish eco route-checks route-check-cases
+.PHONY: cts global_route trunk_alone detail_route route_eco finish eco route-checks route-check-cases
 
 cts: place
 	$(STAGE) cts "$(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/scan_chains_cts.txt" \
@@ -24,12 +24,130 @@ global_route: cts
 		"$(FLOW_BUILD)/5_1_grt.odb flow/scripts/route.tcl" \
 		env ROUTE_STEP=image $(GUI) flow/scripts/route.tcl
 
-# detailed routing refuses a global route with overflow unless FORCE_DETAIL=1, which the stamp leaves out
-detail_route: global_route
-	NUM_THREADS=$(ROUTE_THREADS) $(STAGE) detail_route "$(FLOW_BUILD)/5_route.odb" \
-		"$(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/reports/global_route_overflow.txt $(FLOW_BUILD)/reports/global_route_summary.txt $(ROUTE_SCRIPTS) flow/scripts/route.tcl" \
-		env ROUTE_STEP=detail $(OPENROAD) flow/scripts/route.tcl
-	scripts/check_flow_log.sh $(FLOW_BUILD)/logs/detail_route.log
+# Detailed routing lays the clock trunk first. Every trunk net is routed alone on M6 and M7, in batches
+# whose pin windows lie apart, with M2 to M5 obstructed outside the windows. A trunk net that still
+# drops below M6 inside another net's window of its batch is routed again in the clock trunk ECO's fix
+# rounds, where each round's windows lie 2 um apart. The signal nets are then
+# routed round the held trunk, and a final pass routes the block with every net as itself. The final pass
+# can move a trunk net below M6 while it mends a marker, so settling rounds route those trunk nets alone
+# again, then the signal nets that they meet, and run a final pass of their own. The rounds stop when
+# check_clock_layers passes, and the stage fails if it still fails after the last round. Each step is a
+# stage, so that a stopped make keeps the steps already done.
+# Detailed routing refuses a global route with overflow or with a timing miss unless FORCE_DETAIL=1,
+# which the stamps leave out.
+TRUNK_FLOW_DIR = $(FLOW_BUILD)/trunk
+TRUNK_FLOW = env NUM_THREADS=$(ROUTE_THREADS) TRUNK_DIR=$(TRUNK_FLOW_DIR) TRUNK_START=$(FLOW_BUILD)
+TRUNK_FLOW_COMMON = $(CONFIG) $(RULES) eco/trunk.tcl flow/scripts/trunk.tcl
+TRUNK_FLOW_LISTS = $(TRUNK_FLOW_DIR)/trunk_nets.txt $(TRUNK_FLOW_DIR)/batches.txt $(TRUNK_FLOW_DIR)/windows.txt \
+	$(TRUNK_FLOW_DIR)/guides_all.txt
+TRUNK_FLOW_FIX = $(TRUNK_FLOW_DIR)/fix_*
+TRUNK_FLOW_REFIX = eco/trunk_fixes.tcl flow/scripts/trunk_refixes.tcl
+TRUNK_FLOW_LOG = flow/scripts/trunk_log.sh $(FLOW_BUILD)/logs
+TRUNK_FLOW_ROUNDS = 3
+
+trunk_alone: global_route
+	env ROUTE_STEP=gate $(OPENROAD) flow/scripts/route.tcl
+	mkdir -p $(TRUNK_FLOW_DIR)
+	$(STAGE) trunk_prepare "$(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_DIR)/5_1_grt.def" \
+		"$(FLOW_BUILD)/5_1_grt.odb $(TRUNK_FLOW_COMMON) flow/scripts/trunk_prepare.tcl" \
+		$(TRUNK_FLOW) $(OPENROAD) flow/scripts/trunk_prepare.tcl
+	$(TRUNK_FLOW_LOG)/trunk_prepare.log
+	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_prepare.log
+	$(STAGE) trunk_hide "$(TRUNK_FLOW_DIR)/hold.odb" \
+		"$(TRUNK_FLOW_DIR)/5_1_grt.def $(TRUNK_FLOW_DIR)/trunk_nets.txt $(TRUNK_FLOW_COMMON) flow/scripts/trunk_hide.tcl" \
+		$(TRUNK_FLOW) $(OPENROAD) flow/scripts/trunk_hide.tcl
+	$(TRUNK_FLOW_LOG)/trunk_hide.log
+	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_hide.log
+	@batches=$$(awk '{ if ($$1 > n) n = $$1 } END { print n }' $(TRUNK_FLOW_DIR)/batches.txt); \
+	earlier=""; \
+	for batch in $$(seq 1 $$batches); do \
+		$(STAGE) trunk_alone_$$batch "$(TRUNK_FLOW_DIR)/batch_$$batch.def $(TRUNK_FLOW_DIR)/batch_$$batch.txt" \
+			"$(TRUNK_FLOW_DIR)/hold.odb $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_DIR)/guides_$$batch.txt $$earlier $(TRUNK_FLOW_COMMON) flow/scripts/trunk_alone.tcl" \
+			$(TRUNK_FLOW) TRUNK_BATCH=$$batch $(OPENROAD) flow/scripts/trunk_alone.tcl || exit 1; \
+		$(TRUNK_FLOW_LOG)/trunk_alone_$$batch.log || exit 1; \
+		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_alone_$$batch.log; \
+		earlier="$$earlier $(TRUNK_FLOW_DIR)/batch_$$batch.def"; \
+	done
+	$(STAGE) trunk_fix "$(TRUNK_FLOW_DIR)/fix_nets.txt $(TRUNK_FLOW_DIR)/fix_released.txt" \
+		"$(TRUNK_FLOW_DIR)/hold.odb $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_DIR)/batch_*.def $(TRUNK_FLOW_COMMON) eco/trunk_fix.tcl" \
+		$(TRUNK_FLOW) $(OPENROAD) eco/trunk_fix.tcl
+	$(TRUNK_FLOW_LOG)/trunk_fix.log
+	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_fix.log
+	@rounds=$$(awk '{ if ($$1 > n) n = $$1 } END { print n + 0 }' $(TRUNK_FLOW_DIR)/fix_nets.txt); \
+	earlier=""; \
+	for round in $$(seq 1 $$rounds); do \
+		$(STAGE) trunk_fix_$$round "$(TRUNK_FLOW_DIR)/fix_$$round.def $(TRUNK_FLOW_DIR)/fix_$$round.txt" \
+			"$(TRUNK_FLOW_DIR)/hold.odb $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_DIR)/batch_*.def $(TRUNK_FLOW_DIR)/fix_nets.txt $(TRUNK_FLOW_DIR)/fix_released.txt $(TRUNK_FLOW_DIR)/guides_fix_$$round.txt $$earlier $(TRUNK_FLOW_COMMON) eco/trunk_fixes.tcl eco/trunk_fix_route.tcl" \
+			$(TRUNK_FLOW) TRUNK_FIX_ROUND=$$round $(OPENROAD) eco/trunk_fix_route.tcl || exit 1; \
+		$(TRUNK_FLOW_LOG)/trunk_fix_$$round.log || exit 1; \
+		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_fix_$$round.log; \
+		earlier="$$earlier $(TRUNK_FLOW_DIR)/fix_$$round.def"; \
+	done
+	$(STAGE) trunk_refix "$(TRUNK_FLOW_DIR)/refix_nets.txt $(TRUNK_FLOW_DIR)/refix.def" \
+		"$(TRUNK_FLOW_DIR)/hold.odb $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_DIR)/batch_*.def $(TRUNK_FLOW_FIX) $(TRUNK_FLOW_COMMON) $(TRUNK_FLOW_REFIX) flow/scripts/trunk_refix.tcl" \
+		$(TRUNK_FLOW) $(OPENROAD) flow/scripts/trunk_refix.tcl
+	$(TRUNK_FLOW_LOG)/trunk_refix.log
+	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_refix.log
+
+detail_route: trunk_alone
+	$(STAGE) trunk_signal "$(TRUNK_FLOW_DIR)/signal.def $(TRUNK_FLOW_DIR)/signal.txt" \
+		"$(TRUNK_FLOW_DIR)/5_1_grt.def $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_DIR)/batch_*.def $(TRUNK_FLOW_FIX) $(TRUNK_FLOW_DIR)/refix* $(TRUNK_FLOW_COMMON) $(TRUNK_FLOW_REFIX) flow/scripts/trunk_signal.tcl" \
+		$(TRUNK_FLOW) $(OPENROAD) flow/scripts/trunk_signal.tcl
+	$(TRUNK_FLOW_LOG)/trunk_signal.log
+	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_signal.log
+	$(STAGE) trunk_apply "$(TRUNK_FLOW_DIR)/apply.odb $(TRUNK_FLOW_DIR)/apply.def" \
+		"$(FLOW_BUILD)/5_1_grt.odb $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_DIR)/batch_*.def $(TRUNK_FLOW_FIX) $(TRUNK_FLOW_DIR)/refix* $(TRUNK_FLOW_DIR)/signal.def $(TRUNK_FLOW_DIR)/signal.txt $(TRUNK_FLOW_COMMON) $(TRUNK_FLOW_REFIX) flow/scripts/trunk_apply.tcl" \
+		$(TRUNK_FLOW) $(OPENROAD) flow/scripts/trunk_apply.tcl
+	$(TRUNK_FLOW_LOG)/trunk_apply.log
+	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_apply.log
+	$(STAGE) trunk_final "$(TRUNK_FLOW_DIR)/final.odb $(TRUNK_FLOW_DIR)/final.def $(TRUNK_FLOW_DIR)/final.txt" \
+		"$(TRUNK_FLOW_DIR)/apply.odb $(TRUNK_FLOW_DIR)/guides_all.txt $(TRUNK_FLOW_DIR)/trunk_nets.txt $(TRUNK_FLOW_COMMON) flow/scripts/trunk_final.tcl" \
+		$(TRUNK_FLOW) TRUNK_FINAL_FROM=$(TRUNK_FLOW_DIR)/apply.odb TRUNK_FINAL_TO=$(TRUNK_FLOW_DIR)/final \
+		$(OPENROAD) flow/scripts/trunk_final.tcl
+	$(TRUNK_FLOW_LOG)/trunk_final.log
+	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_final.log
+	flow/scripts/trunk_moved.py $(TRUNK_FLOW_DIR)/apply.def $(TRUNK_FLOW_DIR)/final.def $(TRUNK_FLOW_DIR)/trunk_nets.txt
+	@from=$(TRUNK_FLOW_DIR)/final; \
+	round=0; \
+	while :; do \
+		CHECK_DB=$$from.odb $(OPENROAD) scripts/check_clock_layers.tcl > $$from.check.log 2>&1; \
+		grep "^check_clock_layers:" $$from.check.log || { echo "trunk: no result line in $$from.check.log" >&2; exit 1; }; \
+		grep -q "^check_clock_layers: ok" $$from.check.log && break; \
+		if [ $$round -eq $(TRUNK_FLOW_ROUNDS) ]; then \
+			echo "trunk: check_clock_layers still fails after $$round settling rounds, see $$from.check.log" >&2; \
+			exit 1; \
+		fi; \
+		round=$$((round + 1)); \
+		dir=$(TRUNK_FLOW_DIR)/settle_$$round; \
+		settle="$(TRUNK_FLOW) TRUNK_SETTLE_ROUND=$$round TRUNK_SETTLE_FROM=$$from"; \
+		$(STAGE) trunk_settle_route_$$round "$$dir/trunks.txt $$dir/route.def $$dir/route.drc.rpt" \
+			"$$from.def $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_COMMON) $(TRUNK_FLOW_REFIX) flow/scripts/trunk_settle.tcl" \
+			$$settle $(OPENROAD) flow/scripts/trunk_settle.tcl || exit 1; \
+		$(TRUNK_FLOW_LOG)/trunk_settle_route_$$round.log || exit 1; \
+		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_settle_route_$$round.log; \
+		[ -s $$dir/trunks.txt ] || { echo "trunk: check_clock_layers fails on $$from.odb, but no trunk net to route again" >&2; exit 1; }; \
+		$(STAGE) trunk_settle_signal_$$round "$$dir/signal.def $$dir/signal.txt" \
+			"$$from.def $$dir/trunks.txt $$dir/route.def $$dir/route.drc.rpt $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_COMMON) eco/trunk_settle_signal.tcl" \
+			$$settle $(OPENROAD) eco/trunk_settle_signal.tcl || exit 1; \
+		$(TRUNK_FLOW_LOG)/trunk_settle_signal_$$round.log || exit 1; \
+		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_settle_signal_$$round.log; \
+		$(STAGE) trunk_settle_apply_$$round "$$dir/apply.odb" \
+			"$$from.odb $$from.def $$dir/trunks.txt $$dir/route.def $$dir/signal.def $$dir/signal.txt $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_COMMON) eco/trunk_settle_apply.tcl" \
+			$$settle $(OPENROAD) eco/trunk_settle_apply.tcl || exit 1; \
+		$(TRUNK_FLOW_LOG)/trunk_settle_apply_$$round.log || exit 1; \
+		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_settle_apply_$$round.log; \
+		$(STAGE) trunk_settle_final_$$round "$$dir/final.odb $$dir/final.def $$dir/final.txt" \
+			"$$dir/apply.odb $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_COMMON) flow/scripts/trunk_final.tcl" \
+			$(TRUNK_FLOW) TRUNK_FINAL_FROM=$$dir/apply.odb TRUNK_FINAL_TO=$$dir/final $(OPENROAD) flow/scripts/trunk_final.tcl || exit 1; \
+		$(TRUNK_FLOW_LOG)/trunk_settle_final_$$round.log || exit 1; \
+		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_settle_final_$$round.log; \
+		flow/scripts/trunk_moved.py $$from.def $$dir/final.def $(TRUNK_FLOW_DIR)/trunk_nets.txt || exit 1; \
+		from=$$dir/final; \
+	done; \
+	$(STAGE) detail_route "$(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/reports/route_summary.txt $(FLOW_BUILD)/reports/route_drc.rpt" \
+		"$$from.odb $$from.txt $$from.drc.rpt" \
+		sh -c "cp $$from.odb $(FLOW_BUILD)/5_route.odb && cp $$from.txt $(FLOW_BUILD)/reports/route_summary.txt \
+		&& cp $$from.drc.rpt $(FLOW_BUILD)/reports/route_drc.rpt"
 
 # the last slew, setup and hold misses, repaired on the routed database with extracted parasitics
 # as an ECO round that reroutes only the nets it touches

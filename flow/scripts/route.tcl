@@ -62,23 +62,10 @@ proc timing_gate {} {
 }
 set timing_lines 0
 
-if {$step eq "detail"} {
+# the trunk stages of detailed routing start only when both gates pass
+if {$step eq "gate"} {
     overflow_gate
     timing_gate
-    read_db $build_dir/5_1_grt.odb
-    apply_clock_layers
-    set start [clock seconds]
-    detailed_route \
-        -output_drc $report_dir/route_drc.rpt \
-        -drc_report_iter_step 10 \
-        -verbose 1
-    set violations [drt::detailed_route_num_drvs]
-    set file [open $report_dir/route_summary.txt w]
-    puts $file "router_violations $violations"
-    puts $file "detailed_route_seconds [expr {[clock seconds] - $start}]"
-    close $file
-    puts "route: $violations violations after detailed routing"
-    write_db $build_dir/5_route.odb
     exit
 }
 
