@@ -101,7 +101,7 @@ detail_route: trunk_alone
 	$(TRUNK_FLOW_LOG)/trunk_apply.log
 	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_apply.log
 	$(STAGE) trunk_final "$(TRUNK_FLOW_DIR)/final.odb $(TRUNK_FLOW_DIR)/final.def $(TRUNK_FLOW_DIR)/final.txt" \
-		"$(TRUNK_FLOW_DIR)/apply.odb $(TRUNK_FLOW_DIR)/guides_all.txt $(TRUNK_FLOW_DIR)/trunk_nets.txt $(TRUNK_FLOW_COMMON) flow/scripts/trunk_final.tcl" \
+		"$(TRUNK_FLOW_DIR)/apply.odb $(TRUNK_FLOW_DIR)/guides_all.txt $(TRUNK_FLOW_DIR)/trunk_nets.txt $(TRUNK_FLOW_COMMON) flow/scripts/trunk_edges.tcl flow/scripts/trunk_final.tcl" \
 		$(TRUNK_FLOW) TRUNK_FINAL_FROM=$(TRUNK_FLOW_DIR)/apply.odb TRUNK_FINAL_TO=$(TRUNK_FLOW_DIR)/final \
 		$(OPENROAD) flow/scripts/trunk_final.tcl
 	$(TRUNK_FLOW_LOG)/trunk_final.log
@@ -137,7 +137,7 @@ detail_route: trunk_alone
 		$(TRUNK_FLOW_LOG)/trunk_settle_apply_$$round.log || exit 1; \
 		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_settle_apply_$$round.log; \
 		$(STAGE) trunk_settle_final_$$round "$$dir/final.odb $$dir/final.def $$dir/final.txt" \
-			"$$dir/apply.odb $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_COMMON) flow/scripts/trunk_final.tcl" \
+			"$$dir/apply.odb $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_COMMON) flow/scripts/trunk_edges.tcl flow/scripts/trunk_final.tcl" \
 			$(TRUNK_FLOW) TRUNK_FINAL_FROM=$$dir/apply.odb TRUNK_FINAL_TO=$$dir/final $(OPENROAD) flow/scripts/trunk_final.tcl || exit 1; \
 		$(TRUNK_FLOW_LOG)/trunk_settle_final_$$round.log || exit 1; \
 		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_settle_final_$$round.log; \

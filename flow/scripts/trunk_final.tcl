@@ -1,4 +1,5 @@
 source flow/scripts/trunk.tcl
+source flow/scripts/trunk_edges.tcl
 
 # final pass
 # Every session before this one routed round held wiring, which the router takes as fixed and judges
@@ -9,6 +10,19 @@ set from $::env(TRUNK_FINAL_FROM)
 set to $::env(TRUNK_FINAL_TO)
 read_db $from
 read_guides $eco_dir/guides_all.txt
+
+# A kept wire that ends on its own cell's pin exactly on a router tile edge leaves that pin without an
+# access point, and the router stops on DRT-1231. Each pass shifts its tiles by whole gcells, so every
+# such net at any gcell edge is cleared and routed again. trunk-first-1's first final pass stopped in its
+# third pass on u_lfst.entry_slot[431]_reg/SI, whose net ended on the pin 2 gcells past a tile edge.
+set block [ord::get_db_block]
+set gcells [[$block getGCellGrid] getGridX]
+set edge_nets [pin_edge_nets [expr {[lindex $gcells 1] - [lindex $gcells 0]}]]
+foreach net $edge_nets {
+    odb::dbWire_destroy [$net getWire]
+}
+puts "clock_trunk: [llength $edge_nets] nets end on a pin at a gcell edge and are routed again:\
+[lmap net $edge_nets {$net getName}]"
 apply_clock_layers
 set begin [clock seconds]
 detailed_route -output_drc $to.drc.rpt -droute_end_iter $final_passes -verbose 1

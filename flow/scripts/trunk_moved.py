@@ -23,11 +23,13 @@ def net_routes(path):
             if name is not None:
                 entry.append(line.strip())
                 if line.rstrip().endswith(";"):
-                    # paths compared as a set, since their order carries no geometry
+                    # paths are compared as a set, since their order carries no geometry
                     text = " ".join(entry).rstrip(" ;")
                     start = text.find("+ ROUTED")
                     paths = text[start + len("+ ROUTED"):].split(" NEW ") if start >= 0 else []
-                    routes[name] = sorted(" ".join(path.split()) for path in paths)
+                    # the trunk rule's widths are the layers' own, so a tapered path has the same shapes
+                    routes[name] = sorted(" ".join(word for word in path.split() if word != "TAPER")
+                                          for path in paths)
                     name = None
     sys.exit(f"trunk_moved: {path} has no END NETS")
 
