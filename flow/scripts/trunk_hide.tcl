@@ -2,8 +2,8 @@ source flow/scripts/trunk.tcl
 
 # the batches' start
 # A DEF copy of the global route with every signal net but the trunk made special. Those nets have no
-# wiring yet, so the router leaves them and sees only their pins. Read from the .odb instead, the
-# router ended such a session with DRT-0300 at a pin of a hidden net (runs/route_5.rst, trunk-windows).
+# wiring yet, so the router leaves them and sees only their pins. A session read from the .odb with
+# hidden nets stopped on DRT-0300 after its last pass in route-5's trunk-windows run.
 read_block_def $eco_dir/5_1_grt.def
 set block [ord::get_db_block]
 foreach name [read_list $eco_dir/trunk_nets.txt] {
