@@ -62,23 +62,10 @@ proc timing_gate {} {
 }
 set timing_lines 0
 
-if {$step eq "detail"} {
+# the trunk stages of detailed routing start only when both gates pass
+if {$step eq "gate"} {
     overflow_gate
     timing_gate
-    read_db $build_dir/5_1_grt.odb
-    apply_clock_layers
-    set start [clock seconds]
-    detailed_route \
-        -output_drc $report_dir/route_drc.rpt \
-        -drc_report_iter_step 10 \
-        -verbose 1
-    set violations [drt::detailed_route_num_drvs]
-    set file [open $report_dir/route_summary.txt w]
-    puts $file "router_violations $violations"
-    puts $file "detailed_route_seconds [expr {[clock seconds] - $start}]"
-    close $file
-    puts "route: $violations violations after detailed routing"
-    write_db $build_dir/5_route.odb
     exit
 }
 
@@ -135,12 +122,13 @@ set_global_routing_layer_adjustment [join $clock_layers -] 0
 # The global router gives layers to nets with a non-default rule first. Without one, the trunk
 # nets came last in route-1, found M6 or M7 full at an edge and were moved to M4 and M5 for the
 # rest of their length. The rule keeps each layer's own width and spacing, so it takes no extra track.
+# It has an entry on every routing layer, M8 and M9 included although the layer limits keep the trunk
+# off them, because the DEF reader rejects a rule that lacks a layer (ODB-0387) and the trunk stages
+# read DEF copies of the block.
 set tech [ord::get_db_tech]
 set trunk_rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
-set top_level [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
 foreach layer [$tech getLayers] {
-    set level [$layer getRoutingLevel]
-    if {$level >= 1 && $level <= $top_level} {
+    if {[$layer getRoutingLevel] >= 1} {
         set layer_rule [odb::dbTechLayerRule_create $trunk_rule $layer]
         $layer_rule setWidth [$layer getWidth]
         $layer_rule setSpacing [$layer getSpacing]
