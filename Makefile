@@ -68,8 +68,6 @@ $(FLOW_BUILD)/macros/%.lib: flow/scripts/macro_lib.py
 
 # sign-off and project checks
 SIGNOFF = signoff run signoff/vdp.toml -j $(NUM_THREADS)
-SIGNOFF_BASE = $(SIGNOFF)
-SIGNOFF_ECO = signoff run signoff/vdp_eco.toml -j $(NUM_THREADS)
 SIGNOFF_OUT = build/signoff
 
 .PHONY: macro-libs ci ci-checks function early floorplan-check floorplan-check-final model signoff
@@ -110,13 +108,15 @@ ci-checks: place-netlist
 model:
 	murphi/run.sh
 
-# Release 1.1 is the clock trunk ECO on release 1.0's database. Every own check runs even when an earlier
-# one fails, the checks of the routed database on the ECO's, and so does the ECO's sign-off run.
-OWN_CHECKS = route-check-cases xcheck own-check-cases floorplan-check eco-checks
-signoff: eco-trunk views macro-libs
+# Release 2.0 routes the clock trunk on M6 and M7 before the signal nets, so the finished database is the
+# release and no trunk ECO runs on it. Every own check runs even when an earlier one fails, and so does the
+# sign-off run.
+FINAL_CHECKS = route-checks scan-sim floorplan-check-final
+OWN_CHECKS = route-check-cases xcheck own-check-cases floorplan-check $(FINAL_CHECKS)
+signoff: finish views macro-libs
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
-	$(SIGNOFF_ECO) --out $(SIGNOFF_OUT)/vdp-eco || status=1; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/vdp || status=1; \
 	exit $$status

@@ -1,5 +1,6 @@
-# Release 1.1: the clock trunk ECO on release 1.0's finished database, in a folder of its own. Each step
-# is a stage, so that a stopped make keeps the batches already routed.
+# Release 1.1's clock trunk ECO on the finished database, in a folder of its own, kept for a database whose
+# trunk the routing stages could not hold on M6 and M7. Each step is a stage, so that a stopped make keeps
+# the batches already routed.
 ECO_BUILD = $(FLOW_BUILD)/eco
 ECO_FINAL = $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v
 TRUNK = env NUM_THREADS=$(ROUTE_THREADS) TRUNK_DIR=$(ECO_BUILD) TRUNK_START=$(FLOW_BUILD)
@@ -12,7 +13,7 @@ TRUNK_FIX = $(ECO_BUILD)/fix_* eco/trunk_fixes.tcl
 # M6; one was enough on trunk-5's database.
 SETTLE_ROUNDS = 3
 
-.PHONY: eco-trunk eco-checks signoff-base
+.PHONY: eco-trunk eco-checks
 
 eco-trunk: finish
 	mkdir -p $(ECO_BUILD)/reports
@@ -109,7 +110,3 @@ eco-checks:
 			|| { echo "own check $$check on the ECO database: FAIL"; status=1; }; \
 	done; \
 	exit $$status
-
-# release 1.0's database against the sign-off configuration it was released with
-signoff-base: finish macro-libs
-	$(SIGNOFF_BASE) --out $(SIGNOFF_OUT)/vdp

@@ -1,5 +1,5 @@
 VIEWS = $(FLOW_BUILD)/views
-VIEWS_SOURCE ?= $(ECO_BUILD)
+VIEWS_SOURCE ?= $(FLOW_BUILD)
 VIEW_SCRIPTS = $(VIEWS_SOURCE)/6_final.odb $(CONFIG) $(RULES) flow/scripts/views.tcl
 VIEW_SDC = constraints/vdp_func.sdc constraints/vdp_shift.sdc $(FLOW_SDC)
 PIN_ORDER = $(foreach edge,west east south,constraints/pins_$(edge).txt)
@@ -8,9 +8,9 @@ VIEW_TCL = $(OPENROAD) flow/scripts/views.tcl
 
 .PHONY: views view-files
 
-# hand-off views of release 1.1, the ECO's finished database
-views: eco-trunk
-	$(MAKE) --no-print-directory view-files VIEWS_SOURCE=$(ECO_BUILD)
+# hand-off views of the finished database
+views: finish
+	$(MAKE) --no-print-directory view-files VIEWS_SOURCE=$(FLOW_BUILD)
 
 # The views alone, each Liberty model from a session with only its corner loaded. VIEWS_SOURCE may
 # name another build's finished database; the views, logs and stamps stay in FLOW_BUILD.
