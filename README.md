@@ -37,10 +37,17 @@ release 1.1's route-6 at the same stage (`runs/area_power.rst`, `runs/clock_powe
 | setup at SS, hold at SS and FF | +9.5, +21.9, +7.2 ps | +30.8, +23.5, +6.9 ps |
 | overflow | 0 | 0 |
 
-Open: the instance target of release 2.0 (at most 66,500) is not reached by these changes; power and the
-finished area are not measured until the design is routed and signed off; the flow that routes the clock trunk
-on M6 and M7 before the signal nets is being brought in, so that the release needs no trunk ECO. Until then
-`make signoff` at the head of main builds this design and runs release 1.1's trunk ECO on it.
+Detailed routing now lays the clock trunk first (`runs/trunk_first.rst`): every trunk net is routed alone on M6 and
+M7 with M2 to M5 obstructed outside its pin windows, the signal nets are routed round the held trunk, and a final
+pass and settling rounds follow. On release 1.1's global route (run `trunk-first-1`) the trunk reached the signal
+route with 0.0 µm below M6, and the signal route and the final pass ended with 0 violations, but the settling
+rounds did not converge: one trunk net keeps an M5 spacing marker to a VSS strap that only its own wire below M6
+clears, so the stage fails after its last round as designed. The trunk rule now has an entry on every layer, and
+DEF copies of the block read without ODB-0387 and ODB-0149.
+
+Open: the settling rounds of the trunk-first routing; the instance target of release 2.0 (at most 66,500), which
+these changes miss by about 4,000 after global route, three attempts recorded in `runs/area_power.rst`; power and
+the finished area, which are measured only on a routed and signed-off database; and the release make itself.
 
 ## Release 1.1
 
@@ -164,11 +171,10 @@ kit's views. `make model` also needs Debian's `rumur`.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through detailed placement, `signoff run --early` on the placed database, the floorplan check, the scan shift simulation on the placed netlist and the four-state reset check, each of the last two also on its bad input |
 | `make place` | synthesis, floorplan, power grid and placement into `build/vdp/` |
-| `make finish` | release 1.0's database: clock tree with the scan chains restitched by leaf net, global route with slew, setup and hold repair, detailed routing, the repair round on the routed database, fill, GDS and the routed picture |
-| `make views` | the hand-off views of the ECO's database in `build/vdp/views/`: GDS, LEF abstract with the notch, Liberty at each corner, netlist, SPEF, SDC of both modes, the scan chain order, and the pin order of the three pin edges, checked against the committed order in `constraints/` |
-| `make eco-trunk` | release 1.1: the clock trunk ECO on the finished database, into `build/vdp/eco/`, one stage a step (`eco/eco.mk`): batches, fix rounds, repair, polish, apply, final pass, settling rounds, GDS and picture |
-| `make signoff` | everything from a clean checkout to release 1.0's database, the ECO on it, the views of the ECO's database, the project's own checks (those of the routed database on the ECO's) and the ECO's sign-off run (`signoff/vdp_eco.toml`); 4 h 18 min in build-1 at twelve routing threads on a 15-core machine, most of it in detailed routing and the ECO's routing stages; `runs/release.rst` gives each stage |
-| `make signoff-base` | release 1.0's database against `signoff/vdp.toml` |
+| `make finish` | clock tree with the scan chains restitched by leaf net, global route with slew, setup and hold repair, detailed routing with the clock trunk laid first on M6 and M7 (`flow/route.mk`), the repair round on the routed database, fill, GDS and the routed picture |
+| `make views` | the hand-off views of the finished database in `build/vdp/views/`: GDS, LEF abstract with the notch, Liberty at each corner, netlist, SPEF, SDC of both modes, the scan chain order, and the pin order of the three pin edges, checked against the committed order in `constraints/` |
+| `make eco-trunk` | release 1.1's clock trunk ECO on the finished database, into `build/vdp/eco/` (`eco/eco.mk`), for a database whose trunk the routing stages could not hold on M6 and M7 |
+| `make signoff` | everything from a clean checkout to the finished database, its views, the project's own checks on it and the sign-off run of `signoff/vdp.toml`; not yet run to the end at the head of main (section Release 2.0) |
 | `make views-compare` | each Liberty model against the block's own timing, one session a corner |
 | `make model` | the Murphi models of the ordering and replay rules (about six minutes) |
 
