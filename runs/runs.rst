@@ -379,6 +379,17 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 0
      - not routed
      - 9,885
+   * - ``trunk-first-1``
+     - f62ee08 and 85ae2be, on release 1.1's global route, eight threads
+     - detailed routing with the trunk first: batches, fix rounds, signal route, final pass, settling round 1;
+       stopped in round 2, no ``5_route.odb``
+     - as route-6
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 after the final pass; 3.4 µm of trunk wire below M6 left on one net
+     - as route-6
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 
 Records
@@ -404,5 +415,7 @@ Records
 - ``clock_power.rst``: the clock network's power at the tree stage, its candidates (``clock-0`` to ``clock-9``)
   and the one the flow takes.
 - ``hold_buffers.rst``: the hold cells of release 1.1 sorted by cause.
+- ``trunk_first.rst``: detailed routing with the clock trunk laid first (run ``trunk-first-1``), its stages, wall
+  time and the settling round that does not converge.
 - ``signoff.csv``: the main figures of run ``signoff-6`` on route-6 (``vdp``) and of ``signoff-11`` on build-1's
   database (``vdp-eco``), written by ``signoff run --record``, against which the ``record`` check holds later runs.
