@@ -350,7 +350,8 @@ database, the database after the clock tree and the database after global route 
 The logic, flops, clock gates and inverters that serve the function come to about 58,000, and taps, the tree and
 repair make up the rest. The counts after routing are in the run table.
 
-The cell counts by unit at ``WINDOW_SCATTERS`` = 8, from the flow's synthesis report:
+The cell counts by unit at ``WINDOW_SCATTERS`` = 8, from the synthesis report of that time, which mapped each
+unit on its own:
 
 .. list-table::
    :header-rows: 1
@@ -396,6 +397,18 @@ The cell counts by unit at ``WINDOW_SCATTERS`` = 8, from the flow's synthesis re
      - 407
      - 9
      - 2,000
+
+Registers stored inverted
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan flop has only an inverted output, so a register whose true value is read needs an inverter behind it,
+and a register copied from another needs the inverter of the register before it. The S3 lane address and size
+and the issue and replay entries' address, size, go and hold bits therefore store the complement of their value
+(their names end in ``_n``). Each copy from the S2 register to an issue entry then takes the opposite polarity
+of the register before it, and the scan flop's output gives the LSU ports their value. With the units flattened
+before mapping, this took the first synthesis from 57,378 to 54,631 cells and from 11,173 to 7,037 inverters
+(``runs/area_power.rst``). Where both polarities of a register are read, as by the comparison array's bit
+compares, the inverter stays.
 
 Floorplan
 ---------
