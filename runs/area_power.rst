@@ -164,3 +164,140 @@ Two changes were tried at placement on the first synthesis of the flattened unit
 The array's operand nets are the cause, and they stay as long as each bit compare reads both polarities of both
 operands. Mapping the compare to one XNOR gate a bit would halve those nets, and was tried under inverters above
 (the fourth and fifth attempts), without a result that kept area and timing.
+
+Run area-4 routed and signed off
+--------------------------------
+
+Run ``area-4`` (commit 9eec182 through global route) was taken on through detailed routing (one pass of the
+router over every net, ten threads, 61.6 min, 0 violations), the round after routing and finishing from commit
+0220a13, and sign-off ran on its finished database with a configuration that differs from ``signoff/vdp.toml``
+only in naming that build (run ``signoff-area4``). It ended ``SIGNOFF FAIL`` with 28 checks passed and
+``record`` failing because ``runs/signoff.csv`` has no row for that name. This detailed routing predates the
+trunk-first stages, so the trunk is not held on M6 and M7: ``check_clock_layers`` reads 299.6 µm of trunk wire
+below M6 on its route (release 1.0's plain route had 525.4 µm).
+
+.. list-table:: Release 1.1 (``signoff-10``, ``build-1``) against run area-4 (``signoff-area4``)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.1
+     - area-4
+     - release 2.0 target
+   * - instances after the round after routing
+     - 73,955
+     - 70,659
+     - at most 66,500
+   * - cell area (sign-off's ``cell_area_um2``)
+     - 10,378
+     - 9,892.5
+     - at most 10,000
+   * - power on the sustained workload, TT
+     - 49.18 mW
+     - 46.83 mW
+     - at most 48.0 mW
+   * - power without the register files' estimate
+     - 26.73 mW
+     - 24.36 mW
+     - at most 25.55 mW
+   * - clock network power (sign-off's group)
+     - 6.86 mW
+     - 5.05 mW
+     -
+   * - setup at SS; hold at SS, TT and FF, both modes
+     - +68.0; +25.9, +15.0, +8.1 ps
+     - +75.1; +27.4, +16.7, +6.1 ps
+     - at least 0
+   * - core-clock skew, ``check_skew``, SS / FF
+     - 64.0 / 41.3 ps
+     - 102.2 / 82.9 ps
+     - at most 80 ps
+   * - port registers against the mean arrival (sign-off's ``port_skew_ns``)
+     - 51.8 ps
+     - 42.8 ps
+     - at most 62.5 ps
+   * - clock-pin slew
+     - 48.9 ps
+     - 45.3 ps
+     - at most 60 ps
+   * - mean clock arrival at SS
+     - 342.3 ps
+     - 310.9 ps
+     -
+   * - static IR drop, VDD
+     - 1.12%
+     - 0.94%
+     - at most 2.5%
+   * - wire length
+     - 820,631 µm
+     - 770,117 µm
+     -
+
+By class, with ``report_cells.tcl`` and ``signoff-area4``'s power table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - class
+     - count, 1.1
+     - count, area-4
+     - power, 1.1 (mW)
+     - power, area-4 (mW)
+   * - scan flops
+     - 9,879
+     - 9,879
+     - 4.654
+     - 5.034
+   * - inverters
+     - 11,179
+     - 7,151
+     - 2.332
+     - 1.075
+   * - repair buffers
+     - 6,648
+     - 6,909
+     - 8.783
+     - 8.680
+   * - clock tree buffers
+     - 1,841
+     - 1,024
+     - 5.978
+     - 4.285
+   * - hold buffers and delay cells
+     - 2,689
+     - 2,819
+     - 0.348
+     - 0.410
+   * - clock gates
+     - 436
+     - 436
+     - 0.315
+     - 0.332
+   * - other logic, tie cells included
+     - 36,441
+     - 37,599
+     - 4.311
+     - 4.537
+   * - tap cells
+     - 4,822
+     - 4,822
+     - 0.000
+     - 0.000
+
+Area and power meet release 2.0's targets on this database, and every other check of sign-off passed, the gate-level
+bench on the new netlist among them, and shift-mode hold is met at every corner (+27.4, +16.7 and +6.1 ps).
+Sign-off's spread of the clock arrivals (``clock_skew_ns``) is 102.2 ps, against 79.9 ps in signoff-10. Three
+targets are not met:
+
+- Core-clock skew. ``check_skew`` reads 102.2 ps at SS on the routed database, with sign-off's parasitics as with
+  its own extraction, against 69.0 ps on the global route's estimates; sign-off's ``clock_skew_ns`` agrees. The
+  latest sink arrives where release 1.1's did (370 ps), but the earliest, a register below a rebuilt gate, at 268
+  ps against 306 ps. The compact subtrees were balanced on placement estimates, and their single leaf level
+  comes out about 20 ps faster once routed, while the wide gates keep the builder's two BUFx24 levels. The
+  compact subtrees need balancing that holds after routing before release 2.0 can be built.
+- Trunk layers, as above, until the trunk-first stages converge (``runs/trunk_first.rst``).
+- Instances: 70,659 against at most 66,500. The inverters, the register-file ties and the clock tree gave 4,028,
+  712 and 817 fewer cells; the hold cells rose by 130 and the repair buffers by 261. Three attempts are recorded
+  above; what remains is mostly taps and end cells (4,822), repair buffers on the comparison array's operand
+  nets and hold cells.

@@ -379,6 +379,17 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 0
      - not routed
      - 9,885
+   * - ``area-4`` routed
+     - 9eec182 through global route, 0220a13 after it, ten routing threads
+     - one detailed route of every net (61.6 min), round after routing, finish; sign-off ``signoff-area4``:
+       28 passed, ``record`` failed (no row); ``check_skew`` 102.2 ps, trunk 299.6 µm below M6
+     - 70,659
+     - +75.1 (sign-off)
+     - 0
+     - +6.1 (FF, sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 9,892.5
    * - ``trunk-first-1``
      - f62ee08 and 85ae2be, on release 1.1's global route, eight threads
      - detailed routing with the trunk first: batches, fix rounds, signal route, final pass, settling round 1;
