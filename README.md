@@ -16,8 +16,7 @@ banks in the northwest, lane banks under the notch, the notch itself in purple.
 
 Release 2.0 recovers area and power without changing the function, the ports, the register map, the outline or
 the six-scatter window. It is not built yet: no `make signoff` of it has run, and release 1.1 remains the release.
-What has changed at the head of main, with the figures of run `area-4` after global route (flow estimates) against
-release 1.1's route-6 at the same stage (`runs/area_power.rst`, `runs/clock_power.rst`, `runs/hold_buffers.rst`):
+What has changed at the head of main (`runs/area_power.rst`, `runs/clock_power.rst`, `runs/hold_buffers.rst`):
 
 - Synthesis maps the flattened units, and the RTL keeps S3's lane address and size and the issue and replay
   entries inverted, so that copies between registers need no inverter behind the scan flop's QN. Synthesised
@@ -30,12 +29,19 @@ release 1.1's route-6 at the same stage (`runs/area_power.rst`, `runs/clock_powe
 - The scan chain order view gives each flop's load polarity and whether its register holds a complement
   (`doc/integration.rst`), and `make scan-sim` checks both for every flop.
 
-| figure after global route | release 1.1 (route-6) | area-4 |
-|---|---|---|
-| instances | 73,785 | 70,555 |
-| cell area without taps and macros | 10,365.6 µm² | 9,885 µm² |
-| setup at SS, hold at SS and FF | +9.5, +21.9, +7.2 ps | +30.8, +23.5, +6.9 ps |
-| overflow | 0 | 0 |
+Run `area-4` took this design through one detailed route of every net (before the trunk-first stages below), the
+round after routing and finishing, and sign-off's run on it (`signoff-area4`, `runs/area_power.rst`) passed 28
+checks, the gate-level bench on the new netlist among them, and failed only `record`, which has no row for it:
+
+| figure | release 1.1 | area-4 | release 2.0 target |
+|---|---|---|---|
+| instances after the round after routing | 73,955 | 70,659 | at most 66,500 |
+| cell area (`cell_area_um2`) | 10,378 µm² | 9,892.5 µm² | at most 10,000 µm² |
+| power, sustained workload, TT | 49.18 mW | 46.83 mW | at most 48.0 mW |
+| power without the register files' estimate | 26.73 mW | 24.36 mW | at most 25.55 mW |
+| setup at SS; hold at FF, both modes | +68.0; +8.1 ps | +75.1; +6.1 ps | at least 0 |
+| core-clock skew, `check_skew`, SS | 64.0 ps | 102.2 ps | at most 80 ps |
+| trunk wire below M6 | 0.0 µm (after the ECO) | 299.6 µm (plain route) | none |
 
 Detailed routing now lays the clock trunk first (`runs/trunk_first.rst`): every trunk net is routed alone on M6 and
 M7 with M2 to M5 obstructed outside its pin windows, the signal nets are routed round the held trunk, and a final
@@ -45,9 +51,10 @@ rounds did not converge: one trunk net keeps an M5 spacing marker to a VSS strap
 clears, so the stage fails after its last round as designed. The trunk rule now has an entry on every layer, and
 DEF copies of the block read without ODB-0387 and ODB-0149.
 
-Open: the settling rounds of the trunk-first routing; the instance target of release 2.0 (at most 66,500), which
-these changes miss by about 4,000 after global route, three attempts recorded in `runs/area_power.rst`; power and
-the finished area, which are measured only on a routed and signed-off database; and the release make itself.
+Open: the core-clock skew of the compact gated subtrees once routed (they were balanced on placement estimates
+and arrive up to 38 ps early); the settling rounds of the trunk-first routing; the instance target (at most
+66,500), missed by about 4,200 after three recorded attempts; and the release make itself, with its sign-off and
+release runs.
 
 ## Release 1.1
 
@@ -55,7 +62,7 @@ Release 1.1 is rebuilt by one `make signoff` of commit c7aaf2b from a clean chec
 of main uses. Later commits change its RTL, synthesis and flow, so the head of main no longer rebuilds it.
 
 Release 1.1 is the database that one `make signoff` built from a fresh clone of commit c7aaf2b (run `build-1`,
-`runs/release.rst`; no later commit changes an input of its stages). The make builds release 1.0's finished database
+`runs/release.rst`). The make builds release 1.0's finished database
 (commit 3e881d8, run `route-6`) byte for byte, moves its clock trunk to M6 and M7 by a metal-only ECO
 (`make eco-trunk`, `runs/eco_trunk.rst`), writes the views, runs the project's own checks and ends with the ECO's
 sign-off run. That run (`signoff-10`) ended `SIGNOFF PASS` with 29 checks passed, `frozen` among them, and every
