@@ -30,9 +30,10 @@ global_route: cts
 # rounds, where each round's windows lie 2 um apart. The signal nets are then
 # routed round the held trunk, and a final pass routes the block with every net as itself. The final pass
 # can move a trunk net below M6 while it mends a marker, so settling rounds route those trunk nets alone
-# again, then the signal nets that they meet, and run a final pass of their own. The rounds stop when
-# check_clock_layers passes, and the stage fails if it still fails after the last round. Each step is a
-# stage, so that a stopped make keeps the steps already done.
+# again, then the signal nets that their markers name, if any, and run a final pass of their own. A round
+# whose trunk side leaves a marker against supply wiring fails, since only a low trunk wire clears it.
+# The rounds stop when check_clock_layers passes, and the stage fails if it still fails after the last
+# round. Each step is a stage, so that a stopped make keeps the steps already done.
 # Detailed routing refuses a global route with overflow or with a timing miss unless FORCE_DETAIL=1,
 # which the stamps leave out.
 TRUNK_FLOW_DIR = $(FLOW_BUILD)/trunk
@@ -120,20 +121,26 @@ detail_route: trunk_alone
 		round=$$((round + 1)); \
 		dir=$(TRUNK_FLOW_DIR)/settle_$$round; \
 		settle="$(TRUNK_FLOW) TRUNK_SETTLE_ROUND=$$round TRUNK_SETTLE_FROM=$$from"; \
-		$(STAGE) trunk_settle_route_$$round "$$dir/trunks.txt $$dir/route.def $$dir/route.drc.rpt" \
-			"$$from.def $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_COMMON) $(TRUNK_FLOW_REFIX) flow/scripts/trunk_settle.tcl" \
+		$(STAGE) trunk_settle_route_$$round "$$dir/trunks.txt $$dir/signals.txt $$dir/route.def $$dir/route.drc.rpt" \
+			"$$from.def $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_COMMON) flow/scripts/trunk_settle.tcl" \
 			$$settle $(OPENROAD) flow/scripts/trunk_settle.tcl || exit 1; \
 		$(TRUNK_FLOW_LOG)/trunk_settle_route_$$round.log || exit 1; \
 		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_settle_route_$$round.log; \
 		[ -s $$dir/trunks.txt ] || { echo "trunk: check_clock_layers fails on $$from.odb, but no trunk net to route again" >&2; exit 1; }; \
-		$(STAGE) trunk_settle_signal_$$round "$$dir/signal.def $$dir/signal.txt" \
-			"$$from.def $$dir/trunks.txt $$dir/route.def $$dir/route.drc.rpt $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_COMMON) eco/trunk_settle_signal.tcl" \
-			$$settle $(OPENROAD) eco/trunk_settle_signal.tcl || exit 1; \
-		$(TRUNK_FLOW_LOG)/trunk_settle_signal_$$round.log || exit 1; \
-		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_settle_signal_$$round.log; \
-		$(STAGE) trunk_settle_apply_$$round "$$dir/apply.odb" \
-			"$$from.odb $$from.def $$dir/trunks.txt $$dir/route.def $$dir/signal.def $$dir/signal.txt $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_COMMON) eco/trunk_settle_apply.tcl" \
-			$$settle $(OPENROAD) eco/trunk_settle_apply.tcl || exit 1; \
+		if [ -s $$dir/signals.txt ]; then \
+			$(STAGE) trunk_settle_signal_$$round "$$dir/signal.def $$dir/signal.txt" \
+				"$$from.def $$dir/trunks.txt $$dir/route.def $$dir/route.drc.rpt $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_COMMON) eco/trunk_settle_signal.tcl" \
+				$$settle $(OPENROAD) eco/trunk_settle_signal.tcl || exit 1; \
+			$(TRUNK_FLOW_LOG)/trunk_settle_signal_$$round.log || exit 1; \
+			grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_settle_signal_$$round.log; \
+			$(STAGE) trunk_settle_apply_$$round "$$dir/apply.odb" \
+				"$$from.odb $$from.def $$dir/trunks.txt $$dir/route.def $$dir/signal.def $$dir/signal.txt $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_COMMON) eco/trunk_settle_apply.tcl" \
+				$$settle $(OPENROAD) eco/trunk_settle_apply.tcl || exit 1; \
+		else \
+			$(STAGE) trunk_settle_apply_$$round "$$dir/apply.odb" \
+				"$$from.odb $$dir/trunks.txt $$dir/signals.txt $$dir/route.def $(TRUNK_FLOW_LISTS) $(TRUNK_FLOW_COMMON) flow/scripts/trunk_settle_apply.tcl" \
+				$$settle $(OPENROAD) flow/scripts/trunk_settle_apply.tcl || exit 1; \
+		fi; \
 		$(TRUNK_FLOW_LOG)/trunk_settle_apply_$$round.log || exit 1; \
 		grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_settle_apply_$$round.log; \
 		$(STAGE) trunk_settle_final_$$round "$$dir/final.odb $$dir/final.def $$dir/final.txt" \
