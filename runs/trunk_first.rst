@@ -11,12 +11,15 @@ stages after them are unchanged.
 Run ``trunk-first-1`` is that make on release 1.1's global route. Its build folder was a copy of build-1's up to
 the clock tree, with the stamps of those stages, and ``make global_route`` was run again, since the trunk rule
 changed (below). Its stamp was written again by hand once ``route.tcl``'s detailed-routing step had been replaced
-by the gate step, a change outside the global step. Every stage ran at eight threads (``NUM_THREADS=8
-ROUTE_THREADS=8``), pinned to eight cores, on a 15-core machine that other jobs shared.
+by the gate step, a change outside the global step. Every stage of the first start ran at eight threads
+(``NUM_THREADS=8 ROUTE_THREADS=8``), pinned to eight cores, on a 15-core machine that other jobs shared. The make
+was resumed at six threads once the settling rounds had been changed (section Resumed make).
 
 The trunk reached the signal route with 0.0 µm below M6, and the signal route and the final pass ended with 0
-violations. The final pass moved two trunk nets below M6, and the settling rounds did not bring the last of them
-back, so the make was stopped in round 2 and no ``5_route.odb`` was written (section Settling round).
+violations. The final pass moved two trunk nets below M6. In the first start the settling rounds did not bring the
+last of them back, because its two pins under a VSS strap were given windows too narrow for a legal via to M6, so
+the make was stopped in round 2. With those windows fitted to the rule's boxes, the resumed make settled in round
+1 and wrote ``5_route.odb`` with 0 violations and ``check_clock_layers`` passing.
 
 Stages
 ------
@@ -50,9 +53,10 @@ Stages
    * - ``trunk_final``
      - the final pass, at most 20 passes, which must end with 0 violations
    * - ``trunk_settle_*_N``
-     - a settling round when ``check_clock_layers`` fails on the last final pass: the trunk nets below M6 alone,
-       then the signal nets that their markers name, the apply step and a final pass; three rounds at most, after
-       which the make fails
+     - a settling round when ``check_clock_layers`` fails on the last final pass: the trunk nets below M6 alone
+       with windows fitted to the rule's boxes, then the signal nets that their markers name (skipped when there
+       are none), the apply step and a final pass; three rounds at most, after which the make fails. The round
+       fails at once when its trunk side leaves a marker against supply wiring.
    * - ``detail_route``
      - copies the last final pass to ``5_route.odb`` with its summary and marker report
 
@@ -198,6 +202,9 @@ there, on its 3,509 rerouted signal nets). Mending them moved two trunk nets bel
 Settling round
 --------------
 
+First start
+~~~~~~~~~~~
+
 The trunk side routed the two nets alone, with every other net held, and left them on M6 and M7 with one marker,
 M5 spacing between ``clknet_0_u_out.rpl_entry_regs[2].lane[2].lane_clk`` and VSS. The signal side found no signal
 net named and routed the held block again, clearing 10 markers in four passes. Its DEF changed 192 signal nets:
@@ -223,15 +230,165 @@ routed it alone once more and left the same marker at the same place:
            srcs: net:VSS net:clknet_0_u_out.rpl_entry_regs\[2\].lane\[2\].lane_clk
            bbox = (200.6160, 48.3390) - (200.6760, 48.4270) on Layer M5
 
-The signal side cannot move a supply strap and names no signal net for it, so each round would end the same way
-and the stage would fail after its third. The make was stopped during round 2's signal side. No ``5_route.odb``
-was written, and ``route_eco``, ``finish`` and ``check_clock_layers`` on a finished database were not run.
+The make was stopped during round 2's signal side. The first start's round folders and logs are kept in
+``build/vdp/trunk/settle_1.first`` and ``settle_2.first``.
+
+Cause
+~~~~~
+
+The net is driven by ``clkbuf_0_u_out.rpl_entry_regs[2].lane[2].lane_clk`` and has four loads, the A pins of
+``clkbuf_2_0__f`` to ``clkbuf_2_3__f`` of the same clock. The A pins of ``clkbuf_2_0__f`` and ``clkbuf_2_1__f``
+lie one above the other, 0.32 µm apart, and both lie under a VSS strap on M5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - shape
+     - x (µm)
+     - y (µm)
+   * - A pin of ``clkbuf_2_0__f``, M1
+     - 200.694 to 200.754
+     - 48.087 to 48.303
+   * - A pin of ``clkbuf_2_1__f``, M1
+     - 200.694 to 200.754
+     - 47.547 to 47.763
+   * - VSS strap, M5
+     - 200.676 to 200.892
+     - whole block
+   * - both windows, cut back to 0.2 µm
+     - 200.494 to 200.954
+     - 47.347 to 48.503
+   * - marker, M5
+     - 200.616 to 200.676
+     - 48.339 to 48.427
+
+The settling round gave every pin a 0.5 µm window and then, like the refix, cut back to 0.2 µm both windows of any
+two pins of one net that meet. The two A pins' windows meet, so both were cut back, and on M5 the window left
+0.18 µm left of the strap and 0.06 µm right of it. The router laid the pins' M3 up to VIA45 and VIA56 at
+x 200.604 µm, whose M5 pad ends 60 nm from the strap. Six passes did not move it (passes 7 and 8 were skipped by the
+router), and with M2 to M5 obstructed round the window there was no other place for the via. The final pass, which
+routes the net with the layers open, then cleared the marker by running the pins on M4 to x 201.096 µm and on M5 up
+to y 52.252 µm, the 3.4 µm below M6, and the next round rebuilt the same windows.
+
+Fix
+~~~
+
+Cutting back is needed only where a wire inside two meeting windows could reach past every pin's 1 µm box. The
+settling round's trunk side (``flow/scripts/trunk_settle.tcl``) now starts every pin at 0.5 µm, groups the windows
+of one net that lie within 0.1 µm of each other, and shrinks each group whose bounding box lies inside no member
+pin's 1 µm box by 0.05 µm at a time, down to 0.2 µm. Every wire that the window admits then lies in one pin's box.
+The two A pins keep 0.45 µm windows (x 200.244 to 201.204 µm, 0.43 µm of M5 left of the strap), the driver keeps
+0.5 µm, and the other two loads, whose windows meet and fit no one box, go to 0.2 µm:
+
+.. code-block:: text
+
+   clock_trunk: settling round 1, clknet_0_u_verdict.lane\[4\].s4_lane_clk pin windows grown by 0.35 0.35 0.35 0.35 0.50 um
+   clock_trunk: settling round 1, clknet_0_u_out.rpl_entry_regs\[2\].lane\[2\].lane_clk pin windows grown by 0.20 0.20 0.45 0.45 0.50 um
+
+A trunk side that still leaves a marker naming VDD or VSS now fails the round, since only a low trunk wire in the
+final pass can clear such a marker. The trunk side also writes the signal nets that its markers name, and when
+there are none the signal side is skipped and ``flow/scripts/trunk_settle_apply.tcl`` lays the trunk nets alone.
+
+The change was first tried on the trunk side alone, in scratch folders, on the inputs of both rounds of the first
+start. Both ended with 0 violations and no wire below M6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - trunk side
+     - markers
+     - wire below M6
+     - routing time
+   * - round 1, first start (2 nets)
+     - 1 (M5 to VSS)
+     - 0.0 µm
+     - 47 s
+   * - round 2, first start (1 net)
+     - 1 (M5 to VSS)
+     - 0.0 µm
+     - 43 s
+   * - trial on round 2's input (1 net)
+     - 0
+     - 0.0 µm
+     - 20 s
+   * - trial on round 1's input (2 nets)
+     - 0
+     - 0.0 µm
+     - 23 s
+   * - round 1, resumed make (2 nets)
+     - 0
+     - 0.0 µm
+     - 22 s
+
+Resumed make
+~~~~~~~~~~~~
+
+The make was resumed as ``make -o trunk_alone detail_route NUM_THREADS=6 ROUTE_THREADS=6``, pinned to six cores.
+The trunk stages stamp their command, thread count included, so before the resume each stamp from
+``trunk_prepare`` to round 2's trunk side was checked to match the eight-thread command with the same inputs and
+was then written again for six threads. Those outputs are therefore the first start's, routed at eight threads.
+``-o trunk_alone`` keeps that target and everything before it, since the head of main has changed the
+synthesis, placement, clock tree and global route scripts and ``trunk_hide.tcl``'s comments since the first start,
+and the make would otherwise have built the block again from synthesis. The gate step of ``trunk_alone`` was
+therefore not run again.
+
+Round 1 ran again from the first final pass, since its trunk side's script had changed. It settled, and
+``detail_route`` copied its final pass to ``5_route.odb``:
+
+.. code-block:: text
+
+   clock_trunk: settling round 1, 2 trunk nets routed in 22 s with 0 violations, 0 of them below M6 outside their pin stubs
+   clock_trunk: settling round 1, 0 signal nets named by the trunk side's markers:
+   clock_trunk: settling round 1, 2 trunk nets laid, no signal net to route again
+   clock_trunk: 10 nets end on a pin at a gcell edge and are routed again: _28900_ _37156_ ... net13083 net15851
+   violations per pass: 39 15 6 0
+   clock_trunk: final pass routed in 1590 s with 0 violations
+   clock_trunk: after the final pass, 0 trunk nets below M6 outside their pin stubs (0 shapes):
+   trunk_moved: 6 signal nets and 2 trunk nets rerouted of 70315, build/vdp/trunk/final.def to build/vdp/trunk/settle_1/final.def
+   check_clock_layers: ok 1014 trunk nets and 1299 leaf nets; trunk wire 12219.5 um, of which 0.0 um below M6
+   outside pin stubs, 0.0 um above M7, 727.6 um in stubs within 1.0 um of a pin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - settling round 1
+     - first start
+     - resumed make
+   * - trunk side markers
+     - 1
+     - 0
+   * - signal side
+     - 192 nets changed, 506 s
+     - skipped
+   * - final pass, passes and routing time
+     - 44 ... 0, 1,420 s
+     - 39 15 6 0, 1,590 s
+   * - nets moved by the final pass
+     - not counted
+     - 6 signal, 2 trunk
+   * - trunk wire below M6 outside pin stubs
+     - 3.4 µm
+     - 0.0 µm
+   * - ``5_route.odb``
+     - not written
+     - 0 router violations
+
+After routing
+~~~~~~~~~~~~~
+
+``make -o trunk_alone finish NUM_THREADS=6 ROUTE_THREADS=6`` was started on ``5_route.odb``. Extraction took 46 s,
+and the round after routing was still running when this record was written. Its first detailed pass reported
+1,689 markers on 496 nets that it routes again. No ``6_final.odb`` has been written, and sign-off, timing and the
+other own checks were not run on any database of this run.
 
 Wall time
 ---------
 
-Run trunk-first-1 ran at eight threads; the plain route and the ECO are build-1's at twelve (release record,
-section Wall time).
+The first start ran at eight threads, the resumed make at six, and the plain route and the ECO are build-1's at
+twelve (release record, section Wall time).
 
 .. list-table::
    :header-rows: 1
@@ -267,31 +424,41 @@ section Wall time).
    * - final pass
      - 26 min 1 s
      -
-   * - settling round 1: trunk side, signal side, apply, final pass
+   * - settling round 1 of the first start: trunk side, signal side, apply, final pass
      - 1 min 8 s, 8 min 44 s, 1 min 8 s, 24 min 4 s
+     -
+   * - settling round 1 of the resumed make, six threads: trunk side, apply, final pass
+     - 43 s, 4 s, 26 min 53 s
+     -
+   * - resumed make, from its start to ``5_route.odb``
+     - 28 min 34 s
      -
    * - clock trunk ECO after finishing
      -
      - 1 h 47 min 14 s
-   * - detailed routing to the end of settling round 1
-     - 2 h 45 min 46 s
-     - 2 h 59 min 49 s (route and ECO)
 
 Batches, fix and refix, 29 minutes in all, cost less than the ECO's batches alone, since no signal wiring stands
 in their way. The signal route took as long as the plain route. The final pass and each settling round cost what
-they cost in the ECO, and round 1's figure above is for a round that did not converge.
+they cost in the ECO. The stages that led to ``5_route.odb``, the first start's up to its final pass (2 h 10 min
+42 s, the lost start left out) and the resumed round's (27 min 40 s), took 2 h 38 min 22 s at eight and six
+threads, against 2 h 59 min 49 s for build-1's plain route and ECO at twelve. The first start's settling rounds,
+35 min 4 s for round 1, are left out of that sum.
 
 Open
 ----
 
-- The settling rounds do not converge on ``clknet_0_u_out.rpl_entry_regs[2].lane[2].lane_clk``: the trunk side
-  leaves an M5 spacing marker to a VSS strap, which only the trunk net can clear, and the final pass clears it by
-  going below M6. The trunk side must end without a marker against supply wiring, for instance with more passes or
-  a wider window at that pin, or fail the round. Not tried.
 - ``make eco-trunk``, and with it ``make signoff``, starts with ``trunk_offenders``, which fails when no trunk net
-  is below M6. Once ``5_route.odb`` passes the rule, the ECO has nothing to route and those targets need changing.
-- The gcell-edge clearing of the final pass was seen to pass the stop at ``u_lfst.entry_slot[431]_reg/SI`` once,
-  not proved to cover every such stop.
-- The settling rounds' signal side (``eco/trunk_settle_signal.tcl``) routes the whole held block for up to 20
-  passes even when no signal net is named, 8 min 44 s here.
-- Sign-off checks, timing and the other own checks were not run on any database of this run.
+  is below M6. ``5_route.odb`` now passes the rule, so those targets need changing before they can run on this
+  build.
+- The stamps of the stages up to round 2's trunk side were written again for six threads, and the outputs that
+  they keep were routed at eight. A make from the global route at six threads would route those stages again and
+  need not give the same wiring.
+- The build's stamps from synthesis to the global route and ``trunk_hide``'s no longer match the head of main,
+  whose clock tree scripts have changed, so this build is release 1.1's tree routed with the head's trunk stages.
+  ``make -o trunk_alone`` is needed to use it, and the gate step was not run again.
+- The fitted windows were seen on the two nets of this round only. ``trunk_refix`` still cuts meeting windows back
+  to 0.2 µm, which was enough for its one net here.
+- The gcell-edge clearing of the final pass was seen to let two final passes through (32 and 10 nets cleared), not
+  proved to cover every such stop.
+- When the trunk side's markers name signal nets, the signal side (``eco/trunk_settle_signal.tcl``) still routes
+  the whole held block for up to 20 passes.
