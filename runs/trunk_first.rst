@@ -447,9 +447,8 @@ threads, against 2 h 59 min 49 s for build-1's plain route and ECO at twelve. Th
 Open
 ----
 
-- ``make eco-trunk``, and with it ``make signoff``, starts with ``trunk_offenders``, which fails when no trunk net
-  is below M6. ``5_route.odb`` now passes the rule, so those targets need changing before they can run on this
-  build.
+- ``make eco-trunk`` starts with ``trunk_offenders``, which fails when no trunk net is below M6, so it runs only
+  on a database whose trunk the routing stages could not hold. ``make signoff`` no longer runs it.
 - The stamps of the stages up to round 2's trunk side were written again for six threads, and the outputs that
   they keep were routed at eight. A make from the global route at six threads would route those stages again and
   need not give the same wiring.

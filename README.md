@@ -46,15 +46,16 @@ checks, the gate-level bench on the new netlist among them, and failed only `rec
 Detailed routing now lays the clock trunk first (`runs/trunk_first.rst`): every trunk net is routed alone on M6 and
 M7 with M2 to M5 obstructed outside its pin windows, the signal nets are routed round the held trunk, and a final
 pass and settling rounds follow. On release 1.1's global route (run `trunk-first-1`) the trunk reached the signal
-route with 0.0 µm below M6, and the signal route and the final pass ended with 0 violations, but the settling
-rounds did not converge: one trunk net keeps an M5 spacing marker to a VSS strap that only its own wire below M6
-clears, so the stage fails after its last round as designed. The trunk rule now has an entry on every layer, and
-DEF copies of the block read without ODB-0387 and ODB-0149.
+route with 0.0 µm below M6, the signal route and the final pass ended with 0 violations, and, once the settling
+rounds fitted the windows of meeting pins to the rule's boxes instead of cutting them to 0.2 µm, one settling
+round wrote `5_route.odb` with 0 violations and `check_clock_layers` passing. The stages to `5_route.odb` took
+2 h 38 min at eight and six threads, against 3 h 0 min for build-1's plain route and ECO at twelve. The trunk
+rule now has an entry on every layer, and DEF copies of the block read without ODB-0387 and ODB-0149.
 
 Open: the core-clock skew of the compact gated subtrees once routed (they were balanced on placement estimates
-and arrive up to 38 ps early); the settling rounds of the trunk-first routing; the instance target (at most
-66,500), missed by about 4,200 after three recorded attempts; and the release make itself, with its sign-off and
-release runs.
+and arrive up to 38 ps early); the trunk-first stages on release 2.0's own netlist, which they have not yet
+routed; the instance target (at most 66,500), missed by about 4,200 after three recorded attempts; and the
+release make itself, with its sign-off and release runs.
 
 ## Release 1.1
 
