@@ -391,15 +391,15 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 0 router, 0 deck
      - 9,892.5
    * - ``trunk-first-1``
-     - f62ee08 and 85ae2be, on release 1.1's global route, eight threads
-     - detailed routing with the trunk first: batches, fix rounds, signal route, final pass, settling round 1;
-       stopped in round 2, no ``5_route.odb``
+     - f62ee08 and 85ae2be, on release 1.1's global route, eight threads; resumed at 5109de1, six threads
+     - detailed routing with the trunk first: batches, fix rounds, signal route, final pass; the first start
+       stopped in settling round 2, the resumed make settled in round 1 and wrote ``5_route.odb``
      - as route-6
      - not timed
      - not timed
      - not timed
      - 0
-     - 0 after the final pass; 3.4 µm of trunk wire below M6 left on one net
+     - 0; ``check_clock_layers`` passes on ``5_route.odb``
      - as route-6
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 
@@ -427,6 +427,6 @@ Records
   and the one the flow takes.
 - ``hold_buffers.rst``: the hold cells of release 1.1 sorted by cause.
 - ``trunk_first.rst``: detailed routing with the clock trunk laid first (run ``trunk-first-1``), its stages, wall
-  time and the settling round that does not converge.
+  time and the settling rounds.
 - ``signoff.csv``: the main figures of run ``signoff-6`` on route-6 (``vdp``) and of ``signoff-11`` on build-1's
   database (``vdp-eco``), written by ``signoff run --record``, against which the ``record`` check holds later runs.
