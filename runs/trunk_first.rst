@@ -19,7 +19,8 @@ The trunk reached the signal route with 0.0 µm below M6, and the signal route a
 violations. The final pass moved two trunk nets below M6. In the first start the settling rounds did not bring the
 last of them back, because its two pins under a VSS strap were given windows too narrow for a legal via to M6, so
 the make was stopped in round 2. With those windows fitted to the rule's boxes, the resumed make settled in round
-1 and wrote ``5_route.odb`` with 0 violations and ``check_clock_layers`` passing.
+1 and wrote ``5_route.odb`` with 0 violations and ``check_clock_layers`` passing. ``make finish`` then wrote
+``6_final.odb`` and its GDS, on which the project's own route checks pass. Sign-off was not run.
 
 Stages
 ------
@@ -266,8 +267,9 @@ lie one above the other, 0.32 µm apart, and both lie under a VSS strap on M5:
 The settling round gave every pin a 0.5 µm window and then, like the refix, cut back to 0.2 µm both windows of any
 two pins of one net that meet. The two A pins' windows meet, so both were cut back, and on M5 the window left
 0.18 µm left of the strap and 0.06 µm right of it. The router laid the pins' M3 up to VIA45 and VIA56 at
-x 200.604 µm, whose M5 pad ends 60 nm from the strap. Six passes did not move it (passes 7 and 8 were skipped by the
-router), and with M2 to M5 obstructed round the window there was no other place for the via. The final pass, which
+x 200.604 µm, whose M5 pad ends 60 nm from the strap. In both rounds the router was down to that one marker by its
+fifth pass, kept it through the seventh and skipped the last two, and with M2 to M5 obstructed round the window
+there was no other place for the via. The final pass, which
 routes the net with the layers open, then cleared the marker by running the pins on M4 to x 201.096 µm and on M5 up
 to y 52.252 µm, the 3.4 µm below M6, and the next round rebuilt the same windows.
 
@@ -379,10 +381,31 @@ Round 1 ran again from the first final pass, since its trunk side's script had c
 After routing
 ~~~~~~~~~~~~~
 
-``make -o trunk_alone finish NUM_THREADS=6 ROUTE_THREADS=6`` was started on ``5_route.odb``. Extraction took 46 s,
-and the round after routing was still running when this record was written. Its first detailed pass reported
-1,689 markers on 496 nets that it routes again. No ``6_final.odb`` has been written, and sign-off, timing and the
-other own checks were not run on any database of this run.
+``make -o trunk_alone finish NUM_THREADS=6 ROUTE_THREADS=6`` then ran the round after routing, the finish and the
+GDS on ``5_route.odb``. The round after routing used the head of main's flow constraints, which now also time the
+APB ports in shift mode. It buffered ``apb_clk``'s port, which adds a net with the trunk rule, mended 142 hold
+endpoints with 147 buffers and routed 496 nets again, ending with 0 markers after six passes:
+
+.. code-block:: text
+
+   eco: before, slow setup 43.8 ps, hold -1.0 ps; fast setup 254.4 ps, hold 0.4 ps
+   violations per pass: 1689 90 54 4 4 0
+   eco: after, slow setup 44.4 ps, hold 20.5 ps; fast setup 255.1 ps, hold 8.4 ps, 0 router violations
+
+``make route-checks`` on ``6_final.odb`` passed all five of the project's own route checks:
+
+.. code-block:: text
+
+   check_clock_layers: ok 1015 trunk nets and 1299 leaf nets; trunk wire 12220.0 um, of which 0.0 um below M6
+   outside pin stubs, 0.0 um above M7, 729.8 um in stubs within 1.0 um of a pin
+   check_padding: ok 29914 padded cells; closest neighbour with signal pins 0.054 um (one site 0.054 um)
+   check_reserved_tracks: ok 216430 shapes on M6 M7, reserved every 5 tracks; on a reserved track: signal 0,
+   supply 0, pin 0, cell 0
+   check_skew: ok clk skew slow 65.6 ps (299 to 365 ps, ...), fast 42.5 ps (179 to 221 ps, ...); 9831 sinks, 32 of
+   them macro clock pins, extracted parasitics (limit 80 ps)
+   check_vt: ok SLVT 0.4% of 69111 instances (SLVT 295, LVT 68800, macro 16; limit 28%)
+
+The views and sign-off were not run on it, and its timing was not reported beyond the round's own figures above.
 
 Wall time
 ---------
@@ -433,6 +456,12 @@ twelve (release record, section Wall time).
    * - resumed make, from its start to ``5_route.odb``
      - 28 min 34 s
      -
+   * - extraction, round after routing, six threads
+     - 46 s, 35 min 0 s
+     - 40 s, 21 min 21 s
+   * - finish, GDS, picture
+     - 34 s
+     - 32 s
    * - clock trunk ECO after finishing
      -
      - 1 h 47 min 14 s
@@ -448,8 +477,8 @@ Open
 ----
 
 - ``make eco-trunk``, and with it ``make signoff``, starts with ``trunk_offenders``, which fails when no trunk net
-  is below M6. ``5_route.odb`` now passes the rule, so those targets need changing before they can run on this
-  build.
+  is below M6. ``5_route.odb`` and ``6_final.odb`` now pass the rule, so those targets need changing before they
+  can run on this build. Sign-off was not run.
 - The stamps of the stages up to round 2's trunk side were written again for six threads, and the outputs that
   they keep were routed at eight. A make from the global route at six threads would route those stages again and
   need not give the same wiring.
