@@ -393,7 +393,8 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
    * - ``trunk-first-1``
      - f62ee08 and 85ae2be, on release 1.1's global route, eight threads; resumed at 5109de1, six threads
      - detailed routing with the trunk first: batches, fix rounds, signal route, final pass; the first start
-       stopped in settling round 2, the resumed make settled in round 1 and wrote ``5_route.odb``
+       stopped in settling round 2, the resumed make settled in round 1 and wrote ``5_route.odb``; round after
+       routing and finish; every own route check passes on ``6_final.odb`` (``check_skew`` 65.6 / 42.5 ps)
      - as route-6
      - not timed
      - not timed

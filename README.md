@@ -48,7 +48,8 @@ M7 with M2 to M5 obstructed outside its pin windows, the signal nets are routed 
 pass and settling rounds follow. On release 1.1's global route (run `trunk-first-1`) the trunk reached the signal
 route with 0.0 µm below M6, the signal route and the final pass ended with 0 violations, and, once the settling
 rounds fitted the windows of meeting pins to the rule's boxes instead of cutting them to 0.2 µm, one settling
-round wrote `5_route.odb` with 0 violations and `check_clock_layers` passing. The stages to `5_route.odb` took
+round wrote `5_route.odb` with 0 violations and `check_clock_layers` passing; the round after routing and
+finishing followed, and every own route check passes on that finished database. The stages to `5_route.odb` took
 2 h 38 min at eight and six threads, against 3 h 0 min for build-1's plain route and ECO at twelve. The trunk
 rule now has an entry on every layer, and DEF copies of the block read without ODB-0387 and ODB-0149.
 
