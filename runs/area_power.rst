@@ -291,11 +291,15 @@ Sign-off's spread of the clock arrivals (``clock_skew_ns``) is 102.2 ps, against
 targets are not met:
 
 - Core-clock skew. ``check_skew`` reads 102.2 ps at SS on the routed database, with sign-off's parasitics as with
-  its own extraction, against 69.0 ps on the global route's estimates; sign-off's ``clock_skew_ns`` agrees. The
-  latest sink arrives where release 1.1's did (370 ps), but the earliest, a register below a rebuilt gate, at 268
-  ps against 306 ps. The compact subtrees were balanced on placement estimates, and their single leaf level
-  comes out about 20 ps faster once routed, while the wide gates keep the builder's two BUFx24 levels. The
-  compact subtrees need balancing that holds after routing before release 2.0 can be built.
+  its own extraction, against 69.0 ps on the global route's estimates; sign-off's ``clock_skew_ns`` agrees. Sorted
+  by the buffer that drives each register's clock pin, the registers below the rebuilt gates' cluster buffers
+  arrive between 278.6 and 357.1 ps and those below the tree builder's buffers between 268.2 and 370.4 ps, against
+  265.5 to 317.1 ps and 256.2 to 325.2 ps on the estimates: both late tails grew by about 45 ps once routed, the
+  early ends by about 12 ps. The latest register, ``u_verdict.s4_addr[109]_reg``, sits below a clock gate that the
+  balancing had hung on ``delaybuf_2_clk``; in area-4 the balancing's eight rounds left delay buffers driving up to
+  20 gates (release 1.1: 12 at most), and that gate's clock-to-output took 82.8 ps behind such a net. The
+  balancing has to hold once routed, with fewer groups on a delay buffer or on routed parasitics, before release
+  2.0 can be built. This reading is from one routed run; no change was tried.
 - Trunk layers, as above, until the trunk-first stages converge (``runs/trunk_first.rst``).
 - Instances: 70,659 against at most 66,500. The inverters, the register-file ties and the clock tree gave 4,028,
   712 and 817 fewer cells; the hold cells rose by 130 and the repair buffers by 261. Three attempts are recorded

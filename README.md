@@ -53,8 +53,8 @@ finishing followed, and every own route check passes on that finished database. 
 2 h 38 min at eight and six threads, against 3 h 0 min for build-1's plain route and ECO at twelve. The trunk
 rule now has an entry on every layer, and DEF copies of the block read without ODB-0387 and ODB-0149.
 
-Open: the core-clock skew of the compact gated subtrees once routed (they were balanced on placement estimates
-and arrive up to 38 ps early); the trunk-first stages on release 2.0's own netlist, which they have not yet
+Open: the core-clock skew once routed (the balancing left delay buffers driving up to 20 clock gates, and the
+late tail grew by about 45 ps over the estimate); the trunk-first stages on release 2.0's own netlist, which they have not yet
 routed; the instance target (at most 66,500), missed by about 4,200 after three recorded attempts; and the
 release make itself, with its sign-off and release runs.
 
