@@ -93,9 +93,11 @@ if {$shift} {
     set_output_delay {*}$apb -max 4000 $ports
     set_output_delay {*}$apb -min 0 $ports
 
-    # resets are asynchronous; their delay only ties them to a clock, the bound below times them
+    # resets are asynchronous; their delay ties them to a clock for the bounds below, and apb_rst_n gets the
+    # default port budget because it is also timed against apb_clk
     set_input_delay {*}$core 0 [get_ports rst_n]
-    set_input_delay {*}$apb 0 [get_ports apb_rst_n]
+    set_input_delay {*}$apb -max 500 [get_ports apb_rst_n]
+    set_input_delay {*}$apb -min 0 [get_ports apb_rst_n]
 }
 
 # the clocks are asynchronous; every crossing goes through vdp_sync or carries data that the four-phase
@@ -105,11 +107,23 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 
-# each reset asserts asynchronously: it clears its synchroniser, whose release this bounds, and in test mode
-# it passes the synchroniser's bypass into the readies and the logic's synchronous reset; one core period
-# bounds both, and the hold check is dropped because the port has no clock
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
-set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
+# Each reset asserts asynchronously. It clears its synchroniser, and from the synchroniser's output, or its
+# bypass in test mode, it pulls the domain's readies and valids low and reaches the logic's synchronous reset.
+# The timer leaves out a flop's clear-to-output arc unless told, and in functional mode that arc is the only
+# way from the port to the readies, so it is turned on here.
+set sta_preset_clear_arcs_enabled 1
+
+# rst_n is bounded to one core period, output budgets included, so that every core ready and valid is low at
+# the receiver by the first edge a period after rst_n falls; the hold check is dropped because the port has no clock
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# apb_rst_n is bounded to one core period into the registers, with the same reason for dropping hold. To apb_pready
+# and apb_pslverr it is timed as a port of apb_clk, setup and hold, so they are low at the receiver by the first
+# apb_clk edge a period after apb_rst_n falls; against their 4 ns output budget no bound of one core period
+# could be met.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports apb_rst_n] -to [all_registers]
+set_false_path -hold -from [get_ports apb_rst_n] -to [all_registers]
 
 if {$vdp_mode eq "flow"} {
     # the test controls are held by case analysis in both modes and change only around shift, whose clock
@@ -124,10 +138,6 @@ if {$vdp_mode eq "flow"} {
     set_input_delay {*}$core -min 0 -add_delay $ports
     set_false_path -setup -from $ports -to [get_clocks clk]
     set_false_path -from [get_clocks clk] -to [get_ports apb_p* -filter "direction == output"]
-
-    # apb_rst_n reaches the apb outputs combinationally only through its synchroniser's test bypass, which
-    # shift holds released; against the 4 ns output budget no bound of one core period could be met
-    set_false_path -from [get_ports apb_rst_n] -to [get_ports apb_p* -filter "direction == output"]
 }
 
 # read_sdc runs at global level, so the mode must not outlive this file

@@ -265,6 +265,7 @@ module vdp #(
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .s1_valid(s1_valid),
     .s1_fire(s1_fire),
     .s1_pc(s1_pc),
     .s2_valid(s2_valid),

@@ -42,7 +42,8 @@ module vdp_csr (
 
   assign core_up = up;
 
-  // request handshake; a request still high from before the reset is not served
+  // The request synchroniser is cleared with the core, so a request still high after a core reset is served.
+  // A core reset of the minimum length is seen by the APB side, which drops its request while it lasts.
   wire request_sync;
   reg armed;
   reg ack;

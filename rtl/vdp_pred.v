@@ -2,6 +2,7 @@ module vdp_pred (
   input clk,
   input rst_n,
   input scan_en,
+  input s1_valid,
   input s1_fire,
   input [15:0] s1_pc,
   input s2_valid,
@@ -69,8 +70,9 @@ module vdp_pred (
     end
   end
 
+  // the debt is kept through a sweep, so the walk stays on time; visits due then find their rows cleared
   always @(posedge clk) begin
-    if (!rst_n || sweep_next) begin
+    if (!rst_n) begin
       debt <= 4'd0;
     end else begin
       debt <= debt + {3'd0, debt_up} - {3'd0, decay_taken};
@@ -114,6 +116,7 @@ module vdp_pred (
     .decay_late(debt[3:1] != 3'd0),
     .decay_set(decay_set),
     .decay_taken(decay_taken),
+    .lookup_valid(s1_valid),
     .lookup_bank(s1_pc[2:0]),
     .steal(stall),
     .steal_request(steal_request),

@@ -16,6 +16,7 @@ module vdp_train (
   input decay_late,
   input [9:0] decay_set,
   output decay_taken,
+  input lookup_valid,
   input [2:0] lookup_bank,
   input steal,
   output steal_request,
@@ -132,7 +133,7 @@ module vdp_train (
   // to be reloaded. Every other write that the read misses is still in the write stage when it is captured.
   wire hazard_c = c_valid && (c_gather[9:0] == read_set || (c_two && c_scatter[9:0] == read_set));
   wire hazard_w = x_valid && ((w_first && w_first_set == read_set) || (w_second && w_second_set == read_set));
-  wire port_free = steal || read_set[2:0] != lookup_bank;
+  wire port_free = steal || !lookup_valid || read_set[2:0] != lookup_bank;
   wire issue = candidate && port_free && !hazard_c && !hazard_w && !(would_pop && gap);
 
   assign pop = issue && head_present && would_pop;

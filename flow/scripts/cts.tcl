@@ -216,125 +216,6 @@ proc latency_error {latency means} {
     return $error
 }
 
-# gated subtrees
-# The tree builder gives each clock gate a subtree of its own, a root buffer over two or four leaf
-# buffers, each of them the root buffer, though a leaf drives 2 to 16 flops within a few microns. In
-# release 1.1 these were 1,669 BUFx24 drawing 4.1 mW of the tree's 6.9 mW (clock-0). Where a gate's
-# registers lie within 20 um, the subtree is replaced by a buffer amid each cluster of at most 24 of
-# them, two clusters at most: a BUFx12, or a BUFx4 for at most 8 within 10 um. Wider gates keep the
-# builder's balanced subtree as it is, because driving their clusters from the gate left 88 ps of
-# clock-pin slew (clock-1), driving them through one buffer beside it 79 ps of skew inside a gate
-# (clock-4), and its buffers made BUFx12 70.5 ps of slew against 64.9 ps (clock-6, release 1.1, both
-# estimated). The root buffer stays a BUFx24: three of the four runs with a BUFx12 there missed the
-# 80 ps skew limit (clock-2, clock-4, clock-5).
-set gate_small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set gate_large [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set gate_dbu [$block getDbUnitsPerMicron]
-set cluster_size 24
-set cluster_span [expr {20 * $gate_dbu}]
-set small_size 8
-set small_span [expr {10 * $gate_dbu}]
-set gate_clusters 2
-
-proc span {points} {
-    set xs [lmap entry $points {lindex $entry 1}]
-    set ys [lmap entry $points {lindex $entry 2}]
-    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
-proc split_sinks {sinks} {
-    lassign [span $sinks] width height
-    if {[llength $sinks] <= $::cluster_size && max($width, $height) <= $::cluster_span} {
-        return [list $sinks]
-    }
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-    set cut [expr {[llength $sinks] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]]] [split_sinks [lrange $sorted $cut end]]]
-}
-
-proc clock_buffer {master name input_net x y} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block "${name}_clk"]
-    $net setSigType CLOCK
-    [signal_iterm $buffer input] connect $input_net
-    [signal_iterm $buffer output] connect $net
-    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - $::row_height / 2}]
-    $buffer setPlacementStatus PLACED
-    return $net
-}
-
-set gates_rebuilt 0
-set buffers_removed 0
-set buffers_added 0
-foreach gate [$block getInsts] {
-    if {[[$gate getMaster] getName] ne $clock_gate_cell} {
-        continue
-    }
-    set gate_net [[signal_iterm $gate output] getNet]
-    if {$gate_net eq "NULL"} {
-        continue
-    }
-    set subtree {}
-    set sinks {}
-    set frontier [list $gate_net]
-    set pure 1
-    while {[llength $frontier] > 0 && $pure} {
-        set next {}
-        foreach net $frontier {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set load [$iterm getInst]
-                set master [$load getMaster]
-                if {![$master isBlock] && [get_property [sta_pin $iterm] is_register_clock]} {
-                    lassign [centre [$load getBBox]] x y
-                    lappend sinks [list $iterm $x $y]
-                } elseif {![$master isBlock] && [get_property -object_type liberty_cell [$master getName] is_buffer]} {
-                    lappend subtree $load
-                    lappend next [[signal_iterm $load output] getNet]
-                } else {
-                    set pure 0
-                }
-            }
-        }
-        set frontier $next
-    }
-    if {!$pure || [llength $subtree] == 0 || [llength $sinks] == 0} {
-        continue
-    }
-    set clusters [split_sinks $sinks]
-    lassign [span $sinks] width height
-    if {[llength $clusters] > $gate_clusters || max($width, $height) > $cluster_span} {
-        continue
-    }
-    foreach buffer $subtree {
-        set net [[signal_iterm $buffer output] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        incr buffers_removed
-    }
-    set index 0
-    foreach cluster $clusters {
-        set x [expr {[::tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 1}]] / [llength $cluster]}]
-        set y [expr {[::tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 2}]] / [llength $cluster]}]
-        lassign [span $cluster] width height
-        set master [expr {[llength $cluster] <= $small_size && max($width, $height) <= $small_span
-            ? $gate_small : $gate_large}]
-        set net [clock_buffer $master "clkbuf_gate_${gates_rebuilt}_$index" $gate_net $x $y]
-        foreach entry $cluster {
-            [lindex $entry 0] connect $net
-        }
-        incr buffers_added
-        incr index
-    }
-    incr gates_rebuilt
-}
-puts "cts: $gates_rebuilt gated subtrees rebuilt, $buffers_removed buffers removed, $buffers_added added"
-
 sta::worst_slack_cmd max
 set clock_name clk
 set register_clock_pins {}
@@ -443,11 +324,10 @@ foreach group [dict keys $groups] {
 }
 
 # each round moves the groups worst first, at most two of them onto any one net, because many
-# groups moved onto one net at once slow it down for all of them; after five rounds the worst group
-# still lay 38 to 51 ps from the mean (clock-5, clock-6), so there are eight
+# groups moved onto one net at once slow it down for all of them
 set measured {}
 set delays {}
-set rounds 8
+set rounds 5
 set arrivals_per_net 2
 for {set round 0} {$round <= $rounds} {incr round} {
     set moves 0

@@ -156,7 +156,7 @@ and a buffer for $moved other loads"
 if {$step eq "global"} {
     swap_scan_flops
     global_connect
-    isolate_ready_reset core_rst_n {agu_ready lsu_cmt_ready lsu_vio_ready}
+    isolate_ready_reset core_rst_n {agu_ready lsu_cmt_ready lsu_vio_ready lsu_sqh_ready lsu_iss_valid lsu_rpl_valid}
     global_connect
     read_sdc constraints/vdp_flow.sdc
 
