@@ -91,10 +91,13 @@ An instruction is accepted in cycle 0. With no stall it moves one stage a cycle.
      - issue
      - ``lsu_iss_valid``; the entry becomes selectable when the issue transfer completes
 
-A stage holds while the stage after it is full and does not move. The window and store-set writes happen once, as
-the instruction leaves its stage, so a stalled scatter never waits on itself, and an instruction's own slot is
-never in its own wait sets. The bank word of a stalled S2 is held in its capture register, so a later read of the
-same bank by training cannot replace it.
+A stage holds while the stage after it is full and does not move. S4 passes its instruction to the issue channel,
+which holds two instructions, the one presented and one in its skid buffer. S4 moves only when at most one of them is
+held at the start of the cycle, because a presented instruction frees its place in the cycle after its transfer. An
+instruction with a held lane also needs a free sequencer entry. The window and store-set writes happen once, as the
+instruction leaves its stage, so a stalled scatter never waits on itself, and an instruction's own slot is never in
+its own wait sets. The bank word of a stalled S2 is held in its capture register, so a later read of the same bank by
+training cannot replace it.
 
 A commit accepted in cycle ``c`` is matched against the window's ROB tags in cycle ``c+1``. The matching slot is
 freed at the end of ``c+1``, and in the same cycle its bit is cleared in every wait set that exists: the S1 compare
@@ -214,9 +217,10 @@ Each reset asserts asynchronously at its port, is released through ``vdp_reset_s
 the logic, because the ASAP7 scan flops have no asynchronous reset. Every ready output is a flop ANDed with its
 domain's synchronised reset, so it falls the moment the reset asserts and no transfer completes at the edge at
 which the logic behind it is reset. The APB side learns of the core reset through a synchroniser from a core-domain
-flag, and the core side serves a request only after it has seen the request low since its own reset, so a request
-left high across a core reset of at least the minimum length is never served twice. A shorter reset can end before
-the APB side sees it, and the outcome of the waiting access is then left open (Interface, section Resets). The
+flag. The core side's request synchroniser is cleared by the same reset, so a request that is still high is served
+in the first cycles after the release. A core reset of at least the minimum length needs no guard against this,
+because the APB side sees it and drops the request while the core is in reset. A shorter reset can end before the
+APB side sees it, and the outcome of the waiting access is then left open (Interface, section Resets). The
 minimum lengths (Interface, section Resets) follow from these chains: 32 ``clk`` cycles cover the reset
 synchroniser and the pipeline's own clearing with margin, and 4 ``apb_clk`` cycles let the APB side's two-flop
 synchroniser see the core reset.
