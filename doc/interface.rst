@@ -224,6 +224,12 @@ the verdict cycle, after removing the slots freed at that edge, and every other 
 eviction or squash that frees a slot between the compare and the verdict removes that slot from the wait sets, so a
 lane whose only conflict commits in time goes.
 
+An instruction leaves S3 when S4 is empty or moves. Two instructions can wait on the issue channel after S4, the one
+presented and one in its skid buffer, and S4 moves only when at most one of them is held at the start of the cycle,
+because a presented instruction frees its place in the cycle after its transfer. With ``lsu_iss_ready`` low and two
+instructions waiting on the issue channel, the next instruction waits in S4 with its verdict made, so a commit
+accepted while it waits no longer lets its lanes go.
+
 A held lane becomes releasable once its wait set is empty and its instruction's issue transfer has completed. Each
 cycle the sequencer picks, among the instructions that have at least one releasable lane, the oldest one (in AGU
 order), and releases all its releasable lanes in one replay. Replays of one instruction therefore come in the order
@@ -264,7 +270,9 @@ is in the range (as a commit does), and removes every instruction in the range f
 sequencer and from the replay queue. An issue or replay transfer that completes in cycle ``c+1`` or earlier can still
 carry a squashed instruction, and the LSU must discard it. No later transfer carries one, and ``lsu_iss_valid`` or
 ``lsu_rpl_valid`` can fall without a transfer when the instruction it presented is squashed. Instructions accepted
-from cycle ``c+1`` on are not affected, even when their tags fall in the range.
+from cycle ``c+1`` on are not affected, even when their tags fall in the range. At the edge at which a squash removes
+an instruction, that instruction still holds its stage, so the stages behind it move as they would have without the
+squash, and an instruction accepted in cycle ``c+1`` can wait one cycle in the input skid buffer.
 
 An instruction that is presented on the AGU port but not yet accepted is not known to the VDP, so a squash cannot
 remove it, and the AGU withdraws it instead. Once a squash whose range covers the presented tag has been accepted
@@ -351,16 +359,20 @@ Decay
 
 When ``TUNE.decay`` is ``N`` (1 to 15), one set is due every ``2^N`` cycles, in order of set index from set 0 after
 a core reset and wrapping after set 1,023, and the confidence of both its entries is lowered by one (not below 0).
-A visit can be late by up to 32 cycles when training or lookups hold the banks; late visits are made up. A flush does
-not move the walk. ``N`` = 0 stops the walk. Decay never changes a granularity, a tag or a store-set ID.
+The ``2^N``-cycle period is counted from the core reset, so after a write that changes ``N`` the next visit is due
+within ``2^N`` cycles. A visit can be late by up to 32 cycles when training or lookups hold the banks; late visits are
+made up. A violation report and a decay visit of one set are applied one after the other, in either order. A flush
+does not move the walk, and a visit that falls due during the sweep has no effect, because the sweep clears its set.
+``N`` = 0 stops the walk. Decay never changes a granularity, a tag or a store-set ID.
 
 Sweep
 ~~~~~
 
 After each core reset and after each write of 1 to ``FLUSH.start``, the VDP clears every predictor entry (128 cycles),
-the store-set table and the training queue. ``agu_ready`` and ``lsu_vio_ready`` are low during the sweep. The window,
-the sequencer and the event counters are not touched by a flush. Instructions accepted before a flush command may
-see entries from before or after the flush; either outcome is allowed.
+the store-set table and the training queue. ``agu_ready`` and ``lsu_vio_ready`` are low during the sweep, and an
+instruction in S1 while a sweep runs stays there until the sweep ends. The window, the sequencer and the event
+counters are not touched by a flush. Instructions accepted before a flush command may see entries from before or after
+the flush; either outcome is allowed.
 
 Registers
 ---------
@@ -426,7 +438,8 @@ reads zero and has no effect.
      - 0
      - start (write), busy (read)
      - 0
-     - writing 1 starts a sweep; reads 1 while any sweep runs, the one after a core reset included
+     - writing 1 starts a sweep, or restarts one that is running; reads 1 while any sweep runs, the one after a core
+       reset included
    * - 0x00C
      - STATUS
      - 0
@@ -459,9 +472,9 @@ reads zero and has no effect.
      - event counters; a write sets the counter to the written value
 
 Unlisted bits read zero. A read returns the register as it was in one ``clk`` cycle between the start of its setup
-phase and its completion. The counters wrap at 2^32 and count only while ``CTRL.count`` is 1. An event is counted
-one cycle after it happens, and a write to a counter in the cycle an event is counted wins over the event. Reads that
-complete with an error return zero.
+phase and its completion. A write takes effect before its ``apb_pready``, so a later access sees it. The counters wrap
+at 2^32 and count only while ``CTRL.count`` is 1. An event is counted one cycle after it happens, and a write to a
+counter in the cycle an event is counted wins over the event. Reads that complete with an error return zero.
 
 .. list-table::
    :header-rows: 1
@@ -518,7 +531,8 @@ Resets
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles, ``apb_clk`` running
      - clears the APB side only; the core keeps running, its registers keep their values, and an access in flight is
-       abandoned (a write in flight may or may not take effect)
+       abandoned (a write in flight may or may not take effect, at the latest four ``clk`` cycles after
+       ``apb_rst_n`` falls)
 
 A core reset ends every instruction accepted before it, as a squash of all tags does. No lane of those
 instructions that was not delivered before the reset arrives after it, no commit is expected for their scatters,
@@ -534,7 +548,8 @@ later. An instruction offered in the first cycle after a reset ends waits until 
 
 A core reset shorter than its minimum still clears the whole core domain and starts a sweep, but the APB side can
 miss it. An APB access that is waiting for the core when such a reset falls still completes, normally or with
-``apb_pslverr``. A read then returns the register before or after the reset, and a write may or may not take effect.
+``apb_pslverr``. A read then can return any value, because the core can serve it again while the APB side captures
+the response, and a write may or may not take effect.
 
 Test
 ----
