@@ -70,7 +70,7 @@ Sizes
      - message model
      - pipeline model
    * - window slots
-     - 8 (6 to 10)
+     - 6 (6 to 10)
      - 2
      - 2
    * - lanes, granules
@@ -185,6 +185,11 @@ What the models leave out
 - The input skid buffer on the AGU port and the skid buffer on the issue
   channel are not modelled. agu_ready is high exactly when S1 can take an
   instruction, and lsu_iss_ready acts on S4 in the same cycle.
+- The pipeline model's S4 is also the issue register. It reserves an entry at
+  the edge at which an instruction enters S4, presents the instruction from
+  the next cycle and lets the entry be selected from the cycle after the
+  issue transfer, so its latency from acceptance to issue is four cycles, one
+  less than the design's.
 - The predictor, training, decay, the initialisation sweep, APB, the
   counters and both resets are not modelled. Granularity and store set are
   free for each instruction, the store set is used only with whole
@@ -324,12 +329,12 @@ normally.
 
 **Other rules that the models rely on.**
 
-- A sequencer entry is reserved at the edge at which the instruction enters
-  S4, or at a later edge while it waits there, from entries that were free at
-  the start of that cycle. lsu_iss_valid rises in the cycle after the
-  reservation, so the uncontended latency from acceptance to issue stays at
-  four cycles. The entry can be selected from the cycle after the issue
-  transfer.
+- A sequencer entry is reserved and written at the edge at which the
+  instruction leaves S4 for the issue channel, from entries that were free at
+  the start of that cycle, and the instruction waits in S4 while none is
+  free. lsu_iss_valid rises in the cycle after the reservation, so the
+  uncontended latency from acceptance to issue is five cycles. The entry can
+  be selected from the second cycle after the issue transfer.
 - An entry freed by a select is not reserved in the same cycle. The model
   with that rule removed gave the same results, because a lane bank read in
   the cycle of its write returns the old word, so the rule serves the entry
