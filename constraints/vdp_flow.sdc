@@ -93,9 +93,10 @@ if {$shift} {
     set_output_delay {*}$apb -max 4000 $ports
     set_output_delay {*}$apb -min 0 $ports
 
-    # resets are asynchronous; their delay ties them to a clock for the bounds below, and apb_rst_n gets the
-    # default port budget because it is also timed against apb_clk
-    set_input_delay {*}$core 0 [get_ports rst_n]
+    # Resets are asynchronous, and their delay ties them to a clock for the bounds below. rst_n takes clk without
+    # a reference register, because its bound ignores clock latency and would otherwise lose the mean insertion
+    # delay (377 ps at SS). apb_rst_n gets the default port budget, because it is also timed against apb_clk.
+    set_input_delay -clock clk 0 [get_ports rst_n]
     set_input_delay {*}$apb -max 500 [get_ports apb_rst_n]
     set_input_delay {*}$apb -min 0 [get_ports apb_rst_n]
 }
