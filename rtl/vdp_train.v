@@ -133,7 +133,8 @@ module vdp_train (
   // to be reloaded. Every other write that the read misses is still in the write stage when it is captured.
   wire hazard_c = c_valid && (c_gather[9:0] == read_set || (c_two && c_scatter[9:0] == read_set));
   wire hazard_w = x_valid && ((w_first && w_first_set == read_set) || (w_second && w_second_set == read_set));
-  wire port_free = steal || !lookup_valid || read_set[2:0] != lookup_bank;
+  wire bank_busy = lookup_valid && read_set[2:0] == lookup_bank;
+  wire port_free = steal || !bank_busy;
   wire issue = candidate && port_free && !hazard_c && !hazard_w && !(would_pop && gap);
 
   assign pop = issue && head_present && would_pop;
@@ -168,21 +169,22 @@ module vdp_train (
     end
   end
 
-  // steal one lookup cycle after sixteen cycles of waiting, or at once when the decay walk has fallen behind
+  // A read that finds the lookup on its bank steals one lookup cycle after sixteen cycles of waiting, or at once
+  // when the decay walk has fallen behind. Each read counts its own wait, and a read held only by a hazard or the
+  // gap after a pop steals nothing.
   reg [3:0] wait_count;
-  wire operation_done = issue && would_pop;
 
   always @(posedge clk) begin
     if (!rst_n || clear) begin
       wait_count <= 4'd0;
-    end else if (!candidate || operation_done) begin
+    end else if (!candidate || issue) begin
       wait_count <= 4'd0;
     end else if (wait_count != 4'd15) begin
       wait_count <= wait_count + 4'd1;
     end
   end
 
-  assign steal_request = candidate && !operation_done && (wait_count == 4'd15 || (!head_present && decay_late));
+  assign steal_request = candidate && !issue && bank_busy && (wait_count == 4'd15 || (!head_present && decay_late));
 
   // capture with forwarding from the write stage; the stage's content at capture time is known at the read
   reg capture;
