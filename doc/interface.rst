@@ -583,6 +583,7 @@ Throughput and latency
        ready and a sequencer entry free; 5 in this implementation
 
 The AGU port accepts one instruction per cycle as long as the issue channel is ready, no sweep is running and, for
-an instruction with a held lane, one of the 32 sequencer entries is free. Training and decay can each take one
-cycle from the AGU port when a bank read has waited 16 cycles, so a violation report costs at most two cycles. The replay channel delivers one replay per cycle while it is
+an instruction with a held lane, one of the 32 sequencer entries is free. A training or decay read that finds an
+instruction in S1 on its bank takes one cycle from the AGU port after waiting 16 cycles, or at once for a decay visit
+that is late, so a violation report costs at most two cycles. The replay channel delivers one replay per cycle while it is
 ready and releasable lanes exist.

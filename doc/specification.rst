@@ -160,8 +160,10 @@ The 2,048 entries form 1,024 sets of two ways. Bank = PC hash bits 2:0, row = bi
      - 7
      - store-set ID
 
-A lookup reads one bank, so a training read can use any other bank's read port in the same cycle. A training read
-that finds its bank busy waits, and after 16 cycles of waiting it takes one lookup cycle (S1 holds for that cycle).
+A lookup reads one bank, so a training read can use any other bank's read port in the same cycle. A bank is busy
+only while S1 holds an instruction on it. A training read that finds its bank busy waits, and after 16 cycles of
+waiting it takes one lookup cycle (S1 holds for that cycle). Each read counts its own wait, and a read that
+waits for any other reason takes no lookup cycle.
 A training read of a row that a training write is updating in the same cycle takes the written word by forwarding.
 Only the 12-bit prediction (granularity, set valid, set ID and two status bits) crosses from the predictor through
 the corner of the L, registered at S2.
