@@ -354,8 +354,17 @@ Resets
 Both resets assert asynchronously at the port and are released through the block's synchronisers, so neither needs
 a release timed to a clock edge. The bench releases them in either order a few nanoseconds apart (run
 ``+test=reset_both``). Every ready of a domain falls the
-moment its reset asserts (chapter Interface, section Resets). The reset ports are timed against one core period
-from the port to the synchronisers and the readies.
+moment its reset asserts (chapter Interface, section Resets), through its synchroniser's clear and the ready's
+gate. Sign-off times that path at every corner in functional mode, since the constraints turn on the timer's
+clear-to-output arcs.
+
+``rst_n`` is bounded to one core period from the port to its synchroniser, to the logic's reset and to every core
+ready and valid, with the port's output budget counted. The bound protects a reset that falls at least one core
+period, the reset port's budget, before a ``clk`` edge: every core ready and valid is then low at the receiver at
+that edge. ``apb_rst_n`` is bounded to one core period into the APB registers, and to ``apb_pready`` and
+``apb_pslverr`` it is timed as an input of ``apb_clk`` with a 0.5 ns budget, so a fall at least 9.5 ns before an
+``apb_clk`` edge has both low at the receiver at that edge. A reset that falls closer to an edge than its bound is
+not covered, and a transfer at that edge may complete.
 
 Test
 ----
