@@ -108,7 +108,7 @@ ci-checks: place-netlist
 model:
 	murphi/run.sh
 
-# Release 2.0 routes the clock trunk on M6 and M7 before the signal nets, so the finished database is the
+# The routing stages lay the clock trunk on M6 and M7 before the signal nets, so the finished database is the
 # release and no trunk ECO runs on it. Every own check runs even when an earlier one fails, and so does the
 # sign-off run.
 FINAL_CHECKS = route-checks scan-sim floorplan-check-final

@@ -4,18 +4,18 @@ Integration notes
 The VDP is delivered as a hard block for the core's floorplan. It sits next to the LSU with its notch around the
 L1 data-TLB macro, which takes the northeast corner of the block's bounding box.
 
-Release 1.1 hands over the ECO's finished database that one ``make signoff`` of commit c7aaf2b built (run
-``build-1``): release 1.0's database (run ``route-6``) with its clock trunk moved to M6 and M7 by a metal-only
-ECO, on which the sign-off runs ``signoff-10``, ``signoff-11`` and ``release-4`` were made (``runs/eco_trunk.rst``
-and ``runs/release.rst``). No cell, pin or port changed, so the outline, the abstract's pins and the port budgets
-are release 1.0's. Every check of the ``signoff`` command and every own check passes on it, and no clock trunk
-wire lies below M6 or above M7 outside pin stubs (525.4 µm below M6 in release 1.0). Figures below name the run
-they come from, and those marked ``route-1`` come from the first routed database. Geometry that the frozen outline and the scripts fix is marked "fixed".
+Release 1.2 hands over the finished database that one ``make signoff`` of commit dca536e built (run ``build-2``),
+on which the sign-off run ``signoff-13`` was made (``runs/release_1_2.rst``). Its outline, pins and port budgets
+are release 1.1's. Every check of the ``signoff`` command and every own check passes on it, and no clock trunk
+wire lies below M6 or above M7 outside pin stubs. Figures below name the run they come from. Those of ``build-2``
+and ``signoff-13`` are release 1.2's, and those of ``build-1``, ``signoff-10`` and ``route-6`` are release 1.1's
+and release 1.0's, which release 1.2 has not measured again where no figure of its own is given. Those marked
+``route-1`` come from the first routed database. Geometry that the frozen outline and the scripts fix is marked "fixed".
 
 Views
 -----
 
-``make views`` builds the views into ``build/vdp/views/`` from the ECO's finished database. ``make view-files`` writes
+``make views`` builds the views into ``build/vdp/views/`` from the finished database. ``make view-files`` writes
 them alone, and with ``VIEWS_SOURCE`` naming another build's folder it reads that build's finished database and
 writes into ``FLOW_BUILD``.
 
@@ -51,8 +51,10 @@ writes into ``FLOW_BUILD``.
        order in ``constraints/pins_west.txt``, ``pins_east.txt`` and ``pins_south.txt``, which the floorplan
        places
 
-The views of release 1.1 are written from build-1's finished database by the same make, those of release 1.0 from
-route-6's. Their sizes and their comparison with the block's own timing are in ``runs/views.rst``.
+The views of release 1.2 are written from build-2's finished database by the same make, those of release 1.1 from
+build-1's and those of release 1.0 from route-6's. The sizes of release 1.1's and release 1.0's views and their
+comparison with the block's own timing are in ``runs/views.rst``; ``make views-compare`` was not run on release
+1.2's.
 
 Reading the Liberty models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,7 +366,8 @@ period, the reset port's budget, before a ``clk`` edge: every core ready and val
 that edge. ``apb_rst_n`` is bounded to one core period into the APB registers, and to ``apb_pready`` and
 ``apb_pslverr`` it is timed as an input of ``apb_clk`` with a 0.5 ns budget, so a fall at least 9.5 ns before an
 ``apb_clk`` edge has both low at the receiver at that edge. A reset that falls closer to an edge than its bound is
-not covered, and a transfer at that edge may complete.
+not covered, and a transfer at that edge may complete. In release 1.2 the slowest of these paths is 498.3 ps at SS,
+from ``rst_n`` to ``lsu_vio_ready`` (signoff-13).
 
 Test
 ----

@@ -402,6 +402,39 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 0
      - 0; ``check_clock_layers`` passes on ``5_route.odb``
      - as route-6
+   * - ``build-2a``
+     - 0e900b0, a fresh clone, ``make signoff``
+     - stopped in global route: ``rst_n`` to ``lsu_vio_ready`` -74.0 ps at the tree stage, the reference register's
+       insertion delay counted on one side of the bound
+     - 66,303 placed
+     - -74.0
+     - -192.5
+     - +2.6 (FF)
+     - not routed
+     - not routed
+     - not measured
+   * - ``build-2``
+     - dca536e, a fresh clone, one ``make signoff``, eight threads and twelve for routing
+     - release 1.2: trunk laid first, one settling round, round after routing, views, own checks and sign-off;
+       every own check passes, ``check_clock_layers`` 0.0 µm, ``check_skew`` 74.7 ps
+     - 66,838 (``check_vt``)
+     - see signoff-13
+     - see signoff-13
+     - see signoff-13
+     - 0
+     - 0 router, 0 deck
+     - 10,408
+   * - ``signoff-13``
+     - build-2's database, dca536e
+     - ``signoff run signoff/vdp.toml --record``, ``SIGNOFF PASS`` (27 passed; figures written to ``signoff.csv``)
+     - as build-2
+     - +81.4
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 10,408
+
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 
 Records
@@ -424,10 +457,13 @@ Records
 - ``eco_trunk.rst``: the clock trunk ECO of release 1.1 (runs ``trunk-2`` to ``trunk-7``), its method, figures and
   what failed.
 - ``area_power.rst``: release 2.0's area and power recovery by class, with runs ``area-1`` to ``area-4``.
-- ``clock_power.rst``: the clock network's power at the tree stage, its candidates (``clock-0`` to ``clock-9``)
-  and the one the flow takes.
+- ``clock_power.rst``: the clock network's power at the tree stage and its candidates (``clock-0`` to
+  ``clock-9``); release 1.2 builds release 1.1's tree (``clock-0``).
 - ``hold_buffers.rst``: the hold cells of release 1.1 sorted by cause.
 - ``trunk_first.rst``: detailed routing with the clock trunk laid first (run ``trunk-first-1``), its stages, wall
   time and the settling rounds.
-- ``signoff.csv``: the main figures of run ``signoff-6`` on route-6 (``vdp``) and of ``signoff-11`` on build-1's
-  database (``vdp-eco``), written by ``signoff run --record``, against which the ``record`` check holds later runs.
+- ``release_1_2.rst``: release 1.2's repairs, the reset paths' timing, the release make (``build-2``), its sign-off
+  runs, figures before and after, and wall time by stage.
+- ``signoff.csv``: the main figures of run ``signoff-13`` on build-2's database (``vdp``) and of ``signoff-11`` on
+  build-1's database (``vdp-eco``), written by ``signoff run --record``, against which the ``record`` check holds
+  later runs.
