@@ -1428,9 +1428,76 @@ module vdp_tb;
     traffic_on = 1;
     random_traffic(700, 0, 0);
     drain();
+    strict_all = 0;
+    idle_bank_reports();
+    decay_after_reset();
     $display("FIGURE verdict_latency_cycles %0d", max_latency);
     if (max_latency > 6)
       fail($sformatf("verdict latency %0d cycles", max_latency));
+  endtask
+
+  // with S1 empty no lookup holds a bank, so a training or decay read costs an instruction nothing
+  function automatic void expect_uncontended(tb_instr t, string situation);
+    string rule = "a training or decay read waits only on a lookup of its own bank, and S1 was empty";
+    if (t.presented - t.accepted != 5)
+      fail($sformatf("rob %h pc %h %s: presented %0d cycles after acceptance, expected 5, because %s", t.rob, t.pc,
+                     situation, t.presented - t.accepted, rule));
+  endfunction
+
+  // a gather on bank b, an idle spell, a report with both PCs on bank b, then a gather on another bank
+  task automatic idle_bank_reports();
+    for (int offset = 3; offset <= 24; offset++) begin
+      bit [2:0] bank = 3'(offset);
+      tb_instr g = make(0, {6'd1, 7'(offset), bank}, 8'hff);
+      push(g);
+      wait_presented(g);
+      cycles(10);
+      report({6'd2, 7'(offset), bank}, {6'd3, 7'(offset + 64), bank});
+      g = make(0, {6'd4, 7'(offset), bank + 3'd3}, 8'hff);
+      g.not_before = last_vio_accept + offset - 1;
+      push(g);
+      wait_presented(g);
+      expect_uncontended(g, $sformatf("accepted %0d cycles after a report with both PCs on bank %0d",
+                                      g.accepted - last_vio_accept, bank));
+      drain();
+    end
+  endtask
+
+  // The last lookup before each core reset is on bank 0, which holds set 0, the first set the decay walk visits
+  // after the reset. The reset is released at one phase of apb_clk, so the walk's ticks keep one phase against the
+  // TUNE write, and the offsets span the eight cycles in which the visit of set 0 can fall.
+  task automatic decay_after_reset();
+    for (int offset = 19; offset <= 30; offset++) begin
+      apb_op op = new();
+      tb_instr g = make(0, 16'h0400, 8'hff);
+      push(g);
+      wait_presented(g);
+      drain();
+      @(posedge apb_clk);
+      core_reset_low();
+      repeat (5) @(posedge apb_clk);
+      @(negedge clk);
+      rst_n = 1;
+      wait_agu_ready();
+
+      // first instruction after the reset
+      op.write = 1;
+      op.addr = TUNE;
+      op.wdata = 32'h0000_0304;
+      op.check = 1;
+      apb_queue.push_back(op);
+      while (apb_current != op)
+        @(posedge clk);
+      g = make(0, 16'h0507, 8'hff);
+      g.not_before = op.setup_cycle + offset - 1;
+      push(g);
+      wait_presented(g);
+      expect_uncontended(g, $sformatf("first after a core reset, accepted %0d cycles after the setup of a TUNE write",
+                                      g.accepted - op.setup_cycle));
+      while (!op.done)
+        @(posedge clk);
+      drain();
+    end
   endtask
 
   task automatic test_apb();
@@ -1947,6 +2014,101 @@ module vdp_tb;
     drain();
     apb_write(CTRL, 32'h07);
     check_counters();
+    decay_walk();
+  endtask
+
+  // With a threshold of 7, an entry trained to confidence 7 is in force until the decay visit of its set. Probes
+  // of pc, with lane 2 on a granule of the held scatter s, come every 4 cycles from cycle first and every 16 cycles
+  // after first + 64, up to cycle last. visit is the acceptance of the first probe with no held lane, else -1.
+  task automatic find_visit(bit [15:0] pc, tb_instr s, longint first, longint last, output longint visit);
+    tb_instr probes[$];
+    longint next = first;
+    visit = -1;
+    while (visit < 0 && cycle <= last + 40) begin
+      if (next <= last && agu_queue.size() == 0) begin
+        tb_instr g = make(0, pc, 8'hff);
+        set_lane(g, 2, granule_of(s, 5), 0);
+        g.not_before = next;
+        push(g);
+        probes.push_back(g);
+        next += (next < first + 64) ? 4 : 16;
+      end
+      @(posedge clk);
+      foreach (probes[i])
+        if (visit < 0 && probes[i].presented >= 0 && probes[i].hold == 0)
+          visit = probes[i].accepted;
+      if (next > last && probes[probes.size() - 1].presented >= 0)
+        break;
+    end
+    if (visit >= 0 && visit == probes[0].accepted)
+      fail($sformatf("set %0d was visited by the decay walk before cycle %0d, its earliest due cycle", pc[9:0], visit));
+  endtask
+
+  // Sets 40, 190, 340 and 490 at one set every 8 cycles fall due 1,200 cycles apart. The intervals are measured
+  // undisturbed, across a flush, and across reports on bank 4, the bank of the last lookup. A visit can be 32
+  // cycles late and a probe resolves 4 cycles, so each interval is allowed 40 cycles either way.
+  task automatic decay_walk();
+    bit [15:0] entry[4] = '{16'h2c28, 16'h2cbe, 16'h2d54, 16'h2dea};
+    string between[4] = '{"", "", " across a flush", " across a stream of reports"};
+    longint visit[4];
+    longint due;
+    apb_op op = new();
+    tb_instr s;
+    core_reset_low();
+    core_reset_high(0);
+    wait_agu_ready();
+    op.write = 1;
+    op.addr = TUNE;
+    op.wdata = 32'h0000_0307;
+    op.check = 1;
+    apb_queue.push_back(op);
+    while (!op.done)
+      @(posedge clk);
+    foreach (entry[i])
+      report(entry[i], entry[i] ^ 16'h3200);
+
+    // set 40, the 41st visit after the write
+    s = make(1, 16'h37f0, 8'hff);
+    s.commit_hold = 1;
+    push(s);
+    find_visit(entry[0], s, op.setup_cycle + 8 * 40, op.done_cycle + 8 * 41 + 72, visit[0]);
+    if (visit[0] < 0)
+      fail($sformatf("no decay visit of set 40 by cycle %0d, 41 periods of 8 cycles and 72 more after a TUNE write",
+                     op.done_cycle + 8 * 41 + 72));
+    s.commit_hold = 0;
+    drain();
+
+    for (int k = 1; k < 4 && visit[k - 1] >= 0; k++) begin
+      string rule = (k == 2) ? "since a flush does not move the walk" : "since late visits are made up";
+      if (k == 2) begin
+        apb_write(FLUSH, 32'h1);
+        cycles(160);
+        report(entry[2], entry[2] ^ 16'h3200);
+        report(entry[3], entry[3] ^ 16'h3200);
+      end
+      s = make(1, 16'h37f0 + 16'(4 * k), 8'hff);
+      s.commit_hold = 1;
+      push(s);
+      if (k == 3) begin
+        wait_presented(s);
+        for (int i = 0; cycle < visit[2] + 700; i++) begin
+          report({6'd14, 7'(64 + i % 30), 3'd4}, {6'd15, 7'(96 + i % 30), 3'd4});
+          cycles(4 + i % 9);
+        end
+      end
+      due = visit[k - 1] + 1200;
+      find_visit(entry[k], s, due - 40, due + 232, visit[k]);
+      if (visit[k] < 0)
+        fail($sformatf("no decay visit of set %0d up to 1432 cycles after that of set %0d%s, expected 1200 +/- 40, %s",
+                       entry[k][9:0], entry[k - 1][9:0], between[k], rule));
+      else if (visit[k] < due - 40 || visit[k] > due + 40)
+        fail($sformatf("decay visit of set %0d came %0d cycles after that of set %0d%s, expected 1200 +/- 40, %s",
+                       entry[k][9:0], visit[k] - visit[k - 1], entry[k - 1][9:0], between[k], rule));
+      s.commit_hold = 0;
+      drain();
+    end
+    $display("decay visits of sets 40, 190, 340 and 490 in cycles %0d, %0d, %0d and %0d", visit[0], visit[1], visit[2],
+             visit[3]);
   endtask
 
   task automatic store_set_step(tb_instr t);
