@@ -139,7 +139,10 @@ Runs
    * - ``+test=latency``
      - 700 random instructions with per element granularity by override, conflicts on recent scatters, commits 0 to
        20 cycles after delivery and both LSU channels always ready; every instruction must be presented exactly
-       five cycles after acceptance
+       five cycles after acceptance. Then a gather on one bank, ten idle cycles and a report with both PCs on that
+       bank, followed by a gather on another bank accepted 3 to 24 cycles after the report, and the first
+       instruction after a core reset whose last gather was on set 0's bank, accepted 19 to 30 cycles after a TUNE
+       write with decay 3; each must also be presented five cycles after acceptance
    * - ``+test=apb``
      - STATUS and FLUSH read well inside the sweep after reset and inside a flush sweep; reset values of every register; every writable bit,
        read-only bits and the aliases of ``apb_paddr[1:0]``; nine addresses outside the table, read and written;
@@ -155,7 +158,9 @@ Runs
        the ID of the held scatter first, while that scatter is still in the window); a report where only the gather
        has a store-set ID, with a check of which set shares the wrapped ID; all 128 store sets, each
        with its scatter in every one of the six slots; an entry at none stepping up to per element; the way choice
-       when both PCs fall in one set, in both directions
+       when both PCs fall in one set, in both directions; at the end, the decay visits of sets 40, 190, 340 and 490 at
+       N = 3, found from the cycle at which probe gathers of each trained entry stop being held, must come 1,200
+       cycles apart within 40 undisturbed, across a flush and across reports every 4 to 12 cycles
    * - ``+test=review``
      - rows 1, 2, 3, 5 and 6 of the design review: 200 scatters in 200 cycles with commits ten cycles after issue;
        a waited-on scatter evicted and its late commit counted; a scatter held in each stage by issue back-pressure
@@ -222,7 +227,8 @@ Results
 -------
 
 The table gives the runs on the RTL as of the window size of six slots, built by Verilator 5.046 with the flags of
-the sign-off bench check. Times are the wall time of each simulation, 3.1 s for all twelve. A verdict with
+the sign-off bench check, before the idle-bank and decay walk cases of the latency and train runs were added; with
+them the twelve runs take 5.6 s. Times are the wall time of each simulation, 3.1 s for all twelve. A verdict with
 more than one allowed outcome is one where stalls left the verdict cycle or a slot's departure open.
 
 .. list-table::
@@ -353,9 +359,13 @@ Coverage and mutants
 Sign-off's coverage and mutant checks run in CI. In the function run (``signoff run`` with ``--only
 lock,design,bench,coverage,mutants``) of the bench described here, all twelve runs together reach every one of the
 RTL's 551 lines and 279 branches, with no exclusion, and catch 30 of 30 mutants over all modules (one more was
-proved equivalent and replaced) and 19 of 20 in control logic.
+proved equivalent and replaced) and 19 of 20 in control logic. On release 1.2's RTL (sign-off run signoff-13, before
+the idle-bank and decay walk cases were added) they reach all 549 lines and 278 of 279 branches, the one left being
+the hold of the training unit's saturated wait count, and catch 30 of 30 and 18 of 20. The second survivor there is
+``!issue`` stuck at 1 in ``steal_request``, with which a read that issues in a stolen cycle after waiting 16 cycles
+asks for a second one; no bench case yet shows that second stolen cycle at the ports.
 
-The one survivor, listed as ``u_csr.u_request_sync.rst_n`` stuck at 1, removes the core reset from the acknowledge
+The older survivor, listed as ``u_csr.u_request_sync.rst_n`` stuck at 1, removes the core reset from the acknowledge
 flop of the register block (``u_csr.ack``) and leaves the synchroniser itself reset. When a core reset falls while a
 synchronised request is being served or acknowledged, the acknowledge is then high for one ``clk`` cycle after the
 first edge of the reset, where the design has it low. The APB side cannot see that cycle, because the core's

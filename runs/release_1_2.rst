@@ -106,7 +106,10 @@ Sign-off
 ``signoff run signoff/vdp.toml --record`` on the make's finished database (run ``signoff-13``, in a second clone
 of dca536e whose ``build`` is the make's) ended ``SIGNOFF PASS vdp: 27 passed; not applicable: lock, frozen,
 antenna, rebuilt, levels, faults, record`` and wrote ``runs/signoff.csv``, committed as 753e403. The make's own
-sign-off run (``signoff-12``) reads the figures committed before and fails ``record`` alone. The release run is
+sign-off run (``signoff-12``) held the database to the figures committed before and ended ``SIGNOFF FAIL vdp
+(not signed off): 27 passed; failed: record``, for synthesised cells (54,957 against 57,362), wire length
+(780,590 µm against 819,980 µm), exceptions (13 against 11) and excepted endpoints (1,984 against 726). The make
+ended at 08:09:39 with exit status 2, after 4 h 58 min 35 s. The release run is
 ``release-5`` (below).
 
 Sign-off's timing report now holds the reset paths. At each corner of func mode the first paths of
@@ -236,6 +239,10 @@ Wall time
      - 10 min 10 s
    * - stages to the views
      - 4 h 0 min 11 s
+   * - own checks and the make's sign-off run, beside the record and release runs
+     - 58 min 24 s
+   * - the whole make
+     - 4 h 58 min 35 s
 
 From 04:51 to 05:24 a CI run of 2536bb6 shared the machine with the signal route, and from 07:13 the record run
 shared it with the own checks and the make's sign-off run.

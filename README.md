@@ -34,7 +34,8 @@ Release 1.2 is the database that one `make signoff` built from a fresh clone of 
 `runs/release_1_2.rst`), in 4 h 0 min to the views. Every own check passes on it. `signoff run signoff/vdp.toml
 --record` on that database (run `signoff-13`) ended `SIGNOFF PASS` with 27 checks passed and wrote
 `runs/signoff.csv` (commit 753e403). The make's own sign-off run (`signoff-12`) held the database to the figures
-committed before and failed `record` alone. RELEASE_LINE
+committed before and failed `record` alone (synthesised cells, wire length, exceptions and their endpoints
+moved). RELEASE_LINE
 
 | stage of `build-2` | wall time |
 |---|---|
@@ -51,7 +52,8 @@ committed before and failed `record` alone. RELEASE_LINE
 | round after routing, 12 threads | 34 min 7 s |
 | finish, GDS, picture | 49 s |
 | views | 10 min 10 s |
-| own checks and sign-off run | OWNTIME |
+| own checks and sign-off run, beside the record and release runs | 58 min 24 s |
+| the whole make | 4 h 58 min 35 s |
 
 RTL freeze is declared: the outline below is fixed, and an RTL change needs a reason from a report, a review or a
 failing test.
