@@ -109,8 +109,18 @@ antenna, rebuilt, levels, faults, record`` and wrote ``runs/signoff.csv``, commi
 sign-off run (``signoff-12``) held the database to the figures committed before and ended ``SIGNOFF FAIL vdp
 (not signed off): 27 passed; failed: record``, for synthesised cells (54,957 against 57,362), wire length
 (780,590 µm against 819,980 µm), exceptions (13 against 11) and excepted endpoints (1,984 against 726). The make
-ended at 08:09:39 with exit status 2, after 4 h 58 min 35 s. The release run is
-``release-5`` (below).
+ended at 08:09:39 with exit status 2, after 4 h 58 min 35 s. The release run ``release-5``
+(``signoff run signoff/vdp.toml --release`` in the second clone moved to 753e403, which changes no input of a
+stage, eight threads, 36 min 57 s beside the make's sign-off run) ended:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vdp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` was not applicable in the clone, which has no locked limits beside it; ``signoff run signoff/vdp.toml
+--only lock`` in the project's own checkout passed at d093980. Every check of the command and every own check
+passes on release 1.2's database, nothing is open in ``signoff/pending``, and the block is signed off.
 
 Sign-off's timing report now holds the reset paths. At each corner of func mode the first paths of
 ``setup.rpt`` are these (slack in ns):

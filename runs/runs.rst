@@ -434,6 +434,17 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 0
      - 0
      - 10,408
+   * - ``release-5``
+     - build-2's database, commit 753e403
+     - ``signoff run signoff/vdp.toml --release``: ``SIGNOFF PASS`` (28 passed, record 19 of 19 within 2%,
+       nothing open), 36 min 57 s at eight threads
+     - as build-2
+     - +81.4
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 10,408
 
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 

@@ -35,7 +35,10 @@ Release 1.2 is the database that one `make signoff` built from a fresh clone of 
 --record` on that database (run `signoff-13`) ended `SIGNOFF PASS` with 27 checks passed and wrote
 `runs/signoff.csv` (commit 753e403). The make's own sign-off run (`signoff-12`) held the database to the figures
 committed before and failed `record` alone (synthesised cells, wire length, exceptions and their endpoints
-moved). RELEASE_LINE
+moved). The release run `release-5` (`signoff run signoff/vdp.toml --release`, commit 753e403, with
+`signoff/pending` empty) ended `SIGNOFF PASS` with 28 checks passed and the record within 2%. The block is signed
+off, with the three product rule checks clean: clock trunk layers, reserved tracks and padding. Later commits add
+the bench's idle-bank and decay walk cases and change documents only; CI runs the bench with them.
 
 | stage of `build-2` | wall time |
 |---|---|
@@ -96,7 +99,8 @@ Release 1.1's are in `runs/release.rst`, and both side by side in `runs/release_
 The register files have a typical view only, so every figure that rests on them is an estimate, and their power is
 the specification's 2.0 and 0.8 mW each.
 
-Closed: every target above, every check of `signoff` (`signoff-13`) and every own check on release 1.2's database.
+Closed: every target above, every check of `signoff` (`signoff-13`, `release-5`) and every own check on release
+1.2's database.
 `signoff/pending` is empty. Open, and not judged by any check: the decay walk falls behind without bound under a
 stream of two-set violation reports every three to five cycles (`runs/release_1_2.rst`), against the Interface's
 bound of 32 cycles; mutant 90 survives (a read that issues in a stolen cycle asking for a second one), with no bench
