@@ -1434,6 +1434,7 @@ module vdp_tb;
     $display("FIGURE verdict_latency_cycles %0d", max_latency);
     if (max_latency > 6)
       fail($sformatf("verdict latency %0d cycles", max_latency));
+    busy_bank_report();
   endtask
 
   // with S1 empty no lookup holds a bank, so a training or decay read costs an instruction nothing
@@ -1461,6 +1462,35 @@ module vdp_tb;
                                       g.accepted - last_vio_accept, bank));
       drain();
     end
+  endtask
+
+  // Back-to-back gathers on bank 5 keep S1 on that bank, so each of the two reads of a report on bank 5 waits 16
+  // cycles and then holds S1 for one cycle. The stream loses exactly those two cycles, one at a time.
+  task automatic busy_bank_report();
+    tb_instr stream[$];
+    int stolen = 0;
+    apb_write(TUNE, 32'h0000_0004);
+    cycles(8);
+    for (int i = 0; i < 64; i++) begin
+      tb_instr g = make(0, {6'd5, 7'(i), 3'd5}, 8'hff);
+      stream.push_back(g);
+      push(g);
+    end
+    wait_accepted(stream[8]);
+    report({6'd6, 7'd1, 3'd5}, {6'd7, 7'd2, 3'd5});
+    wait_accepted(stream[63]);
+    for (int i = 1; i < 64; i++) begin
+      int gap = stream[i].accepted - stream[i - 1].accepted - 1;
+      string rule = "a read that has waited holds S1 for one cycle, within the 6-cycle verdict latency";
+      if (gap > 1)
+        fail($sformatf("rob %h on a busy bank accepted %0d cycles after the one before, expected at most 2, because %s",
+                       stream[i].rob, gap + 1, rule));
+      stolen += gap;
+    end
+    if (stolen != 2)
+      fail($sformatf("a report with two reads on a bank busy with lookups took %0d cycles from the AGU port, %s",
+                     stolen, "expected 2, one for each read after 16 cycles of waiting"));
+    drain();
   endtask
 
   // The last lookup before each core reset is on bank 0, which holds set 0, the first set the decay walk visits
