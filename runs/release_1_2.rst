@@ -256,3 +256,16 @@ Wall time
 
 From 04:51 to 05:24 a CI run of 2536bb6 shared the machine with the signal route, and from 07:13 the record run
 shared it with the own checks and the make's sign-off run.
+
+Open after the release
+----------------------
+
+A bench case added after the release runs, a report accepted during 64 back-to-back gathers on bank 5, checks that
+the AGU port loses exactly two single cycles; it catches mutant 90 (in the bench's own coverage and mutant run on
+the same RTL, 279 of 279 branches and 19 of 20 control mutants, not a sign-off run of the project). The same
+traffic with probe gathers of the reported PC shows a fault that the per-read wait count brought in: the second read
+of the report waits 16 cycles of its own, so the training takes effect 38 cycles after the report, against the 24
+of Interface, section Training (probes from +25 to +36 get six wrong verdicts by the reference model). On release
+1.1's RTL it took effect by +22. ``tests/cases/busy_bank_training_tb.sv`` reproduces it; the bench does not hold
+the check, because it fails. Counting the wait per report, as before, with the steal still limited to a busy bank,
+is the likely repair; it needs a new layout.

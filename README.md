@@ -103,9 +103,14 @@ Closed: every target above, every check of `signoff` (`signoff-13`, `release-5`)
 1.2's database.
 `signoff/pending` is empty. Open, and not judged by any check: the decay walk falls behind without bound under a
 stream of two-set violation reports every three to five cycles (`runs/release_1_2.rst`), against the Interface's
-bound of 32 cycles; mutant 90 survives (a read that issues in a stolen cycle asking for a second one), with no bench
-case yet; and the placed instance count is above the plan's 50,000 for the reasons in the specification, section
-Sizing.
+bound of 32 cycles; and the placed instance count is above the plan's 50,000 for the reasons in the specification, section
+Sizing. The
+training of a violation report is late under a busy bank: with gathers on bank 5 every cycle and a report on bank
+5, the report's second read now waits its own 16 cycles, and probe gathers see the training only 38 cycles after
+the report, against the Interface's 24 (section Training). Release 1.1's RTL met it by 22. The cause is this
+release's rule that each read counts its own wait; `tests/cases/busy_bank_training_tb.sv` (a copy of the bench with
+the check, run `+test=latency`) reproduces it and is not in the bench, because it fails there. It needs one more RTL
+change and layout.
 
 ## Release 2.0, deferred
 
