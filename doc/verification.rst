@@ -363,7 +363,8 @@ proved equivalent and replaced) and 19 of 20 in control logic. On release 1.2's 
 the idle-bank and decay walk cases were added) they reach all 549 lines and 278 of 279 branches, the one left being
 the hold of the training unit's saturated wait count, and catch 30 of 30 and 18 of 20. The second survivor there is
 ``!issue`` stuck at 1 in ``steal_request``, with which a read that issues in a stolen cycle after waiting 16 cycles
-asks for a second one; no bench case yet shows that second stolen cycle at the ports.
+asks for a second one. A later latency case, a report during 64 back-to-back gathers on its bank, catches it
+(the bench's own coverage and mutant run, 279 of 279 branches and 19 of 20).
 
 The older survivor, listed as ``u_csr.u_request_sync.rst_n`` stuck at 1, removes the core reset from the acknowledge
 flop of the register block (``u_csr.ack``) and leaves the synchroniser itself reset. When a core reset falls while a
