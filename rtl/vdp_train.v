@@ -170,14 +170,15 @@ module vdp_train (
   end
 
   // A read that finds the lookup on its bank steals one lookup cycle after sixteen cycles of waiting, or at once
-  // when the decay walk has fallen behind. Each read counts its own wait, and a read held only by a hazard or the
-  // gap after a pop steals nothing.
+  // when the decay walk has fallen behind. The wait is counted for the whole report, so its second read on a busy
+  // bank steals at once, and a read held only by a hazard or the gap after a pop steals nothing.
   reg [3:0] wait_count;
+  wire operation_done = issue && would_pop;
 
   always @(posedge clk) begin
     if (!rst_n || clear) begin
       wait_count <= 4'd0;
-    end else if (!candidate || issue) begin
+    end else if (!candidate || operation_done) begin
       wait_count <= 4'd0;
     end else if (wait_count != 4'd15) begin
       wait_count <= wait_count + 4'd1;
