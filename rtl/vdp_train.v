@@ -171,7 +171,9 @@ module vdp_train (
 
   // A read that finds the lookup on its bank steals one lookup cycle after sixteen cycles of waiting, or at once
   // when the decay walk has fallen behind. The wait is counted for the whole report, so its second read on a busy
-  // bank steals at once, and a read held only by a hazard or the gap after a pop steals nothing.
+  // bank needs no second wait, and a read held only by a hazard or the gap after a pop steals nothing. Steals stand
+  // at least three cycles apart, because an instruction delayed by one steal would otherwise be held by the next
+  // and miss the six-cycle verdict latency.
   reg [3:0] wait_count;
   wire operation_done = issue && would_pop;
 
@@ -185,7 +187,14 @@ module vdp_train (
     end
   end
 
-  assign steal_request = candidate && !issue && bank_busy && (wait_count == 4'd15 || (!head_present && decay_late));
+  reg steal_last;
+
+  always @(posedge clk) begin
+    steal_last <= steal;
+  end
+
+  assign steal_request = candidate && bank_busy && !steal && !steal_last &&
+                         (wait_count == 4'd15 || (!head_present && decay_late));
 
   // capture with forwarding from the write stage; the stage's content at capture time is known at the read
   reg capture;
