@@ -580,10 +580,12 @@ Throughput and latency
    * - verdict latency
      - at most 6 cycles
      - cycle of the first ``lsu_iss_valid`` for an instruction minus its acceptance cycle, with both LSU channels
-       ready and a sequencer entry free; 5 in this implementation
+       ready and a sequencer entry free; 5 in this implementation, 6 for the instructions delayed by a cycle that
+       training takes from the AGU port
 
 The AGU port accepts one instruction per cycle as long as the issue channel is ready, no sweep is running and, for
 an instruction with a held lane, one of the 32 sequencer entries is free. A training or decay read that finds an
-instruction in S1 on its bank takes one cycle from the AGU port after waiting 16 cycles, or at once for a decay visit
-that is late, so a violation report costs at most two cycles. The replay channel delivers one replay per cycle while it is
-ready and releasable lanes exist.
+instruction in S1 on its bank takes one cycle from the AGU port after its report has waited 16 cycles, or at once
+for a decay visit that is late. Such cycles are at least three cycles apart, so a violation report costs at most two
+single cycles and every instruction still meets the verdict latency. The replay channel delivers one replay per
+cycle while it is ready and releasable lanes exist.

@@ -250,12 +250,12 @@ evicted slot 0 and took it, and gather 1 was left waiting on scatter 3.
 
 Test: a violation report puts the PC of scatter Y and the PC of gather G in
 one store set, and the granularity override is set to whole. Y (lane 0 at
-granule A) is accepted in cycle 0 and issued in cycle 4. G (lane 0 at granule
-B) is accepted in cycle 4, so that it is in S3 in cycle 7. The commit of Y is
-accepted in cycle 6 and matched in cycle 7. G must issue with its hold mask
-zero. The case is repeated with the commit accepted in cycle 5, where G must
-not be held, and in cycle 7, where G is held until the commit is matched and
-then replayed.
+granule A) is accepted in cycle 0 and its issue transfer completes in cycle 5.
+G (lane 0 at granule B) is accepted in cycle 5, so that it is in S3 in cycle 8.
+The commit of Y is accepted in cycle 7 and matched in cycle 8. G must issue with
+its hold mask zero. The case is repeated with the commit accepted in cycle 6,
+where G must not be held, and in cycle 8, where G is held until the commit is
+matched and then replayed.
 
 **Eviction clears the evicting scatter's own compare.** The specification's
 rule that an eviction acts as a commit must reach the S1 compare result of the

@@ -89,7 +89,7 @@ An instruction is accepted in cycle 0. With no stall it moves one stage a cycle.
        addresses into the eight lane banks at the entry's row); the issue register is loaded
    * - 5
      - issue
-     - ``lsu_iss_valid``; the entry becomes selectable when the issue transfer completes
+     - ``lsu_iss_valid``; the entry becomes selectable from the second cycle after the issue transfer
 
 A stage holds while the stage after it is full and does not move. S4 passes its instruction to the issue channel,
 which holds two instructions, the one presented and one in its skid buffer. S4 moves only when at most one of them is
@@ -106,17 +106,18 @@ the slot are invalidated at the same edge, and a scatter's store-set write to th
 eviction and a squash free slots with the same effect, and a squash also removes the instructions in its range from
 every stage, from the sequencer and from the replay queue.
 
-The latency from acceptance to ``lsu_iss_valid`` is five cycles against the limit of six. The spare cycle is kept
-for the wire from the predictor corner to the east edge, should timing need another register there.
+The latency from acceptance to ``lsu_iss_valid`` is five cycles against the limit of six, and six for the
+instructions held by a lookup cycle that training takes. The spare cycle is otherwise kept for the wire from the
+predictor corner to the east edge, should timing need another register there.
 
 Sequencer
 ~~~~~~~~~
 
 Each cycle the sequencer selects the oldest issued entry (by the age matrix) that has a pending lane with an empty
-wait set, releases all such lanes of that entry, reads their row from the lane banks and presents them on the
-replay channel two cycles later. An entry is freed when its last lane is released, and a freed entry is not given
-out again in the same cycle because its row may still be read. While all 32 entries are in use, an instruction with
-held lanes waits in S4 with ``lsu_iss_valid`` low. The replay queue has three entries, which is the number of
+wait set, releases all such lanes of that entry, reads their row from the lane banks and presents them on the replay
+channel two cycles later. An entry is freed when its last lane is released, and a freed entry is not given out again
+in the same cycle because its row may still be read. While all 32 entries are in use, an instruction with held lanes
+waits in S4 and is not passed to the issue channel. The replay queue has three entries, which is the number of
 replays in flight when a registered ``lsu_rpl_ready`` falls (one in the read, one in the queue input, one
 presented).
 
@@ -162,8 +163,11 @@ The 2,048 entries form 1,024 sets of two ways. Bank = PC hash bits 2:0, row = bi
 
 A lookup reads one bank, so a training read can use any other bank's read port in the same cycle. A bank is busy
 only while S1 holds an instruction on it. A training read that finds its bank busy waits, and after 16 cycles of
-waiting it takes one lookup cycle (S1 holds for that cycle). Each read counts its own wait, and a read that
-waits for any other reason takes no lookup cycle.
+waiting it takes one lookup cycle (S1 holds for that cycle). The wait is counted once for a report, so its second
+read, if it finds its bank busy, takes a lookup cycle without waiting again. A read that waits for any other reason
+takes no lookup cycle. Two lookup cycles are taken at least three cycles apart. A taken cycle delays by one cycle
+both the instruction held in S1 and the one accepted in that cycle into the skid register, and a second one within
+the next two cycles would delay one of them again, to a latency of 7.
 A training read of a row that a training write is updating in the same cycle takes the written word by forwarding.
 Only the 12-bit prediction (granularity, set valid, set ID and two status bits) crosses from the predictor through
 the corner of the L, registered at S2.
