@@ -1435,6 +1435,7 @@ module vdp_tb;
     if (max_latency > 6)
       fail($sformatf("verdict latency %0d cycles", max_latency));
     busy_bank_report();
+    busy_bank_training();
   endtask
 
   // with S1 empty no lookup holds a bank, so a training or decay read costs an instruction nothing
@@ -1464,8 +1465,18 @@ module vdp_tb;
     end
   endtask
 
+  // verdict latency of a stream with both LSU channels ready
+  function automatic void expect_within_latency(tb_instr stream[$], string situation);
+    string rule = "with both LSU channels ready and a sequencer entry free the verdict latency is at most 6 cycles";
+    foreach (stream[i])
+      if (stream[i].presented - stream[i].accepted > 6)
+        fail($sformatf("rob %h %s: presented %0d cycles after acceptance, expected at most 6, because %s",
+                       stream[i].rob, situation, stream[i].presented - stream[i].accepted, rule));
+  endfunction
+
   // Back-to-back gathers on bank 5 keep S1 on that bank, so each of the two reads of a report on bank 5 waits 16
-  // cycles and then holds S1 for one cycle. The stream loses exactly those two cycles, one at a time.
+  // cycles and then holds S1 for one cycle. The stream loses exactly those two cycles, one at a time, and every
+  // instruction is still presented within six cycles.
   task automatic busy_bank_report();
     tb_instr stream[$];
     int stolen = 0;
@@ -1478,7 +1489,7 @@ module vdp_tb;
     end
     wait_accepted(stream[8]);
     report({6'd6, 7'd1, 3'd5}, {6'd7, 7'd2, 3'd5});
-    wait_accepted(stream[63]);
+    wait_presented(stream[63]);
     for (int i = 1; i < 64; i++) begin
       int gap = stream[i].accepted - stream[i - 1].accepted - 1;
       string rule = "a read that has waited holds S1 for one cycle, within the 6-cycle verdict latency";
@@ -1490,7 +1501,62 @@ module vdp_tb;
     if (stolen != 2)
       fail($sformatf("a report with two reads on a bank busy with lookups took %0d cycles from the AGU port, %s",
                      stolen, "expected 2, one for each read after 16 cycles of waiting"));
+    expect_within_latency(stream, "in gathers on the bank of a report");
     drain();
+  endtask
+
+  // A report with both PCs on bank 3 while gathers keep S1 on bank 3. Lane 2 of each probe gather of the reported
+  // gather PC reuses a granule of a scatter that is kept uncommitted, so it goes until the report takes effect and
+  // is held per element from then on.
+  task automatic busy_bank_training();
+    bit [15:0] gather_pc = {6'd6, 7'd1, 3'd3};
+    tb_instr stream[$];
+    tb_instr s = make(1, {6'd8, 7'd3, 3'd3}, 8'hff);
+    int stolen = 0;
+    int late = 0;
+    apb_write(TUNE, 32'h0000_0004);
+    apb_write(CTRL, 32'h07);
+    offer_limit = 0;
+    cycles(8);
+
+    // probes in every other cycle, 20 to 50 instructions into the stream
+    s.commit_hold = 1;
+    push(s);
+    for (int i = 0; i < 64; i++) begin
+      tb_instr g;
+      if (i >= 20 && i <= 50 && i % 2 == 0) begin
+        g = make(0, gather_pc, 8'hff);
+        set_lane(g, 2, granule_of(s, 5), 0);
+      end else
+        g = make(0, {6'd5, 7'(i), 3'd3}, 8'hff);
+      stream.push_back(g);
+      push(g);
+    end
+    wait_accepted(stream[0]);
+    report(gather_pc, {6'd7, 7'd2, 3'd3});
+    wait_presented(stream[63]);
+
+    for (int i = 1; i < 64; i++)
+      stolen += stream[i].accepted - stream[i - 1].accepted - 1;
+    if (stolen > 2)
+      fail($sformatf("a report on a bank busy with lookups took %0d cycles from the AGU port, %s", stolen,
+                     "expected at most 2 because a violation report costs at most two cycles"));
+    expect_within_latency(stream, "in gathers on the bank of a report");
+    foreach (stream[i])
+      if (stream[i].pc == gather_pc && stream[i].accepted >= last_vio_accept + 24) begin
+        late++;
+        if (stream[i].hold != 8'h04)
+          fail($sformatf("rob %h pc %h accepted %0d cycles after a report on its busy bank: hold %b, expected %b, %s",
+                         stream[i].rob, gather_pc, stream[i].accepted - last_vio_accept, stream[i].hold, 8'h04,
+                         "because a report accepted with the training queue empty takes effect within 24 cycles"));
+      end
+    if (late < 8)
+      fail($sformatf("only %0d probe gathers accepted 24 or more cycles after the report", late));
+
+    s.commit_hold = 0;
+    drain();
+    apb_write(CTRL, 32'h37);
+    offer_limit = 20;
   endtask
 
   // The last lookup before each core reset is on bank 0, which holds set 0, the first set the decay walk visits
