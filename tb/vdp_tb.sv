@@ -1496,6 +1496,10 @@ module vdp_tb;
       if (gap > 1)
         fail($sformatf("rob %h on a busy bank accepted %0d cycles after the one before, expected at most 2, because %s",
                        stream[i].rob, gap + 1, rule));
+      if (gap > 0 && stream[i - 1].accepted < last_vio_accept + 16)
+        fail($sformatf("AGU cycle lost %0d cycles after a report on a bank busy with lookups, expected 17 or more %s",
+                       stream[i - 1].accepted + 1 - last_vio_accept,
+                       "because a training read takes a lookup cycle only after waiting 16 cycles"));
       stolen += gap;
     end
     if (stolen != 2)
