@@ -142,7 +142,12 @@ Runs
        five cycles after acceptance. Then a gather on one bank, ten idle cycles and a report with both PCs on that
        bank, followed by a gather on another bank accepted 3 to 24 cycles after the report, and the first
        instruction after a core reset whose last gather was on set 0's bank, accepted 19 to 30 cycles after a TUNE
-       write with decay 3; each must also be presented five cycles after acceptance
+       write with decay 3; each must also be presented five cycles after acceptance. Last come two streams of 64
+       back-to-back gathers on one bank, each with a report whose PCs are both on that bank. The first stream must
+       lose exactly two single cycles, none of them in the 16 cycles after the report. In the second, with
+       predictions not overridden, probe gathers of the reported gather PC, with one lane on a granule of a scatter
+       kept uncommitted, must be held from 24 cycles after the report. In both streams every instruction must be
+       presented within six cycles of acceptance
    * - ``+test=apb``
      - STATUS and FLUSH read well inside the sweep after reset and inside a flush sweep; reset values of every register; every writable bit,
        read-only bits and the aliases of ``apb_paddr[1:0]``; nine addresses outside the table, read and written;
@@ -221,15 +226,19 @@ after its eviction, so the commits match nothing. Both LSU channels are always r
 that of the 1,792nd, both included, divided by the cycles in that window. ``FIGURE replays_per_cycle`` counts
 replay transfers from the cycle of the 256th to that of the 1,024th in the same way, and the run fails unless that
 window ends before the last acceptance. ``FIGURE verdict_latency_cycles`` is the largest presentation cycle less
-acceptance cycle over all instructions of the latency run. ``FIGURE cycles`` is the length of the workload run.
+acceptance cycle over the instructions of the latency run before its two busy-bank streams. In those streams an
+instruction that S1 holds for a stolen lookup cycle is presented six cycles after acceptance, which is checked
+against the bound of six instead. ``FIGURE cycles`` is the length of the workload run.
 
 Results
 -------
 
 The table gives the runs on the RTL as of the window size of six slots, built by Verilator 5.046 with the flags of
-the sign-off bench check, before the idle-bank and decay walk cases of the latency and train runs were added; with
-them the twelve runs take 5.6 s. Times are the wall time of each simulation, 3.1 s for all twelve. A verdict with
-more than one allowed outcome is one where stalls left the verdict cycle or a slot's departure open.
+the sign-off bench check, before the idle-bank and decay walk cases of the latency and train runs and the busy-bank
+streams of the latency run were added. With them, the sign-off bench check gives 4.6 s of simulation for the twelve
+runs, and the latency run takes 5,325 cycles with 897 instructions. Times are the wall time of each simulation,
+3.1 s for all twelve. A verdict with more than one allowed outcome is one where stalls left the verdict cycle or a
+slot's departure open.
 
 .. list-table::
    :header-rows: 1
@@ -363,8 +372,12 @@ proved equivalent and replaced) and 19 of 20 in control logic. On release 1.2's 
 the idle-bank and decay walk cases were added) they reach all 549 lines and 278 of 279 branches, the one left being
 the hold of the training unit's saturated wait count, and catch 30 of 30 and 18 of 20. The second survivor there is
 ``!issue`` stuck at 1 in ``steal_request``, with which a read that issues in a stolen cycle after waiting 16 cycles
-asks for a second one. A later latency case, a report during 64 back-to-back gathers on its bank, catches it
-(the bench's own coverage and mutant run, 279 of 279 branches and 19 of 20).
+asks for a second one. The first busy-bank stream of the latency run catches it. The current ``steal_request``
+has no such term, and sign-off's draw on the current RTL holds no mutant of it, so its terms were also mutated by
+hand. The busy-bank streams catch ``!steal_last`` stuck at 1, which lets steals come two cycles apart and
+presents an instruction seven cycles after acceptance. They also catch ``wait_count == 4'd15`` stuck at 1 or
+inverted and ``!head_present && decay_late`` stuck at 1, with which a training read steals before it has waited
+16 cycles. ``candidate``, ``bank_busy``, ``!head_present`` and ``decay_late``, each stuck at 1, pass every run.
 
 The older survivor, listed as ``u_csr.u_request_sync.rst_n`` stuck at 1, removes the core reset from the acknowledge
 flop of the register block (``u_csr.ack``) and leaves the synchroniser itself reset. When a core reset falls while a
@@ -404,3 +417,6 @@ Not checked
 - ``WINDOW_SCATTERS`` other than the default, since the bench does not override parameters.
 - Writes across a core reset shorter than the minimum, whose effect the interface leaves open.
 - The store-set records lost to a squash are counted, not bounded.
+- A lookup cycle taken while a decay visit is late, or by a read whose bank is free. No run checks the cycles lost
+  on the AGU port at such a moment, and the hand-made mutants of ``steal_request`` that act only there pass every
+  run.
