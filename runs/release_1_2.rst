@@ -266,6 +266,5 @@ the same RTL, 279 of 279 branches and 19 of 20 control mutants, not a sign-off r
 traffic with probe gathers of the reported PC shows a fault that the per-read wait count brought in: the second read
 of the report waits 16 cycles of its own, so the training takes effect 38 cycles after the report, against the 24
 of Interface, section Training (probes from +25 to +36 get six wrong verdicts by the reference model). On release
-1.1's RTL it took effect by +22. ``tests/cases/busy_bank_training_tb.sv`` reproduces it; the bench does not hold
-the check, because it fails. Counting the wait per report, as before, with the steal still limited to a busy bank,
-is the likely repair; it needs a new layout.
+1.1's RTL it took effect by +22. A copy of the bench with the check reproduced it. Release 1.3 repairs it and
+holds the check in the latency run (``release_1_3.rst``).

@@ -234,6 +234,14 @@ set cap_margin 20
 set setup_margin 60
 set hold_margin 10
 
+proc report_slack {after} {
+    foreach corner $::corners {
+        puts [format "route: after %s, %s setup %.1f ps, hold %.1f ps" $after $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
+    }
+}
+
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
@@ -246,13 +254,21 @@ set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use $delay_cells
+report_slack "hold repair"
 global_route -start_incremental
 legalise
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
 
-# hold buffers and resizing leave a few slews over; these are mended last
+# Hold buffers and resizing leave a few slews over, and these are mended last. The reroute after the
+# hold repair and the slew buffers can take back more hold than its margin (19 ps at a lane bank's
+# data input in build-3), so hold is repaired once more ahead of the last legalisation.
 estimate_parasitics -global_routing
+report_slack "the first reroute"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+report_slack "slew repair"
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use $delay_cells
 clear_route_markers
 global_route -start_incremental
 legalise
