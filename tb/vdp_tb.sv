@@ -1436,6 +1436,7 @@ module vdp_tb;
       fail($sformatf("verdict latency %0d cycles", max_latency));
     busy_bank_report();
     busy_bank_training();
+    decay_on_time();
   endtask
 
   // with S1 empty no lookup holds a bank, so a training or decay read costs an instruction nothing
@@ -1561,6 +1562,54 @@ module vdp_tb;
     drain();
     apb_write(CTRL, 32'h37);
     offer_limit = 20;
+  endtask
+
+  typedef longint cycle_list[$];
+
+  // cycles in which a back-to-back stream was not accepted
+  function automatic cycle_list lost_cycles(tb_instr stream[$]);
+    cycle_list lost;
+    for (int i = 1; i < stream.size(); i++)
+      for (longint c = stream[i - 1].accepted + 1; c < stream[i].accepted; c++)
+        lost.push_back(c);
+    return lost;
+  endfunction
+
+  // last cycle at or before c in which a visit fell due, counted from the core reset's release
+  function automatic longint visit_due(longint c, int n);
+    return c - (c - reset_release) % (longint'(1) << n);
+  endfunction
+
+  function automatic void bank_stream(ref tb_instr stream[$], input bit [5:0] tag, input bit [2:0] bank,
+                                      input int count);
+    for (int i = 0; i < count; i++) begin
+      tb_instr g = make(0, {tag, 7'(i), bank}, 8'hff);
+      stream.push_back(g);
+      push(g);
+    end
+  endfunction
+
+  // Gathers keep S1 on bank 6 for ten visits of the walk at N = 5, which stays on time. The visit to a set on bank 6
+  // finds its bank busy and is not late, so it waits 16 cycles before it holds S1.
+  task automatic decay_on_time();
+    string rule = "a decay visit that is not late takes a lookup cycle only after waiting 16 cycles";
+    tb_instr stream[$];
+    cycle_list lost;
+    apb_write(TUNE, 32'h0000_0504);
+    cycles(40);
+    bank_stream(stream, 6'd9, 3'd6, 320);
+    wait_presented(stream[319]);
+    lost = lost_cycles(stream);
+    foreach (lost[i]) begin
+      longint due = visit_due(lost[i], 5);
+      if (lost[i] - due < 17)
+        fail($sformatf("AGU cycle lost %0d cycles after a decay visit fell due with the walk on time, %s %s",
+                       lost[i] - due, "expected 17 or more because", rule));
+    end
+    if (lost.size() == 0)
+      fail("no decay visit took a lookup cycle in 320 gathers on one bank");
+    expect_within_latency(stream, "in gathers on the bank of a decay visit");
+    drain();
   endtask
 
   // The last lookup before each core reset is on bank 0, which holds set 0, the first set the decay walk visits
