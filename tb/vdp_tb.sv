@@ -1437,6 +1437,7 @@ module vdp_tb;
     busy_bank_report();
     busy_bank_training();
     decay_on_time();
+    late_walk_report();
   endtask
 
   // with S1 empty no lookup holds a bank, so a training or decay read costs an instruction nothing
@@ -1589,6 +1590,17 @@ module vdp_tb;
     end
   endfunction
 
+  // first cycle lost to a stream after its eighth instruction, seen as it happens
+  task automatic wait_lost(tb_instr stream[$], output longint lost);
+    lost = -1;
+    for (int i = 8; i < stream.size() && lost < 0; i++) begin
+      while (stream[i].accepted < 0)
+        @(posedge clk);
+      if (stream[i].accepted > stream[i - 1].accepted + 1)
+        lost = stream[i - 1].accepted + 1;
+    end
+  endtask
+
   // Gathers keep S1 on bank 6 for ten visits of the walk at N = 5, which stays on time. The visit to a set on bank 6
   // finds its bank busy and is not late, so it waits 16 cycles before it holds S1.
   task automatic decay_on_time();
@@ -1609,6 +1621,30 @@ module vdp_tb;
     if (lost.size() == 0)
       fail("no decay visit took a lookup cycle in 320 gathers on one bank");
     expect_within_latency(stream, "in gathers on the bank of a decay visit");
+    drain();
+  endtask
+
+  // At N = 1 gathers on bank 1 lose a cycle to a late visit once in every eight visits. Right after such a cycle a
+  // report with both PCs on bank 1 holds the walk, which falls further behind while the report waits.
+  task automatic late_walk_report();
+    string rule = "a training read takes a lookup cycle only after its report has waited 16 cycles";
+    tb_instr stream[$];
+    cycle_list lost;
+    longint visit;
+    apb_write(TUNE, 32'h0000_0104);
+    cycles(8);
+    bank_stream(stream, 6'd10, 3'd1, 96);
+    wait_lost(stream, visit);
+    report({6'd11, 7'd1, 3'd1}, {6'd12, 7'd2, 3'd1});
+    wait_presented(stream[95]);
+    if (visit < 0)
+      fail("no decay visit took a lookup cycle in 96 gathers on one bank");
+    lost = lost_cycles(stream);
+    foreach (lost[i])
+      if (lost[i] > visit && lost[i] <= last_vio_accept + 16)
+        fail($sformatf("AGU cycle lost %0d cycles after a report on a busy bank with the decay walk late, %s %s",
+                       lost[i] - last_vio_accept, "expected 17 or more because", rule));
+    expect_within_latency(stream, "in gathers on the bank of a report");
     drain();
   endtask
 
