@@ -1438,6 +1438,7 @@ module vdp_tb;
     busy_bank_training();
     decay_on_time();
     late_walk_report();
+    late_walk_other_banks();
   endtask
 
   // with S1 empty no lookup holds a bank, so a training or decay read costs an instruction nothing
@@ -1644,6 +1645,34 @@ module vdp_tb;
       if (lost[i] > visit && lost[i] <= last_vio_accept + 16)
         fail($sformatf("AGU cycle lost %0d cycles after a report on a busy bank with the decay walk late, %s %s",
                        lost[i] - last_vio_accept, "expected 17 or more because", rule));
+    expect_within_latency(stream, "in gathers on the bank of a report");
+    drain();
+  endtask
+
+  // At N = 3 a report on bank 4 right after a visit to a set on bank 4 leaves the walk late. The visits it makes up
+  // are to the sets that follow, on other banks, and the next set on bank 4 falls due 64 cycles after the last.
+  task automatic late_walk_other_banks();
+    string rule = "a decay visit whose bank is free takes no lookup cycle";
+    tb_instr stream[$];
+    cycle_list lost;
+    longint visit;
+    int stolen = 0;
+    apb_write(TUNE, 32'h0000_0304);
+    cycles(8);
+    bank_stream(stream, 6'd13, 3'd4, 200);
+    wait_lost(stream, visit);
+    report({6'd14, 7'd1, 3'd4}, {6'd15, 7'd2, 3'd4});
+    wait_presented(stream[199]);
+    lost = lost_cycles(stream);
+    foreach (lost[i])
+      if (lost[i] > visit && lost[i] <= visit + 48)
+        stolen++;
+    if (visit < 0)
+      fail("no decay visit took a lookup cycle in 200 gathers on one bank");
+    else if (stolen != 2)
+      fail($sformatf("%s took %0d cycles from the AGU port in the 48 cycles after a visit on that bank, %s %s",
+                     "a report on a busy bank and the late visits after it", stolen,
+                     "expected 2 for the report's reads because", rule));
     expect_within_latency(stream, "in gathers on the bank of a report");
     drain();
   endtask
