@@ -1439,6 +1439,7 @@ module vdp_tb;
     decay_on_time();
     late_walk_report();
     late_walk_other_banks();
+    decay_stopped_while_late();
   endtask
 
   // with S1 empty no lookup holds a bank, so a training or decay read costs an instruction nothing
@@ -1675,6 +1676,46 @@ module vdp_tb;
                      "expected 2 for the report's reads because", rule));
     expect_within_latency(stream, "in gathers on the bank of a report");
     drain();
+  endtask
+
+  // Reports on idle banks hold the walk at N = 3 until it is late, and TUNE.decay is set to 0 before they end.
+  // With the walk stopped nothing is due, so gathers on any bank lose no cycle.
+  task automatic decay_stopped_while_late();
+    string rule = "with TUNE.decay at 0 no visit is due and no report waits";
+    bit flooding = 1;
+    apb_write(TUNE, 32'h0000_0304);
+    cycles(8);
+    fork
+      for (int i = 0; flooding; i++) begin
+        if (vio_queue_gather.size() < 2) begin
+          vio_queue_gather.push_back({6'd16, 7'(i), 3'(i)});
+          vio_queue_scatter.push_back({6'd17, 7'(i + 64), 3'(i + 3)});
+        end
+        @(posedge clk);
+      end
+      begin
+        cycles(40);
+        apb_write(TUNE, 32'h0000_0004);
+        cycles(8);
+        flooding = 0;
+      end
+    join
+    while (vio_queue_gather.size() > 0 || vio_busy)
+      @(posedge clk);
+    drain();
+
+    // one stream on each bank
+    for (int b = 0; b < 8; b++) begin
+      tb_instr stream[$];
+      cycle_list lost;
+      bank_stream(stream, 6'd18, 3'(b), 16);
+      wait_presented(stream[15]);
+      lost = lost_cycles(stream);
+      if (lost.size() != 0)
+        fail($sformatf("gathers on bank %0d lost %0d AGU cycles with decay stopped, expected none because %s", b,
+                       lost.size(), rule));
+      drain();
+    end
   endtask
 
   // The last lookup before each core reset is on bank 0, which holds set 0, the first set the decay walk visits
