@@ -146,8 +146,14 @@ Runs
        back-to-back gathers on one bank, each with a report whose PCs are both on that bank. The first stream must
        lose exactly two single cycles, none of them in the 16 cycles after the report. In the second, with
        predictions not overridden, probe gathers of the reported gather PC, with one lane on a granule of a scatter
-       kept uncommitted, must be held from 24 cycles after the report. In both streams every instruction must be
-       presented within six cycles of acceptance
+       kept uncommitted, must be held from 24 cycles after the report. Four decay cases follow, each on back-to-back
+       gathers on one bank. With the walk on time at N = 5, a cycle lost to a visit must come 17 or more cycles after
+       the visit fell due. At N = 1, a report on the busy bank sent right after a late visit took a cycle must cost
+       no cycle in the 16 cycles after its acceptance. At N = 3, the same sequence on bank 4 may lose only the
+       report's two cycles in the 48 cycles after the visit, because the late visits made up after the report are to
+       sets on other banks. Last, reports on idle banks hold the walk at N = 3 until it is late, TUNE.decay is set to
+       0 before they end, and 16 gathers on each bank must then lose no cycle. In all these streams every instruction
+       must be presented within six cycles of acceptance
    * - ``+test=apb``
      - STATUS and FLUSH read well inside the sweep after reset and inside a flush sweep; reset values of every register; every writable bit,
        read-only bits and the aliases of ``apb_paddr[1:0]``; nine addresses outside the table, read and written;
@@ -226,19 +232,19 @@ after its eviction, so the commits match nothing. Both LSU channels are always r
 that of the 1,792nd, both included, divided by the cycles in that window. ``FIGURE replays_per_cycle`` counts
 replay transfers from the cycle of the 256th to that of the 1,024th in the same way, and the run fails unless that
 window ends before the last acceptance. ``FIGURE verdict_latency_cycles`` is the largest presentation cycle less
-acceptance cycle over the instructions of the latency run before its two busy-bank streams. In those streams an
-instruction that S1 holds for a stolen lookup cycle is presented six cycles after acceptance, which is checked
-against the bound of six instead. ``FIGURE cycles`` is the length of the workload run.
+acceptance cycle over the instructions of the latency run before its busy-bank streams. In those streams and the
+decay cases after them an instruction that S1 holds for a stolen lookup cycle is presented six cycles after
+acceptance, which is checked against the bound of six instead. ``FIGURE cycles`` is the length of the workload run.
 
 Results
 -------
 
 The table gives the runs on the RTL as of the window size of six slots, built by Verilator 5.046 with the flags of
 the sign-off bench check, before the idle-bank and decay walk cases of the latency and train runs and the busy-bank
-streams of the latency run were added. With them, the sign-off bench check gives 4.6 s of simulation for the twelve
-runs, and the latency run takes 5,325 cycles with 897 instructions. Times are the wall time of each simulation,
-3.1 s for all twelve. A verdict with more than one allowed outcome is one where stalls left the verdict cycle or a
-slot's departure open.
+streams and decay cases of the latency run were added. With them, the sign-off bench check gives 4.8 s of
+simulation for the twelve runs, and the latency run takes 6,613 cycles with 1,641 instructions. Times are the wall
+time of each simulation, 3.1 s for all twelve. A verdict with more than one allowed outcome is one where stalls
+left the verdict cycle or a slot's departure open.
 
 .. list-table::
    :header-rows: 1
@@ -373,11 +379,17 @@ the idle-bank and decay walk cases were added) they reach all 549 lines and 278 
 the hold of the training unit's saturated wait count, and catch 30 of 30 and 18 of 20. The second survivor there is
 ``!issue`` stuck at 1 in ``steal_request``, with which a read that issues in a stolen cycle after waiting 16 cycles
 asks for a second one. The first busy-bank stream of the latency run catches it. The current ``steal_request``
-has no such term, and sign-off's draw on the current RTL holds no mutant of it, so its terms were also mutated by
-hand. The busy-bank streams catch ``!steal_last`` stuck at 1, which lets steals come two cycles apart and
-presents an instruction seven cycles after acceptance. They also catch ``wait_count == 4'd15`` stuck at 1 or
-inverted and ``!head_present && decay_late`` stuck at 1, with which a training read steals before it has waited
-16 cycles. ``candidate``, ``bank_busy``, ``!head_present`` and ``decay_late``, each stuck at 1, pass every run.
+has no such term, and sign-off's draw on the current RTL holds no mutant of it, so it was also mutated by hand in
+copies of the RTL. Eight terms were stuck at 1, the wait term at 0, ``!steal``, ``!steal_last`` and the wait term
+were inverted, and the whole request was stuck at 0 and at 1. Each of these fourteen mutants fails the latency run.
+The busy-bank streams catch ``!steal_last`` stuck at 1, which lets steals come two cycles apart and presents an
+instruction seven cycles after acceptance. They also catch ``wait_count == 4'd15`` stuck at 1 or inverted and
+``!head_present && decay_late`` stuck at 1, with which a training read steals before it has waited 16 cycles. The
+decay cases catch the remaining terms stuck at 1. With ``decay_late`` an on-time visit takes its cycle 4 cycles
+after it falls due, and with ``!head_present`` a report's read takes one 5 cycles after the report once the walk is
+late. With ``bank_busy`` a late visit to a set on a free bank also takes a cycle, and the stream loses three in the
+48 cycles after the visit. With ``candidate`` the debt of a late walk still asks for lookup cycles after
+TUNE.decay is set to 0, and the gathers on bank 4 lose seven.
 
 The older survivor, listed as ``u_csr.u_request_sync.rst_n`` stuck at 1, removes the core reset from the acknowledge
 flop of the register block (``u_csr.ack``) and leaves the synchroniser itself reset. When a core reset falls while a
@@ -417,6 +429,8 @@ Not checked
 - ``WINDOW_SCATTERS`` other than the default, since the bench does not override parameters.
 - Writes across a core reset shorter than the minimum, whose effect the interface leaves open.
 - The store-set records lost to a squash are counted, not bounded.
-- A lookup cycle taken while a decay visit is late, or by a read whose bank is free. No run checks the cycles lost
-  on the AGU port at such a moment, and the hand-made mutants of ``steal_request`` that act only there pass every
-  run.
+- Lookup cycles taken by training and decay reads outside the latency run's directed streams. Only its busy-bank
+  streams, with the walk stopped, and its decay cases, at N = 1, 3 and 5, count the cycles lost on the AGU port.
+- The bound of 32 cycles on a late visit. In the last decay case the reports come back to back for about 60 cycles
+  and leave the walk seven visits behind at N = 3 when TUNE.decay is set to 0, and only the AGU port is checked
+  there.
