@@ -1436,6 +1436,10 @@ module vdp_tb;
       fail($sformatf("verdict latency %0d cycles", max_latency));
     busy_bank_report();
     busy_bank_training();
+    decay_on_time();
+    late_walk_report();
+    late_walk_other_banks();
+    decay_stopped_while_late();
   endtask
 
   // with S1 empty no lookup holds a bank, so a training or decay read costs an instruction nothing
@@ -1561,6 +1565,157 @@ module vdp_tb;
     drain();
     apb_write(CTRL, 32'h37);
     offer_limit = 20;
+  endtask
+
+  typedef longint cycle_list[$];
+
+  // cycles in which a back-to-back stream was not accepted
+  function automatic cycle_list lost_cycles(tb_instr stream[$]);
+    cycle_list lost;
+    for (int i = 1; i < stream.size(); i++)
+      for (longint c = stream[i - 1].accepted + 1; c < stream[i].accepted; c++)
+        lost.push_back(c);
+    return lost;
+  endfunction
+
+  // last cycle at or before c in which a visit fell due, counted from the core reset's release
+  function automatic longint visit_due(longint c, int n);
+    return c - (c - reset_release) % (longint'(1) << n);
+  endfunction
+
+  function automatic void bank_stream(ref tb_instr stream[$], input bit [5:0] tag, input bit [2:0] bank,
+                                      input int count);
+    for (int i = 0; i < count; i++) begin
+      tb_instr g = make(0, {tag, 7'(i), bank}, 8'hff);
+      stream.push_back(g);
+      push(g);
+    end
+  endfunction
+
+  // first cycle lost to a stream after its eighth instruction, seen as it happens
+  task automatic wait_lost(tb_instr stream[$], output longint lost);
+    lost = -1;
+    for (int i = 8; i < stream.size() && lost < 0; i++) begin
+      while (stream[i].accepted < 0)
+        @(posedge clk);
+      if (stream[i].accepted > stream[i - 1].accepted + 1)
+        lost = stream[i - 1].accepted + 1;
+    end
+  endtask
+
+  // Gathers keep S1 on bank 6 for ten visits of the walk at N = 5, which stays on time. The visit to a set on bank 6
+  // finds its bank busy and is not late, so it waits 16 cycles before it holds S1.
+  task automatic decay_on_time();
+    string rule = "a decay visit that is not late takes a lookup cycle only after waiting 16 cycles";
+    tb_instr stream[$];
+    cycle_list lost;
+    apb_write(TUNE, 32'h0000_0504);
+    cycles(40);
+    bank_stream(stream, 6'd9, 3'd6, 320);
+    wait_presented(stream[319]);
+    lost = lost_cycles(stream);
+    foreach (lost[i]) begin
+      longint due = visit_due(lost[i], 5);
+      if (lost[i] - due < 17)
+        fail($sformatf("AGU cycle lost %0d cycles after a decay visit fell due with the walk on time, %s %s",
+                       lost[i] - due, "expected 17 or more because", rule));
+    end
+    if (lost.size() == 0)
+      fail("no decay visit took a lookup cycle in 320 gathers on one bank");
+    expect_within_latency(stream, "in gathers on the bank of a decay visit");
+    drain();
+  endtask
+
+  // At N = 1 gathers on bank 1 lose a cycle to a late visit once in every eight visits. Right after such a cycle a
+  // report with both PCs on bank 1 holds the walk, which falls further behind while the report waits.
+  task automatic late_walk_report();
+    string rule = "a training read takes a lookup cycle only after its report has waited 16 cycles";
+    tb_instr stream[$];
+    cycle_list lost;
+    longint visit;
+    apb_write(TUNE, 32'h0000_0104);
+    cycles(8);
+    bank_stream(stream, 6'd10, 3'd1, 96);
+    wait_lost(stream, visit);
+    report({6'd11, 7'd1, 3'd1}, {6'd12, 7'd2, 3'd1});
+    wait_presented(stream[95]);
+    if (visit < 0)
+      fail("no decay visit took a lookup cycle in 96 gathers on one bank");
+    lost = lost_cycles(stream);
+    foreach (lost[i])
+      if (lost[i] > visit && lost[i] <= last_vio_accept + 16)
+        fail($sformatf("AGU cycle lost %0d cycles after a report on a busy bank with the decay walk late, %s %s",
+                       lost[i] - last_vio_accept, "expected 17 or more because", rule));
+    expect_within_latency(stream, "in gathers on the bank of a report");
+    drain();
+  endtask
+
+  // At N = 3 a report on bank 4 right after a visit to a set on bank 4 leaves the walk late. The visits it makes up
+  // are to the sets that follow, on other banks, and the next set on bank 4 falls due 64 cycles after the last.
+  task automatic late_walk_other_banks();
+    string rule = "a decay visit whose bank is free takes no lookup cycle";
+    tb_instr stream[$];
+    cycle_list lost;
+    longint visit;
+    int stolen = 0;
+    apb_write(TUNE, 32'h0000_0304);
+    cycles(8);
+    bank_stream(stream, 6'd13, 3'd4, 200);
+    wait_lost(stream, visit);
+    report({6'd14, 7'd1, 3'd4}, {6'd15, 7'd2, 3'd4});
+    wait_presented(stream[199]);
+    lost = lost_cycles(stream);
+    foreach (lost[i])
+      if (lost[i] > visit && lost[i] <= visit + 48)
+        stolen++;
+    if (visit < 0)
+      fail("no decay visit took a lookup cycle in 200 gathers on one bank");
+    else if (stolen != 2)
+      fail($sformatf("%s took %0d cycles from the AGU port in the 48 cycles after a visit on that bank, %s %s",
+                     "a report on a busy bank and the late visits after it", stolen,
+                     "expected 2 for the report's reads because", rule));
+    expect_within_latency(stream, "in gathers on the bank of a report");
+    drain();
+  endtask
+
+  // Reports on idle banks hold the walk at N = 3 until it is late, and TUNE.decay is set to 0 before they end.
+  // With the walk stopped nothing is due, so gathers on any bank lose no cycle.
+  task automatic decay_stopped_while_late();
+    string rule = "with TUNE.decay at 0 no visit is due and no report waits";
+    bit flooding = 1;
+    apb_write(TUNE, 32'h0000_0304);
+    cycles(8);
+    fork
+      for (int i = 0; flooding; i++) begin
+        if (vio_queue_gather.size() < 2) begin
+          vio_queue_gather.push_back({6'd16, 7'(i), 3'(i)});
+          vio_queue_scatter.push_back({6'd17, 7'(i + 64), 3'(i + 3)});
+        end
+        @(posedge clk);
+      end
+      begin
+        cycles(40);
+        apb_write(TUNE, 32'h0000_0004);
+        cycles(8);
+        flooding = 0;
+      end
+    join
+    while (vio_queue_gather.size() > 0 || vio_busy)
+      @(posedge clk);
+    drain();
+
+    // one stream on each bank
+    for (int b = 0; b < 8; b++) begin
+      tb_instr stream[$];
+      cycle_list lost;
+      bank_stream(stream, 6'd18, 3'(b), 16);
+      wait_presented(stream[15]);
+      lost = lost_cycles(stream);
+      if (lost.size() != 0)
+        fail($sformatf("gathers on bank %0d lost %0d AGU cycles with decay stopped, expected none because %s", b,
+                       lost.size(), rule));
+      drain();
+    end
   endtask
 
   // The last lookup before each core reset is on bank 0, which holds set 0, the first set the decay walk visits
