@@ -4,7 +4,7 @@ FINAL = $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_fina
 CHECK_DB ?= $(FLOW_BUILD)/6_final.odb
 export CHECK_DB
 
-.PHONY: cts global_route trunk_alone detail_route route_eco finish eco route-checks route-check-cases
+.PHONY: cts global_route trunk_alone detail_route route_eco route_trunk finish eco route-checks route-check-cases
 
 cts: place
 	$(STAGE) cts "$(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/scan_chains_cts.txt" \
@@ -170,9 +170,31 @@ route_eco: detail_route
 		flow/scripts/eco_run.sh $(FLOW_BUILD)/reports/eco_blocked_pins.txt flow/eco_blocked_pins.txt $(OPENROAD) flow/scripts/eco.tcl
 	scripts/check_flow_log.sh $(FLOW_BUILD)/logs/route_eco.log
 
-finish: route_eco
+# A trunk net that the round after routing leaves below M6, such as the net that its apb_clk port
+# buffer makes, is routed again alone round the held block, as in the settling rounds.
+TRUNK_AFTER_ECO = $(TRUNK_FLOW_DIR)/after_eco
+TRUNK_AFTER_ECO_COMMON = $(TRUNK_FLOW_COMMON) flow/scripts/trunk_after_eco.tcl
+route_trunk: route_eco
+	mkdir -p $(TRUNK_AFTER_ECO)
+	$(STAGE) trunk_after_eco_find "$(TRUNK_AFTER_ECO)/trunks.txt $(TRUNK_AFTER_ECO)/guides.txt $(TRUNK_AFTER_ECO)/from.def" \
+		"$(FLOW_BUILD)/5_2_route.odb $(FLOW_SDC) $(TRUNK_AFTER_ECO_COMMON)" \
+		$(TRUNK_FLOW) TRUNK_ECO_STEP=find $(OPENROAD) flow/scripts/trunk_after_eco.tcl
+	$(TRUNK_FLOW_LOG)/trunk_after_eco_find.log
+	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_after_eco_find.log
+	$(STAGE) trunk_after_eco_route "$(TRUNK_AFTER_ECO)/route.def" \
+		"$(TRUNK_AFTER_ECO)/trunks.txt $(TRUNK_AFTER_ECO)/guides.txt $(TRUNK_AFTER_ECO)/from.def $(TRUNK_FLOW_DIR)/trunk_nets.txt $(TRUNK_AFTER_ECO_COMMON)" \
+		$(TRUNK_FLOW) TRUNK_ECO_STEP=route $(OPENROAD) flow/scripts/trunk_after_eco.tcl
+	$(TRUNK_FLOW_LOG)/trunk_after_eco_route.log
+	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_after_eco_route.log
+	$(STAGE) trunk_after_eco_apply "$(FLOW_BUILD)/5_3_route.odb" \
+		"$(FLOW_BUILD)/5_2_route.odb $(TRUNK_AFTER_ECO)/trunks.txt $(TRUNK_AFTER_ECO)/route.def $(TRUNK_AFTER_ECO_COMMON)" \
+		$(TRUNK_FLOW) TRUNK_ECO_STEP=apply $(OPENROAD) flow/scripts/trunk_after_eco.tcl
+	$(TRUNK_FLOW_LOG)/trunk_after_eco_apply.log
+	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_after_eco_apply.log
+
+finish: route_trunk
 	$(STAGE) finish "$(FINAL)" \
-		"$(FLOW_BUILD)/5_2_route.odb $(ROUTE_SCRIPTS) flow/scripts/finish.tcl" \
+		"$(FLOW_BUILD)/5_3_route.odb $(ROUTE_SCRIPTS) flow/scripts/finish.tcl" \
 		env FINISH_STEP=database $(OPENROAD) flow/scripts/finish.tcl
 	scripts/check_flow_log.sh $(FLOW_BUILD)/logs/finish.log
 	$(STAGE) gds "$(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/layout.png" \
