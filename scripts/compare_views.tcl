@@ -250,6 +250,7 @@ set liberty {}
 set liberty_ports {}
 set clock_pins {}
 set insertion {}
+set reset_arcs {}
 set pin_groups {}
 foreach item [lindex $cells 0 3] {
     lassign $item item_type name arguments body
@@ -334,6 +335,13 @@ foreach group $pin_groups {
                     fail "$lib_file: the $type of $port has no scalar rise"
                 }
                 dict set insertion $port [string range $type 0 2] [lindex [dict get $tables cell_rise] 0]
+            }
+            combinational {
+                # the reset ports reach the readies through the synchronisers' clear; left out with them
+                if {$related ni $reset_ports} {
+                    fail "$lib_file: $port has a 'combinational' arc from '$related', which this comparison cannot match"
+                }
+                dict lappend reset_arcs $related $port
             }
             default {
                 fail "$lib_file: $port has a '$type' arc from '$related', which this comparison cannot match"
@@ -456,6 +464,9 @@ dict for {index ports} $chains {
 }
 dict for {port reason} $left_out {
     puts "compare_views: left out $port ($reason)"
+}
+dict for {port outputs} $reset_arcs {
+    puts "compare_views: left out the arcs from $port to [join [lsort -unique $outputs] {, }] (reset, bounded by a maximum delay)"
 }
 
 # Each input gets an arrival at 0 from a clock of its own, as write_timing_model gives it; the paths
