@@ -4,13 +4,14 @@ Integration notes
 The VDP is delivered as a hard block for the core's floorplan. It sits next to the LSU with its notch around the
 L1 data-TLB macro, which takes the northeast corner of the block's bounding box.
 
-Release 1.2 hands over the finished database that one ``make signoff`` of commit dca536e built (run ``build-2``),
-on which the sign-off run ``signoff-13`` was made (``runs/release_1_2.rst``). Its outline, pins and port budgets
-are release 1.1's. Every check of the ``signoff`` command and every own check passes on it, and no clock trunk
-wire lies below M6 or above M7 outside pin stubs. Figures below name the run they come from. Those of ``build-2``
-and ``signoff-13`` are release 1.2's, and those of ``build-1``, ``signoff-10`` and ``route-6`` are release 1.1's
-and release 1.0's, which release 1.2 has not measured again where no figure of its own is given. Those marked
-``route-1`` come from the first routed database. Geometry that the frozen outline and the scripts fix is marked "fixed".
+Release 1.3 hands over the finished database that ``make signoff`` of commit 18b9225 built (run ``build-3``), on
+which the sign-off run ``signoff-14`` was made (``runs/release_1_3.rst``). Its outline, pins and port budgets are
+release 1.1's. Every check of the ``signoff`` command and every own check passes on it, and no clock trunk wire lies
+below M6 or above M7 outside pin stubs. Figures below name the run they come from. Those of ``build-3`` and
+``signoff-14`` are release 1.3's, those of ``build-2`` and ``signoff-13`` release 1.2's, and those of ``build-1``,
+``signoff-10`` and ``route-6`` are release 1.1's and release 1.0's, which later releases have not measured again
+where no figure of their own is given. Those marked ``route-1`` come from the first routed database. Geometry that
+the frozen outline and the scripts fix is marked "fixed".
 
 Views
 -----
@@ -51,10 +52,14 @@ writes into ``FLOW_BUILD``.
        order in ``constraints/pins_west.txt``, ``pins_east.txt`` and ``pins_south.txt``, which the floorplan
        places
 
-The views of release 1.2 are written from build-2's finished database by the same make, those of release 1.1 from
+The views of release 1.3 are written from build-3's finished database by the same make, those of release 1.1 from
 build-1's and those of release 1.0 from route-6's. The sizes of release 1.1's and release 1.0's views and their
-comparison with the block's own timing are in ``runs/views.rst``; ``make views-compare`` was not run on release
-1.2's.
+comparison with the block's own timing are in ``runs/views.rst``. On release 1.3's views ``make views-compare``
+agrees on 3,438 of 3,440 arcs at each corner and leaves out the arcs from the reset ports. The two others are the
+falls of ``apb_pready`` and ``apb_pslverr`` from ``apb_clk``: the model gives 321.9 ps at SS where the block's own
+timing reaches 856.0 ps, because the block counts ``apb_rst_n``'s clear path, launched from ``apb_clk`` through the
+port's 0.5 ns input budget, as clock to output (``runs/release_1_3.rst``). Take the later figure at the core's APB
+receiver, inside its 4 ns budget.
 
 Reading the Liberty models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,8 +257,8 @@ Clocks
 ------
 
 ``clk`` and ``apb_clk`` are asynchronous. Each is balanced inside the block from its pin on the south edge, and the
-port registers on the west and east edges lie within 33 ps (SS), 25 ps (TT) and 20 ps (FF) of the mean arrival
-of ``clk`` (signoff-10).
+port registers on the west and east edges lie within 34 ps (SS), 26 ps (TT) and 23 ps (FF) of the mean arrival
+of ``clk`` (signoff-14).
 
 .. list-table::
    :header-rows: 1
@@ -262,22 +267,22 @@ of ``clk`` (signoff-10).
    * - corner
      - ``clk`` mean, from the pin (build-1)
      - ``clk`` registers, earliest and latest; Liberty clock tree path (build-1)
-     - ``clk`` mean with the modelled driver (signoff-10)
+     - ``clk`` mean with the modelled driver (signoff-14)
      - ``apb_clk`` mean, from the pin (build-1)
    * - SS
      - 311 ps
      - 276 to 338 ps; 269 to 347 ps
-     - 342 ps
+     - 325 ps
      - 111 ps
    * - TT
      - 237 ps
      - 211 to 258 ps; 206 to 264 ps
-     - 257 ps
+     - 243 ps
      - 83 ps
    * - FF
      - 195 ps
      - 172 to 213 ps; 169 to 217 ps
-     - 208 ps
+     - 196 ps
      - 67 ps
 
 The clock trunk ECO of release 1.1 made each mean 2 to 3 ps later than release 1.0's (308, 235 and 193 ps from the
@@ -307,26 +312,26 @@ Power and IR drop
      - value
      - source
    * - power on the sustained workload (``test=workload``), TT, func mode
-     - 49.18 mW
-     - signoff-10
+     - 48.18 mW
+     - signoff-14
    * - of which clock tree, sequential and combinational cells
-     - 6.86, 4.66 and 15.20 mW
-     - signoff-10
+     - 6.75, 5.05 and 13.91 mW
+     - signoff-14
    * - of which the register files
-     - 22.45 mW (2.0 mW per 128x64 and 0.8 mW per 32x46 macro, the specification's figures)
-     - signoff-10
+     - 22.46 mW (2.0 mW per 128x64 and 0.8 mW per 32x46 macro, the specification's figures)
+     - signoff-14
    * - of which leakage
      - 0.11 mW
-     - signoff-10
+     - signoff-14
    * - static drop on VDD
-     - 1.12% (7.83 mV at 0.70 V), worst at ``clkbuf_3_6__f_clk`` (149.47 µm, 52.65 µm)
-     - signoff-10
+     - 1.00% (6.97 mV at 0.70 V), worst at ``clkbuf_leaf_62_clk`` (150.44 µm, 53.19 µm)
+     - signoff-14
    * - static drop on VSS
-     - 1.05% (7.38 mV), worst at ``clkbuf_leaf_61_clk`` (167.40 µm, 48.06 µm)
-     - signoff-10
+     - 0.94% (6.57 mV), worst at ``u_seq.lane[2].u_lane.u_ram`` (178.05 µm, 68.26 µm)
+     - signoff-14
    * - left to the core's grid down to the block's pins
-     - 1.38% (9.7 mV) on VDD, 1.45% (10.1 mV) on VSS
-     - signoff-10
+     - 1.50% (10.5 mV) on VDD, 1.56% (10.9 mV) on VSS
+     - signoff-14
 
 The drop inside the block and the drop in the core's grid above it add, and the 2.5% limit covers both, so the
 core's grid has to hold its own drop, from the supply to the block's M9 straps, within the share above. The
@@ -366,8 +371,8 @@ period, the reset port's budget, before a ``clk`` edge: every core ready and val
 that edge. ``apb_rst_n`` is bounded to one core period into the APB registers, and to ``apb_pready`` and
 ``apb_pslverr`` it is timed as an input of ``apb_clk`` with a 0.5 ns budget, so a fall at least 9.5 ns before an
 ``apb_clk`` edge has both low at the receiver at that edge. A reset that falls closer to an edge than its bound is
-not covered, and a transfer at that edge may complete. In release 1.2 the slowest of these paths is 498.3 ps at SS,
-from ``rst_n`` to ``lsu_vio_ready`` (signoff-13).
+not covered, and a transfer at that edge may complete. In release 1.3 the slowest of these paths is 433.1 ps at SS,
+from ``rst_n`` to ``lsu_vio_ready`` (signoff-14).
 
 Test
 ----

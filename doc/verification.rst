@@ -374,7 +374,8 @@ Coverage and mutants
 Sign-off's coverage and mutant checks run in CI. In the function run (``signoff run`` with ``--only
 lock,design,bench,coverage,mutants``) of the bench described here, all twelve runs together reach every one of the
 RTL's 551 lines and 279 branches, with no exclusion, and catch 30 of 30 mutants over all modules (one more was
-proved equivalent and replaced) and 19 of 20 in control logic. On release 1.2's RTL (sign-off run signoff-13, before
+proved equivalent and replaced) and 19 of 20 in control logic, as release 1.3's sign-off run signoff-14 also
+found. On release 1.2's RTL (sign-off run signoff-13, before
 the idle-bank and decay walk cases were added) they reach all 549 lines and 278 of 279 branches, the one left being
 the hold of the training unit's saturated wait count, and catch 30 of 30 and 18 of 20. The second survivor there is
 ``!issue`` stuck at 1 in ``steal_request``, with which a read that issues in a stolen cycle after waiting 16 cycles

@@ -445,6 +445,52 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 0
      - 0
      - 10,408
+   * - ``build-3a``
+     - 67b7665, a fresh clone, ``make signoff``
+     - stopped in the power grid stage by hand: a copy of the bench showed one instruction presented 7 cycles after
+       acceptance on this RTL, repaired in 18b9225
+     - not placed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - ``build-3``
+     - 18b9225, a fresh clone, ``make signoff`` with ``--record``, eight threads and twelve for routing; resumed at
+       6bd0f56 and c164394
+     - release 1.3: stopped at the route gate (fast hold -9.3 ps at global route) and at ``check_clock_layers``
+       (0.5 µm below M6 after the round after routing), each time resumed from the changed stage; every own check
+       passes, ``check_clock_layers`` 0.0 µm, ``check_skew`` 74.7 ps
+     - 66,380 (``check_vt``)
+     - see signoff-14
+     - see signoff-14
+     - see signoff-14
+     - 0
+     - 0 router, 0 deck
+     - 10,352
+   * - ``signoff-14``
+     - build-3's database, c164394
+     - the make's own ``signoff run signoff/vdp.toml --record``, ``SIGNOFF PASS`` (27 passed; figures written to
+       ``signoff.csv``)
+     - as build-3
+     - +76.8
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 10,352
+   * - ``release-6``
+     - build-3's database, commit d9600de
+     - ``signoff run signoff/vdp.toml --release``: ``SIGNOFF PASS`` (28 passed, record 19 of 19 within 2%,
+       nothing open), 19 min 1 s at eight threads
+     - as build-3
+     - +76.8
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 10,352
 
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 
@@ -475,6 +521,9 @@ Records
   time and the settling rounds.
 - ``release_1_2.rst``: release 1.2's repairs, the reset paths' timing, the release make (``build-2``), its sign-off
   runs, figures before and after, and wall time by stage.
-- ``signoff.csv``: the main figures of run ``signoff-13`` on build-2's database (``vdp``) and of ``signoff-11`` on
+- ``release_1_3.rst``: release 1.3's repair of the training under a busy bank, the hold repair at global route, the
+  trunk nets after the round after routing, the release make (``build-3``), its sign-off runs, the views comparison,
+  figures before and after, and wall time by stage.
+- ``signoff.csv``: the main figures of run ``signoff-14`` on build-3's database (``vdp``) and of ``signoff-11`` on
   build-1's database (``vdp-eco``), written by ``signoff run --record``, against which the ``record`` check holds
   later runs.

@@ -8,55 +8,55 @@ register-file macros, in an L-shaped outline around the core's L1 data-TLB.
 
 ![routed layout](doc/images/vdp_route.png)
 
-The picture is release 1.2's finished database, drawn by the make's `route_image` stage in `build-2`
+The picture is release 1.3's finished database, drawn by the make's `route_image` stage in `build-3`
 (`flow/scripts/layout_image.tcl`), signal wiring on M2 to M7: predictor banks in the northwest, lane banks under
 the notch, the notch itself in purple.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 repairs three faults of release 1.1 and is laid out afresh:
+Release 1.3 repairs a fault that release 1.2's training change brought in, and is laid out afresh:
 
-- A training or decay read waited on the bank of the last instruction while S1 was empty, and a read that had
-  waited, or a late decay visit, took a lookup cycle whatever held it. A read now waits only on an instruction in
-  S1 on its bank, steals a lookup cycle only from such an instruction, and counts its own wait. The first
-  instruction after an idle spell is presented 5 cycles after its acceptance, as every other.
-- A flush stopped the decay walk's count for the 128 cycles of its sweep, so every later visit came one sweep
-  late. The count now runs through the sweep, and the visits that fall due then find their sets cleared.
-- The functional path from each reset port to the readies and valids that it pulls low, through the reset
-  synchroniser's clear, was timed in no sign-off mode. The constraints now turn on the timer's clear-to-output
-  arcs, bound `rst_n` to one core period to every core ready and valid, and time `apb_rst_n` to `apb_pready` and
-  `apb_pslverr` as a port of `apb_clk` (`doc/integration.rst`, section Resets).
+- Release 1.2 let each training read count its own 16-cycle wait for a busy bank, so with gathers on bank 5 every
+  cycle a report on bank 5 took effect 38 cycles after its acceptance, against the Interface's 24 (section
+  Training). The wait is again counted once for a report, and a read still takes a lookup cycle only from an
+  instruction in S1 on its own bank. Two such cycles now stand at least three cycles apart, so the instruction
+  that one delays is not held again and every verdict stays within 6 cycles.
+- The global route stage repairs hold once more after its last slew repair, which had taken back up to 19 ps at a
+  lane bank's data input.
+- A trunk net that the round after routing leaves below M6 is routed again alone before finishing. In this
+  release that was the net from the `apb_clk` port buffer to the test clock mux, with a 0.5 µm jog on M4.
 
-It also carries the area work of release 2.0 that had landed (section Release 2.0), with release 1.1's clock tree
-stage, and its routing stages lay the clock trunk on M6 and M7 before the signal nets, so no trunk ECO runs on it.
+The bench's latency run now holds the busy-bank training case and four decay cases that count the AGU cycles lost
+to training and decay reads (`doc/verification.rst`).
 
-Release 1.2 is the database that one `make signoff` built from a fresh clone of commit dca536e (run `build-2`,
-`runs/release_1_2.rst`), in 4 h 0 min to the views. Every own check passes on it. `signoff run signoff/vdp.toml
---record` on that database (run `signoff-13`) ended `SIGNOFF PASS` with 27 checks passed and wrote
-`runs/signoff.csv` (commit 753e403). The make's own sign-off run (`signoff-12`) held the database to the figures
-committed before and failed `record` alone (synthesised cells, wire length, exceptions and their endpoints
-moved). The release run `release-5` (`signoff run signoff/vdp.toml --release`, commit 753e403, with
-`signoff/pending` empty) ended `SIGNOFF PASS` with 28 checks passed and the record within 2%. The block is signed
-off, with the three product rule checks clean: clock trunk layers, reserved tracks and padding. Later commits add
-the bench's idle-bank and decay walk cases and change documents only; CI runs the bench with them.
+Release 1.3 is the database that `make signoff` built in a fresh clone of commit 18b9225 (run `build-3`,
+`runs/release_1_3.rst`). The make stopped twice and resumed in the same clone after the fix above, each time
+rerunning only the stages whose inputs had changed: at the gate ahead of detailed routing on a hold miss of
+-9.3 ps at global route (resumed at 6bd0f56 from global route), and at `check_clock_layers` on the finished
+database (resumed at c164394 from the new stage after the round after routing). Every own check passes on the
+result, and the make's own sign-off run (`signoff-14`, `signoff run signoff/vdp.toml --record`) ended
+`SIGNOFF PASS` with 27 checks passed and wrote `runs/signoff.csv` (commit d9600de). The release
+run `release-6` (`signoff run signoff/vdp.toml --release` at commit d9600de, with `signoff/pending` empty)
+ended `SIGNOFF PASS` with 28 checks passed and the record within 2%. The block is signed off, with the
+three product rule checks clean: clock trunk layers, reserved tracks and padding.
 
-| stage of `build-2` | wall time |
+| stage of `build-3` | wall time |
 |---|---|
-| synthesis, floorplan, power grid | 3 min 46 s |
-| global and detailed placement, picture | 5 min 57 s |
-| clock tree with hold repair | 9 min 0 s |
-| global route with repairs, congestion picture | 16 min 17 s |
-| trunk preparation and nine batches routed alone, 12 threads | 30 min 8 s |
-| trunk fix rounds, 12 threads | 7 min 29 s |
-| signal route round the held trunk, 12 threads | 1 h 1 min 32 s |
-| final pass, 12 threads | 29 min 8 s |
-| settling round 1, 12 threads | 30 min 38 s |
-| extraction | 1 min 10 s |
-| round after routing, 12 threads | 34 min 7 s |
-| finish, GDS, picture | 49 s |
-| views | 10 min 10 s |
-| own checks and sign-off run, beside the record and release runs | 58 min 24 s |
-| the whole make | 4 h 58 min 35 s |
+| synthesis, floorplan, power grid | 3 min 16 s |
+| global and detailed placement, picture | 6 min 28 s |
+| clock tree with hold repair | 6 min 41 s |
+| global route with repairs, congestion picture (after the first stop) | 13 min 51 s |
+| trunk preparation and nine batches routed alone, 12 threads | 31 min 14 s |
+| trunk fix rounds, 12 threads | 8 min 7 s |
+| signal route round the held trunk, apply, 12 threads | 43 min 19 s |
+| final pass, 12 threads | 25 min 52 s |
+| settling round 1, 12 threads | 23 min 9 s |
+| extraction | 57 s |
+| round after routing, 12 threads | 27 min 38 s |
+| trunk nets after the round, routed alone (after the second stop) | 3 min 31 s |
+| finish, GDS, picture | 30 s |
+| views | 5 min 17 s |
+| own checks and the sign-off run | about 31 min (the last start of the make, 40 min 19 s in all) |
 
 RTL freeze is declared: the outline below is fixed, and an RTL change needs a reason from a report, a review or a
 failing test.
@@ -67,55 +67,69 @@ failing test.
 | notch (northeast) | 141.912 µm x 78.84 µm, 11,188 µm² |
 | core area over the L | 25,259 µm² |
 
-Figures below are release 1.2's, from sign-off run `signoff-13` and the own checks of `build-2`, unless marked.
-Release 1.1's are in `runs/release.rst`, and both side by side in `runs/release_1_2.rst`.
+Figures below are release 1.3's, from sign-off run `signoff-14` and the own checks of `build-3`, unless marked.
+Release 1.2's are in `runs/release_1_2.rst`, and both side by side in `runs/release_1_3.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| element checks per cycle | at least 8.0 | 8.000 | bench run `test=workload`, signoff-13 |
-| replays per cycle | at least 1.0 | 1.000 | bench run `test=workload`, signoff-13 |
-| verdict latency | at most 6 cycles | 5 | bench run `test=latency`, signoff-13 |
-| line and branch coverage | at least 90% | 100% and 99.6% (278 of 279) | sign-off `coverage`, signoff-13 |
-| mutants caught, all modules | at least 26 of 30 | 30 of 30 | sign-off `mutants`, signoff-13 |
-| mutants caught, control logic | at least 14 of 20 | 18 of 20 | same; survivors in `runs/release_1_2.rst` |
-| equivalence with the RTL, gate-level bench | pass | pass, every bench run on the final netlist | signoff-13 |
-| setup at SS, 5% OCV, extracted | slack at least 0 | +81.4 ps | signoff-13 |
-| hold at SS and FF, both modes | slack at least 0 | +26.5 ps SS, +9.4 ps FF | signoff-13 |
-| reset to the readies, functional path | within one core period with the output budget | 498.3 ps to `lsu_vio_ready` at SS against 625 ps | sign-off `setup.rpt`, signoff-13 |
-| slew and clock-pin slew | within the kit's and 60 ps | 316 ps at most (320 ps), 44.2 ps clock pins | signoff-13 |
-| core-clock skew | within 80 ps | 74.7 ps SS, 47.8 ps FF | `check_skew`, build-2 |
-| port registers against the mean arrival | within 62.5 ps | 34.7 ps SS, 29.0 ps FF | signoff-13 |
-| SLVT share | at most 28% | 0.9% (634 cells) | `check_vt`, build-2 |
-| scan chains | 8, within 5% | 8 of 1,234 to 1,235 flops, all shift and load | `make scan-sim` on the final netlist, build-2 |
-| placed instances | about 50,000 (planned) | 66,838 by `check_vt`, 54,957 synthesised | build-2; the composition is in the specification, section Sizing |
-| static IR drop, VDD and VSS | within 2.5% | 0.78% and 0.94% | signoff-13 |
-| power, sustained workload, TT | reported | 48.90 mW, 22.47 mW of it the register files' estimate | signoff-13 |
-| clock trunk on M6 and M7 | no trunk wire below M6, none above M7 | 0.0 µm below M6 and 0.0 µm above M7 outside pin stubs | `check_clock_layers`, build-2 |
-| padding | no violation | none | `check_padding`, build-2 |
-| reserved tracks | no block shape on them | none | `check_reserved_tracks`, build-2 |
-| DRC | none beyond a stock block's | none | signoff-13 |
-| LVS, routing, crossings, a buffer on every port | pass | pass | signoff-13 |
+| element checks per cycle | at least 8.0 | 8.000 | bench run `test=workload`, signoff-14 |
+| replays per cycle | at least 1.0 | 1.000 | bench run `test=workload`, signoff-14 |
+| verdict latency | at most 6 cycles | 5, and 6 for an instruction delayed by a lookup cycle that training takes | bench run `test=latency`, signoff-14 |
+| line and branch coverage | at least 90% | 100% (551 of 551) and 100% (279 of 279) | sign-off `coverage`, signoff-14 |
+| mutants caught, all modules | at least 26 of 30 | 30 of 30 | sign-off `mutants`, signoff-14 |
+| mutants caught, control logic | at least 14 of 20 | 19 of 20 | same; the survivor in `doc/verification.rst` |
+| equivalence with the RTL, gate-level bench | pass | pass, every bench run on the final netlist | signoff-14 |
+| setup at SS, 5% OCV, extracted | slack at least 0 | +76.8 ps | signoff-14 |
+| hold at SS and FF, both modes | slack at least 0 | +24.2 ps SS, +9.5 ps FF | signoff-14 |
+| reset to the readies, functional path | within one core period with the output budget | 433.1 ps to `lsu_vio_ready` at SS against 625 ps | sign-off `setup.rpt`, signoff-14 |
+| slew and clock-pin slew | within the kit's and 60 ps | 277 ps at most (320 ps), 43.3 ps clock pins | signoff-14 |
+| core-clock skew | within 80 ps | 74.7 ps SS, 50.3 ps FF | `check_skew`, build-3 |
+| port registers against the mean arrival | within 62.5 ps | 33.6 ps SS, 22.9 ps FF | signoff-14 |
+| SLVT share | at most 28% | 0.8% (554 cells) | `check_vt`, build-3 |
+| scan chains | 8, within 5% | 8 of 1,235 flops, all shift and load | `make scan-sim` on the final netlist, build-3 |
+| placed instances | about 50,000 (planned) | 66,380 by `check_vt`, 55,148 synthesised | build-3; the composition is in the specification, section Sizing |
+| static IR drop, VDD and VSS | within 2.5% | 1.00% and 0.94% | signoff-14 |
+| power, sustained workload, TT | reported | 48.18 mW, 22.46 mW of it the register files' estimate | signoff-14 |
+| clock trunk on M6 and M7 | no trunk wire below M6, none above M7 | 0.0 µm below M6 and 0.0 µm above M7 outside pin stubs | `check_clock_layers`, build-3 |
+| padding | no violation | none | `check_padding`, build-3 |
+| reserved tracks | no block shape on them | none | `check_reserved_tracks`, build-3 |
+| DRC | none beyond a stock block's | none | signoff-14 |
+| LVS, routing, crossings, a buffer on every port | pass | pass | signoff-14 |
 
 The register files have a typical view only, so every figure that rests on them is an estimate, and their power is
 the specification's 2.0 and 0.8 mW each.
 
-Closed: every target above, every check of `signoff` (`signoff-13`, `release-5`) and every own check on release
-1.2's database.
-`signoff/pending` is empty. Open, and not judged by any check: the decay walk falls behind without bound under a
-stream of two-set violation reports every three to five cycles (`runs/release_1_2.rst`), against the Interface's
-bound of 32 cycles; and the placed instance count is above the plan's 50,000 for the reasons in the specification, section
-Sizing. The
-training of a violation report is late under a busy bank: with gathers on bank 5 every cycle and a report on bank
-5, the report's second read now waits its own 16 cycles, and probe gathers see the training only 38 cycles after
-the report, against the Interface's 24 (section Training). Release 1.1's RTL met it by 22. The cause is this
-release's rule that each read counts its own wait; `tests/cases/busy_bank_training_tb.sv` (a copy of the bench with
-the check, run `+test=latency`) reproduces it and is not in the bench, because it fails there. It needs one more RTL
-change and layout.
+Closed: every target above, every check of `signoff` (`signoff-14`, `release-6`) and every own check on release
+1.3's database. `signoff/pending` is empty.
+
+Open, and not judged by any check:
+
+- The decay walk falls behind without bound under a stream of two-set violation reports every three to five cycles
+  (`runs/release_1_2.rst`), against the Interface's bound of 32 cycles, since a visit reads only while the report
+  queue's head is absent.
+- The placed instance count is above the plan's 50,000, for the reasons in the specification, section Sizing.
+- COUNT1 to COUNT3 come from registered transfer flags and may count one cycle after COUNT0's event. This was read
+  in the code and is not checked by the bench.
+- `make views-compare` on release 1.3's views fails on two arcs at each corner: the falls of `apb_pready` and
+  `apb_pslverr` from `apb_clk` (block 856.0 ps, Liberty 321.9 ps at SS). The block's own timing launches
+  `apb_rst_n`'s clear path from `apb_clk` through the port's input budget, where the model gives that path as a
+  combinational arc from `apb_rst_n`, which the comparison leaves out. Every other arc of the 3,440 agrees within
+  0.01 ps (`runs/release_1_3.rst`).
+
+## Release 1.2
+
+Release 1.2 (commit dca536e, run `build-2`, sign-off runs `signoff-13` and `release-5`, both `SIGNOFF PASS`,
+`runs/release_1_2.rst`) repaired three faults of release 1.1: a training or decay read waited on the bank of the
+last instruction while S1 was empty, a flush stopped the decay walk's count for its sweep, and the functional path
+from each reset port to the readies and valids that it pulls low was timed in no sign-off mode. It also carried the
+area work of release 2.0 that had landed, with release 1.1's clock tree stage, and its routing stages laid the
+clock trunk first, so no trunk ECO ran on it. A bench case written after its release runs showed the training fault
+that release 1.3 repairs, so release 1.3 replaces it.
 
 ## Release 2.0, deferred
 
 Release 2.0 was to recover area and power without changing the function, the ports, the register map, the outline
-or the six-scatter window. Its work is deferred. The parts that had landed are in release 1.2 (`runs/area_power.rst`,
+or the six-scatter window. Its work is deferred. The parts that had landed are in releases 1.2 and 1.3 (`runs/area_power.rst`,
 `runs/hold_buffers.rst`):
 
 - Synthesis maps the flattened units, and the RTL keeps S3's lane address and size and the issue and replay
@@ -127,8 +141,8 @@ or the six-scatter window. Its work is deferred. The parts that had landed are i
   (`doc/integration.rst`), and `make scan-sim` checks both for every flop.
 
 The compact gated subtrees of the clock tree (one small buffer per cluster of a gate's registers in place of the
-tree builder's BUFx24 subtree, `runs/clock_power.rst`) are not in release 1.2. In run `area-4` they routed at
-102.2 ps of skew against the 80 ps limit, so release 1.2 builds release 1.1's tree; the subtrees stand at commit
+tree builder's BUFx24 subtree, `runs/clock_power.rst`) are not in releases 1.2 and 1.3. In run `area-4` they routed at
+102.2 ps of skew against the 80 ps limit, so both build release 1.1's tree; the subtrees stand at commit
 3d54eae. Run `area-4` (that commit's design through one plain detailed route, the round after routing, finishing and
 sign-off's run `signoff-area4`, which passed 28 checks and failed only `record`) gave these figures, which stand as
 they were measured:
@@ -153,7 +167,8 @@ of main uses (run `build-1`, `runs/release.rst`). That make builds release 1.0's
 run `route-6`), moves its clock trunk to M6 and M7 by a metal-only ECO (`make eco-trunk`, `runs/eco_trunk.rst`),
 writes the views, runs the own checks and the ECO's sign-off run (`signoff-10`, `SIGNOFF PASS`); the release run
 `release-4` (commit b7cd458) ended `SIGNOFF PASS`. The ECO's scripts (`eco/`, `signoff/vdp_eco.toml`) stay in the
-tree for that commit. Release 1.2 lays its trunk first and does not need them, and neither its make nor CI runs them.
+tree for that commit. Releases 1.2 and 1.3 lay their trunk first and do not need them, and neither their make nor CI
+runs them.
 
 ## Tools
 
@@ -167,10 +182,10 @@ kit's views. `make model` also needs Debian's `rumur`.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through detailed placement, `signoff run --early` on the placed database, the floorplan check, the scan shift simulation on the placed netlist and the four-state reset check, each of the last two also on its bad input |
 | `make place` | synthesis, floorplan, power grid and placement into `build/vdp/` |
-| `make finish` | clock tree with the scan chains restitched by leaf net, global route with slew, setup and hold repair, detailed routing with the clock trunk laid first on M6 and M7 (`flow/route.mk`), the repair round on the routed database, fill, GDS and the routed picture |
+| `make finish` | clock tree with the scan chains restitched by leaf net, global route with slew, setup and hold repair, detailed routing with the clock trunk laid first on M6 and M7 (`flow/route.mk`), the repair round on the routed database, the trunk nets that it leaves below M6 routed again alone, fill, GDS and the routed picture |
 | `make views` | the hand-off views of the finished database in `build/vdp/views/`: GDS, LEF abstract with the notch, Liberty at each corner, netlist, SPEF, SDC of both modes, the scan chain order, and the pin order of the three pin edges, checked against the committed order in `constraints/` |
-| `make eco-trunk` | release 1.1's clock trunk ECO (`eco/eco.mk`), which runs at commit c7aaf2b on that commit's finished database; release 1.2 does not need it, and neither `make signoff` nor CI runs it |
-| `make signoff` | everything from a clean checkout to the finished database, its views, the project's own checks on it and the sign-off run of `signoff/vdp.toml` (section Release 1.2) |
+| `make eco-trunk` | release 1.1's clock trunk ECO (`eco/eco.mk`), which runs at commit c7aaf2b on that commit's finished database; releases 1.2 and 1.3 do not need it, and neither `make signoff` nor CI runs it |
+| `make signoff` | everything from a clean checkout to the finished database, its views, the project's own checks on it and the sign-off run of `signoff/vdp.toml` (section Release 1.3) |
 | `make views-compare` | each Liberty model against the block's own timing, one session a corner |
 | `make model` | the Murphi models of the ordering and replay rules (about six minutes) |
 
