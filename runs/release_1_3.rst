@@ -126,6 +126,10 @@ make's, eight threads, 19 min 1 s) ended:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS vdp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
+``lock`` was not applicable in the clone, which has no locked limits beside it; ``signoff run signoff/vdp.toml
+--only lock`` in the project's own checkout passed at d9600de. Every check of the command and every own check
+passes on release 1.3's database, nothing is open in ``signoff/pending``, and the block is signed off.
+
 Sign-off's timing report begins with the reset paths at every corner, as in release 1.2 (slack in ns):
 
 .. code-block:: text
