@@ -95,6 +95,7 @@ module vdp #(
   wire [6:0] s3_set_id;
   wire pred_stall;
   wire sweep_busy;
+  wire walk_behind;
   wire lfst_clear;
   wire vio_ready;
   wire [2:0] queue_count;
@@ -195,6 +196,7 @@ module vdp #(
     .agu_addr(agu_addr),
     .agu_size(agu_size),
     .sweep_busy(sweep_busy),
+    .walk_behind(walk_behind),
     .flush_start(flush_start),
     .pred_stall(pred_stall),
     .s1_advance(s1_advance),
@@ -275,6 +277,7 @@ module vdp #(
     .s3_set_id(s3_set_id),
     .pred_stall(pred_stall),
     .sweep_busy(sweep_busy),
+    .walk_behind(walk_behind),
     .lfst_clear(lfst_clear),
     .vio_valid(lsu_vio_valid),
     .vio_ready(vio_ready),

@@ -11,6 +11,7 @@ module vdp_in (
   input [319:0] agu_addr,
   input [15:0] agu_size,
   input sweep_busy,
+  input walk_behind,
   input flush_start,
   input pred_stall,
   input s1_advance,
@@ -71,7 +72,7 @@ module vdp_in (
       s1_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      ready <= ~skid_next & ~sweep_busy & ~flush_start;
+      ready <= ~skid_next & ~sweep_busy & ~walk_behind & ~flush_start;
       s1_valid <= s1_next;
       skid_valid <= skid_next;
     end

@@ -12,6 +12,7 @@ module vdp_pred (
   output reg [6:0] s3_set_id,
   output pred_stall,
   output sweep_busy,
+  output walk_behind,
   output lfst_clear,
   input vio_valid,
   output vio_ready,
@@ -53,14 +54,14 @@ module vdp_pred (
 
   // decay walk, one set per 2^N cycles
   reg [14:0] cycle;
-  reg [3:0] debt;
+  reg [4:0] debt;
   reg [9:0] decay_set;
   wire decay_taken;
 
   wire [14:0] period_mask = ~(15'h7fff << tune_decay);
   wire decay_on = tune_decay != 4'd0;
   wire tick = decay_on && (cycle & period_mask) == period_mask;
-  wire debt_up = tick && debt != 4'd15;
+  wire [4:0] debt_next = debt + {4'd0, tick} - {4'd0, decay_taken};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -70,14 +71,17 @@ module vdp_pred (
     end
   end
 
-  // the debt is kept through a sweep, so the walk stays on time; visits due then find their rows cleared
+  // The debt is kept through a sweep, so the walk stays on time, and visits due then find their rows cleared. With
+  // three visits due the AGU port is closed until the walk catches up, which bounds the debt well below 31.
   always @(posedge clk) begin
     if (!rst_n) begin
-      debt <= 4'd0;
+      debt <= 5'd0;
     end else begin
-      debt <= debt + {3'd0, debt_up} - {3'd0, decay_taken};
+      debt <= debt_next;
     end
   end
+
+  assign walk_behind = decay_on && debt >= 5'd3;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -112,8 +116,9 @@ module vdp_pred (
     .queue_count(queue_count),
     .ctrl_train(ctrl_train),
     .tune_threshold(tune_threshold),
-    .decay_request(decay_on && debt != 4'd0),
-    .decay_late(debt[3:1] != 3'd0),
+    .decay_request(decay_on && debt != 5'd0),
+    .decay_pending_next(decay_on && debt_next != 5'd0),
+    .decay_late(debt >= 5'd2),
     .decay_set(decay_set),
     .decay_taken(decay_taken),
     .lookup_valid(s1_valid),

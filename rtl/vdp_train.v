@@ -13,6 +13,7 @@ module vdp_train (
   input ctrl_train,
   input [2:0] tune_threshold,
   input decay_request,
+  input decay_pending_next,
   input decay_late,
   input [9:0] decay_set,
   output decay_taken,
@@ -92,19 +93,20 @@ module vdp_train (
     end
   endgenerate
 
-  // read selection: the queue head first, then a decay visit
+  // read selection
   wire [15:0] head_gather = queue_gather[0];
   wire [15:0] head_scatter = queue_scatter[0];
   wire head_present = head_valid;
   wire head_same_set = head_gather[9:0] == head_scatter[9:0];
   wire head_equal = head_gather == head_scatter;
   reg gather_done;
+  reg read_decay;
   reg [9:0] read_set;
 
   wire want_gather = !gather_done;
-  wire candidate = head_present | decay_request;
-  wire would_pop = !head_present || !want_gather || head_same_set;
-  wire pop_two = head_present && !head_same_set;
+  wire candidate = read_decay ? decay_request : head_present;
+  wire would_pop = read_decay || !want_gather || head_same_set;
+  wire pop_two = !read_decay && !head_same_set;
 
   // hazards against older operations still in flight
   reg c_valid;
@@ -137,14 +139,14 @@ module vdp_train (
   wire port_free = steal || !bank_busy;
   wire issue = candidate && port_free && !hazard_c && !hazard_w && !(would_pop && gap);
 
-  assign pop = issue && head_present && would_pop;
-  assign decay_taken = issue && !head_present;
+  assign pop = issue && !read_decay && would_pop;
+  assign decay_taken = issue && read_decay;
   assign read_enable = issue;
   assign read_bank = read_set[2:0];
   assign read_row = read_set[9:3];
 
   // the set to read next cycle, registered to keep the selection off the path to the banks
-  wire gather_done_next = !clear && !pop && (gather_done || (issue && head_present));
+  wire gather_done_next = !clear && !pop && (gather_done || (issue && !read_decay));
   wire [9:0] head_gather_next = (count == 3'd0) ? vio_gather_pc[9:0] : shift ? queue_gather[1][9:0] : queue_gather[0][9:0];
   wire [9:0] head_scatter_next = (count == 3'd0) ? vio_scatter_pc[9:0] : shift ? queue_scatter[1][9:0] : queue_scatter[0][9:0];
   wire [9:0] decay_set_next = decay_set + {9'd0, decay_taken};
@@ -159,8 +161,49 @@ module vdp_train (
     end
   end
 
+  // The head's wait is counted for the whole report, and the visit's from the cycle it falls due.
+  reg [3:0] head_wait;
+  reg [3:0] decay_wait;
+  wire head_done = pop;
+  wire [3:0] head_wait_next = (!head_present || head_done) ? 4'd0 : (head_wait == 4'd15) ? 4'd15 : head_wait + 4'd1;
+
   always @(posedge clk) begin
-    if (!head_valid_next) begin
+    if (!rst_n || clear) begin
+      head_wait <= 4'd0;
+    end else begin
+      head_wait <= head_wait_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      decay_wait <= 4'd0;
+    end else if (!decay_request || decay_taken) begin
+      decay_wait <= 4'd0;
+    end else if (decay_wait != 4'd15) begin
+      decay_wait <= decay_wait + 4'd1;
+    end
+  end
+
+  // A due visit reads ahead of a report that has not started, and takes turns with it while the visit's bank is
+  // busy and the walk is on time. It never reads between a report's two reads, which share the capture registers,
+  // and gives way to a report that has waited 16 cycles, so the report keeps its 24-cycle bound. A read that asked
+  // for a lookup cycle keeps the port in that cycle.
+  wire decay_blocked = read_decay && bank_busy && !steal;
+  wire head_urgent = head_valid_next && head_wait_next == 4'd15;
+  wire decay_turn = steal_request ? read_decay : !head_valid_next || !decay_blocked || decay_late;
+  wire read_decay_next = decay_pending_next && !gather_done_next && !head_urgent && decay_turn;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_decay <= 1'b0;
+    end else begin
+      read_decay <= read_decay_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (read_decay_next) begin
       read_set <= decay_set_next;
     end else if (!gather_done_next) begin
       read_set <= head_gather_next;
@@ -170,31 +213,18 @@ module vdp_train (
   end
 
   // A read that finds the lookup on its bank steals one lookup cycle after sixteen cycles of waiting, or at once
-  // when the decay walk has fallen behind. The wait is counted for the whole report, so its second read on a busy
-  // bank needs no second wait, and a read held only by a hazard or the gap after a pop steals nothing. Steals stand
-  // at least three cycles apart, because an instruction delayed by one steal would otherwise be held by the next
-  // and miss the six-cycle verdict latency.
-  reg [3:0] wait_count;
-  wire operation_done = issue && would_pop;
-
-  always @(posedge clk) begin
-    if (!rst_n || clear) begin
-      wait_count <= 4'd0;
-    end else if (!candidate || operation_done) begin
-      wait_count <= 4'd0;
-    end else if (wait_count != 4'd15) begin
-      wait_count <= wait_count + 4'd1;
-    end
-  end
-
+  // for a late visit. A report's second read on a busy bank needs no second wait, and a read held only by a hazard
+  // or the gap after a pop steals nothing. Steals stand at least three cycles apart, because an instruction delayed
+  // by one steal would otherwise be held by the next and miss the six-cycle verdict latency.
   reg steal_last;
 
   always @(posedge clk) begin
     steal_last <= steal;
   end
 
-  assign steal_request = candidate && bank_busy && !steal && !steal_last &&
-                         (wait_count == 4'd15 || (!head_present && decay_late));
+  wire wait_over = read_decay ? decay_wait == 4'd15 || decay_late : head_wait == 4'd15;
+
+  assign steal_request = candidate && bank_busy && !steal && !steal_last && wait_over;
 
   // capture with forwarding from the write stage; the stage's content at capture time is known at the read
   reg capture;
@@ -219,8 +249,8 @@ module vdp_train (
   end
 
   always @(posedge clk) begin
-    capture_scatter <= head_present && !want_gather;
-    capture_both <= head_present && head_same_set;
+    capture_scatter <= !read_decay && !want_gather;
+    capture_both <= !read_decay && head_same_set;
     capture_gather_tag <= head_gather[15:10];
     capture_scatter_tag <= head_scatter[15:10];
     capture_bank <= 8'd1 << read_set[2:0];
@@ -303,10 +333,10 @@ module vdp_train (
   end
 
   always @(posedge c_clk) begin
-    c_decay <= !head_present;
+    c_decay <= read_decay;
     c_two <= pop_two;
     c_equal <= head_equal;
-    c_gather <= head_present ? head_gather : {6'd0, decay_set};
+    c_gather <= read_decay ? {6'd0, decay_set} : head_gather;
     c_scatter <= head_scatter;
   end
 
