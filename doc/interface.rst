@@ -473,8 +473,9 @@ reads zero and has no effect.
 
 Unlisted bits read zero. A read returns the register as it was in one ``clk`` cycle between the start of its setup
 phase and its completion. A write takes effect before its ``apb_pready``, so a later access sees it. The counters wrap
-at 2^32 and count only while ``CTRL.count`` is 1. An event is counted one cycle after it happens, and a write to a
-counter in the cycle an event is counted wins over the event. Reads that complete with an error return zero.
+at 2^32 and count only while ``CTRL.count`` is 1. An event is counted one cycle after it happens, and an issue or
+replay transfer (COUNT1 to COUNT3) two cycles after it. A write to a counter in the cycle an event is counted wins
+over the event. Reads that complete with an error return zero.
 
 .. list-table::
    :header-rows: 1

@@ -108,8 +108,6 @@ Open, and not judged by any check:
   (`runs/release_1_2.rst`), against the Interface's bound of 32 cycles, since a visit reads only while the report
   queue's head is absent.
 - The placed instance count is above the plan's 50,000, for the reasons in the specification, section Sizing.
-- COUNT1 to COUNT3 come from registered transfer flags and may count one cycle after COUNT0's event. This was read
-  in the code and is not checked by the bench.
 - `make views-compare` on release 1.3's views fails on two arcs at each corner: the falls of `apb_pready` and
   `apb_pslverr` from `apb_clk` (block 856.0 ps, Liberty 321.9 ps at SS). The block's own timing launches
   `apb_rst_n`'s clear path from `apb_clk` through the port's input budget, where the model gives that path as a
