@@ -361,7 +361,7 @@ When ``TUNE.decay`` is ``N`` (1 to 15), one set is due every ``2^N`` cycles, in 
 a core reset and wrapping after set 1,023, and the confidence of both its entries is lowered by one (not below 0).
 The ``2^N``-cycle period is counted from the core reset, so after a write that changes ``N`` the next visit is due
 within ``2^N`` cycles. A visit can be late by up to 32 cycles when training or lookups hold the banks, and late visits
-are made up. While three or more visits are due, ``agu_ready`` is low until the walk has caught up. A violation report and a decay visit of one set are applied one after the other, in either order. A flush
+are made up. While three or more visits are due, ``agu_ready`` is low. A violation report and a decay visit of one set are applied one after the other, in either order. A flush
 does not move the walk, and a visit that falls due during the sweep has no effect, because the sweep clears its set.
 ``N`` = 0 stops the walk. Decay never changes a granularity, a tag or a store-set ID.
 
@@ -582,12 +582,12 @@ Throughput and latency
      - at most 6 cycles
      - cycle of the first ``lsu_iss_valid`` for an instruction minus its acceptance cycle, with both LSU channels
        ready and a sequencer entry free; 5 in this implementation, 6 for the instructions delayed by a cycle that
-       training takes from the AGU port
+       training or decay takes from the AGU port
 
 The AGU port accepts one instruction per cycle as long as the issue channel is ready, no sweep is running, fewer
 than three decay visits are due and, for an instruction with a held lane, one of the 32 sequencer entries is free. A
 training or decay read that finds an instruction in S1 on its bank takes one cycle from the AGU port after waiting
 16 cycles, or at once for a decay visit while two or more visits are due. The wait is counted once for a report,
-and for a visit from the cycle it falls due. Such cycles are at least three cycles apart, so a violation report
+and for a visit from the cycle it falls due or the visit before it is made, whichever is later. Such cycles are at least three cycles apart, so a violation report
 costs at most two single cycles and every instruction still meets the verdict latency. The replay channel delivers one replay per
 cycle while it is ready and releasable lanes exist.

@@ -186,12 +186,13 @@ module vdp_train (
   end
 
   // A due visit reads ahead of a report that has not started, and takes turns with it while the visit's bank is
-  // busy and the walk is on time. It never reads between a report's two reads, which share the capture registers,
-  // and gives way to a report that has waited 16 cycles, so the report keeps its 24-cycle bound. A read that asked
-  // for a lookup cycle keeps the port in that cycle.
+  // busy, the walk is on time and the visit has waited less than 8 cycles, so at most one report starts ahead of
+  // it. It never reads between a report's two reads, which share the capture registers. It gives way to a report
+  // that has waited 12 cycles, so that its last lookup cycle and its writes are clear of the report's reads at 16
+  // and the report keeps its 24-cycle bound. A read that asked for a lookup cycle keeps the port in that cycle.
   wire decay_blocked = read_decay && bank_busy && !steal;
-  wire head_urgent = head_valid_next && head_wait_next == 4'd15;
-  wire decay_turn = steal_request ? read_decay : !head_valid_next || !decay_blocked || decay_late;
+  wire head_urgent = head_valid_next && head_wait_next >= 4'd12;
+  wire decay_turn = steal_request ? read_decay : !head_valid_next || !decay_blocked || decay_late || decay_wait >= 4'd8;
   wire read_decay_next = decay_pending_next && !gather_done_next && !head_urgent && decay_turn;
 
   always @(posedge clk) begin
