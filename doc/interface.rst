@@ -357,13 +357,14 @@ low while it is full.
 Decay
 ~~~~~
 
-When ``TUNE.decay`` is ``N`` (1 to 15), one set is due every ``2^N`` cycles, in order of set index from set 0 after
-a core reset and wrapping after set 1,023, and the confidence of both its entries is lowered by one (not below 0).
-The ``2^N``-cycle period is counted from the core reset, so after a write that changes ``N`` the next visit is due
-within ``2^N`` cycles. A visit can be late by up to 32 cycles when training or lookups hold the banks, and late visits
-are made up. While three or more visits are due, ``agu_ready`` is low. A violation report and a decay visit of one set are applied one after the other, in either order. A flush
-does not move the walk, and a visit that falls due during the sweep has no effect, because the sweep clears its set.
-``N`` = 0 stops the walk. Decay never changes a granularity, a tag or a store-set ID.
+When ``TUNE.decay`` is ``N`` (1 to 15), one set is due every ``2^N`` cycles, in order of set index from set 0 after a
+core reset and wrapping after set 1,023, and the confidence of both its entries is lowered by one (not below 0). The
+``2^N``-cycle period is counted from the core reset, so after a write that changes ``N`` the next visit is due within
+``2^N`` cycles. A visit can be late by up to 32 cycles when training or lookups hold the banks, and late visits are
+made up. While three or more visits are due, ``agu_ready`` is low. A violation report and a decay visit of one set are
+applied one after the other, in either order. A flush does not move the walk, and a visit that falls due during the
+sweep has no effect, because the sweep clears its set. ``N`` = 0 stops the walk. Visits that are due when the walk
+stops are made once it starts again. Decay never changes a granularity, a tag or a store-set ID.
 
 Sweep
 ~~~~~
