@@ -1627,12 +1627,19 @@ module vdp_tb;
   endtask
 
   // At N = 1 gathers on bank 1 lose a cycle to a late visit once in every eight visits. Right after such a cycle a
-  // report with both PCs on bank 1 holds the walk, which falls further behind while the report waits.
+  // report with both PCs on bank 1 waits for its bank. Its own reads take their cycles only after 16 cycles of
+  // waiting, and in those cycles only the one set on bank 1 that falls due can take a cycle, at once when the walk
+  // is late. While the report's reads hold the walk, three visits fall due, and the AGU port is closed for two or
+  // more cycles in a row, which a taken lookup cycle never is, until the walk has caught up.
   task automatic late_walk_report();
-    string rule = "a training read takes a lookup cycle only after its report has waited 16 cycles";
+    string rule = {"a report's reads take a lookup cycle only after 16 cycles of waiting, and a visit at once only ",
+                   "while two or more are due, and one set on bank 1 falls due in 16 cycles"};
     tb_instr stream[$];
     cycle_list lost;
     longint visit;
+    int early = 0;
+    int run = 0;
+    int closed = 0;
     apb_write(TUNE, 32'h0000_0104);
     cycles(8);
     bank_stream(stream, 6'd10, 3'd1, 96);
@@ -1642,10 +1649,23 @@ module vdp_tb;
     if (visit < 0)
       fail("no decay visit took a lookup cycle in 96 gathers on one bank");
     lost = lost_cycles(stream);
-    foreach (lost[i])
+    foreach (lost[i]) begin
       if (lost[i] > visit && lost[i] <= last_vio_accept + 16)
-        fail($sformatf("AGU cycle lost %0d cycles after a report on a busy bank with the decay walk late, %s %s",
-                       lost[i] - last_vio_accept, "expected 17 or more because", rule));
+        early++;
+      run = (i > 0 && lost[i] == lost[i - 1] + 1) ? run + 1 : 1;
+      if (lost[i] > last_vio_accept && run > closed)
+        closed = run;
+    end
+    if (early > 1)
+      fail($sformatf("%0d AGU cycles lost in the 16 cycles after a report on a busy bank with the walk late, %s %s",
+                     early, "expected at most 1 because", rule));
+    if (closed < 2)
+      fail($sformatf("agu_ready never low for two cycles in a row after a report held the walk at N = 1, %s %s",
+                     "expected it because while three or more visits are due agu_ready is low until the walk",
+                     "has caught up"));
+    else if (closed > 32)
+      fail($sformatf("agu_ready low for %0d cycles in a row after a report at N = 1, expected it to rise within 32 %s",
+                     closed, "because a visit can be late by up to 32 cycles"));
     expect_within_latency(stream, "in gathers on the bank of a report");
     drain();
   endtask
