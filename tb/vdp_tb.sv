@@ -196,6 +196,15 @@ module vdp_tb;
   longint maybe_sweep_hi[$];
   bit [36:0] granule_count = 0;
   bit [36:0] recent[$];
+  longint vio_accepted_count = 0;
+
+  // gathers made as the AGU takes them, behind anything queued, for the decay cases
+  bit stream_on = 0;
+  bit [5:0] stream_tag = 0;
+  bit [2:0] stream_bank = 0;
+  int stream_made = 0;
+  tb_instr stream_taken[$];
+  longint stream_lost[$];
 
   // figures
   longint accepted_count = 0;
@@ -408,6 +417,8 @@ module vdp_tb;
     if (accepted_count == 1792)
       accept_at_1792 = cycle;
     last_accept = cycle;
+    if (stream_on)
+      stream_taken.push_back(agu_current);
     agu_current = null;
   endfunction
 
@@ -592,6 +603,7 @@ module vdp_tb;
     if (lsu_vio_valid && lsu_vio_ready) begin
       model.violation(lsu_vio_gather_pc, lsu_vio_scatter_pc, cycle);
       last_vio_accept = cycle;
+      vio_accepted_count++;
       vio_busy = 0;
     end
     if (lsu_sqh_valid && lsu_sqh_ready) begin
@@ -657,11 +669,24 @@ module vdp_tb;
     return t.not_before <= cycle;
   endfunction
 
+  // cycles in which the stream was offered and not taken
+  function automatic void watch_stream();
+    bit lost = agu_valid && !agu_ready;
+    if (!stream_on)
+      return;
+    if (lost)
+      stream_lost.push_back(cycle);
+  endfunction
+
   function automatic void drive_agu();
     tb_instr t;
     bit [6:0] rob;
     if (agu_current != null)
       return;
+    if (stream_on && agu_queue.size() == 0) begin
+      push(make(0, {stream_tag, 7'(stream_made), stream_bank}, 8'hff));
+      stream_made++;
+    end
     if (squash_wanted == 0 && !squash_busy && ready_to_offer())
       if (offer_limit == 0 || sequencer_estimate() < offer_limit) begin
         t = agu_queue[0];
@@ -830,6 +855,7 @@ module vdp_tb;
             end
           end
         end
+        watch_stream();
         drive_agu();
         drive_lsu();
       end
@@ -2290,6 +2316,7 @@ module vdp_tb;
     apb_write(CTRL, 32'h07);
     check_counters();
     decay_walk();
+    decay_walk_busy();
   endtask
 
   // With a threshold of 7, an entry trained to confidence 7 is in force until the decay visit of its set. Probes
@@ -2384,6 +2411,156 @@ module vdp_tb;
     end
     $display("decay visits of sets 40, 190, 340 and 490 in cycles %0d, %0d, %0d and %0d", visit[0], visit[1], visit[2],
              visit[3]);
+  endtask
+
+  // A probe pair is a scatter with PC 0xfff2 on fresh granules and a gather of pc with lane 0 on the scatter's lane
+  // 0. With a threshold of 7 the gather's lane 0 is held while its entry has confidence 7 and goes once a visit has
+  // lowered it. Pairs are offered from cycle first, one every step cycles up to cycle last, and with until_free the
+  // run ends at the first gather that goes. visit is the acceptance of that gather, else -1.
+  function automatic tb_instr probe_pair(bit [15:0] pc, longint at);
+    tb_instr s = make(1, 16'hfff2, 8'hff);
+    tb_instr g = make(0, pc, 8'hff);
+    set_lane(g, 0, granule_of(s, 0), 0);
+    s.not_before = at;
+    g.not_before = at;
+    push(s);
+    push(g);
+    return g;
+  endfunction
+
+  task automatic probe_run(bit [15:0] pc, longint first, longint last, int step, bit until_free, output longint visit,
+                           output tb_instr probes[$]);
+    longint next = first;
+    visit = -1;
+    probes.delete();
+    while (next <= last || (probes.size() > 0 && probes[probes.size() - 1].presented < 0)) begin
+      if (next <= last && cycle + 1 >= next && agu_queue.size() == 0) begin
+        probes.push_back(probe_pair(pc, next));
+        next += step;
+      end
+      @(posedge clk);
+      foreach (probes[i])
+        if (visit < 0 && probes[i].presented >= 0 && probes[i].hold == 0)
+          visit = probes[i].accepted;
+      if (until_free && visit >= 0)
+        break;
+    end
+  endtask
+
+  // After a core reset, sets 40, 200 and 540 are trained with the walk stopped, and TUNE.decay is set to 3. Set 40's
+  // visit is found with no other traffic. For the 2,400 cycles from there to set 340, the AGU offers a gather on
+  // bank 5 in every cycle and the LSU a report with both PCs on bank 5 every 20 cycles, so every report waits for
+  // its bank while the walk goes on, and probe pairs of set 200 come every 16 cycles around its due time. Then only
+  // probes of set 540 follow. Each visit must come within 32 cycles of its due time, counted from set 40's.
+  task automatic decay_walk_busy();
+    bit [15:0] entry[3] = '{16'h2c28, 16'h2cc8, 16'h2e1c};
+    string rule = "a visit can be late by up to 32 cycles when training or lookups hold the banks";
+    apb_op op = new();
+    tb_instr probes[$];
+    tb_instr probes_200[$];
+    longint visit_40;
+    longint visit_200;
+    longint visit_540;
+    longint start;
+    longint due;
+    longint reports_before;
+    int reports = 0;
+    int bank_visits = 0;
+    int early = 0;
+    int late = 0;
+    @(negedge clk);
+    core_reset_low();
+    core_reset_high(0);
+    wait_agu_ready();
+    apb_write(TUNE, 32'h0000_0007);
+    foreach (entry[i])
+      report(entry[i], entry[i] ^ 16'h1e00);
+    op.write = 1;
+    op.addr = TUNE;
+    op.wdata = 32'h0000_0307;
+    op.check = 1;
+    apb_queue.push_back(op);
+    while (!op.done)
+      @(posedge clk);
+
+    // set 40, the 41st visit after the write
+    probe_run(entry[0], op.setup_cycle + 8 * 40, op.done_cycle + 8 * 41 + 40, 2, 1, visit_40, probes);
+    if (visit_40 < 0) begin
+      fail($sformatf("no decay visit of set 40 by cycle %0d, 41 periods of 8 cycles and 40 more after a TUNE write",
+                     op.done_cycle + 8 * 41 + 40));
+      return;
+    end
+    if (visit_40 == probes[0].accepted)
+      fail($sformatf("set 40 was visited by the decay walk before cycle %0d, its earliest due cycle", visit_40));
+
+    // bank 5 busy with lookups and reports, set 200 due 160 visits after set 40
+    start = cycle;
+    reports_before = vio_accepted_count;
+    stream_tag = 6'd22;
+    stream_bank = 3'd5;
+    stream_taken.delete();
+    stream_lost.delete();
+    stream_on = 1;
+    due = visit_40 + 8 * 160;
+    fork
+      for (int i = 0; i < 120; i++) begin
+        while (cycle < start + 20 * i)
+          @(posedge clk);
+        vio_queue_gather.push_back({6'd23, 7'(i % 64), 3'd5});
+        vio_queue_scatter.push_back({6'd24, 7'(64 + i % 64), 3'd5});
+        reports++;
+      end
+      probe_run(entry[1], due - 192, due + 400, 16, 0, visit_200, probes_200);
+      cycles(2400);
+    join
+    stream_on = 0;
+    while (vio_queue_gather.size() > 0 || vio_busy)
+      @(posedge clk);
+    drain();
+
+    if (vio_accepted_count - reports_before != 120)
+      fail($sformatf("%0d of 120 reports on a busy bank accepted, expected every one because %s",
+                     vio_accepted_count - reports_before, "a full training queue only delays a report"));
+    foreach (probes_200[i]) begin
+      if (probes_200[i].accepted >= due + 32 && probes_200[i].hold != 0)
+        late++;
+      if (probes_200[i].accepted < due - 32 && probes_200[i].hold == 0)
+        early++;
+    end
+    if (early > 0)
+      fail($sformatf("probes of set 200 went free before cycle %0d, 32 cycles before its due time, %s", due - 32,
+                     "because a visit is never early"));
+    else if (late > 0 || visit_200 < 0)
+      fail($sformatf("%0d probes of set 200 held from 32 to 400 cycles after its due time (first free %s), %s %s",
+                     late, (visit_200 < 0) ? "none" : $sformatf("%0d cycles after it", visit_200 - due),
+                     "with reports and lookups holding bank 5, expected none because", rule));
+    expect_within_latency(stream_taken, "in gathers on a bank busy with reports and decay visits");
+
+    // the port's cost, two cycles for each report and one for each visit to a set on bank 5
+    for (longint set = 41; set <= 340; set++)
+      if (set % 8 == 5)
+        bank_visits++;
+    if (stream_lost.size() > 2 * reports + bank_visits)
+      fail($sformatf("%s lost %0d AGU cycles in 2,400, expected at most %0d, %s %s", "gathers on bank 5",
+                     stream_lost.size(), 2 * reports + bank_visits, "two single cycles for each of the 120 reports and",
+                     "one for each visit to a set on bank 5"));
+
+    // set 540, 500 visits after set 40
+    due = visit_40 + 8 * 500;
+    probe_run(entry[2], due - 40, due + 40, 2, 1, visit_540, probes);
+    if (visit_540 >= 0 && visit_540 == probes[0].accepted)
+      fail($sformatf("set 540 was visited before cycle %0d, 40 cycles before its due time", visit_540));
+    if (visit_540 < 0)
+      probe_run(entry[2], due + 56, due + 1600, 16, 1, visit_540, probes);
+    if (visit_540 < 0)
+      fail($sformatf("no decay visit of set 540 up to 5,600 cycles after that of set 40, expected 4,000 +/- 32, %s",
+                     "since late visits are made up"));
+    else if (visit_540 < due - 32 || visit_540 > due + 32)
+      fail($sformatf("decay visit of set 540 came %0d cycles after that of set 40, expected 4,000 +/- 32, %s",
+                     visit_540 - visit_40, {"since late visits are made up and ", rule}));
+    drain();
+    $display("decay visits of sets 40, 200 and 540 in cycles %0d, %0d and %0d, %0d AGU cycles lost on bank 5", visit_40,
+             visit_200, visit_540, stream_lost.size());
   endtask
 
   task automatic store_set_step(tb_instr t);
