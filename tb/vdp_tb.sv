@@ -203,6 +203,9 @@ module vdp_tb;
   bit [5:0] stream_tag = 0;
   bit [2:0] stream_bank = 0;
   int stream_made = 0;
+  bit stream_follow = 0;
+  int follow_state = 0;
+  longint follow_mark = 0;
   tb_instr stream_taken[$];
   longint stream_lost[$];
 
@@ -669,13 +672,35 @@ module vdp_tb;
     return t.not_before <= cycle;
   endfunction
 
-  // cycles in which the stream was offered and not taken
+  // With stream_follow the stream keeps to the bank of the set that the walk at N = 1 visits next. It holds its bank
+  // until a visit takes a lookup cycle, seen as the cycle lost at L. The next set on that bank takes its cycle at
+  // L + 16, asking for it at L + 14, and the instruction accepted in that cycle is the one that S1 holds when the
+  // set after it falls due, so the stream moves on one bank from the offer in L + 14. From then on every lost cycle
+  // is one visit and moves it on one bank, until no cycle has been lost for four cycles and the walk has run ahead.
   function automatic void watch_stream();
     bit lost = agu_valid && !agu_ready;
     if (!stream_on)
       return;
     if (lost)
       stream_lost.push_back(cycle);
+    if (!stream_follow)
+      return;
+    case (follow_state)
+      0: if (lost) begin
+        follow_state = 1;
+        follow_mark = cycle;
+      end
+      1: if (cycle == follow_mark + 13) begin
+        stream_bank++;
+        follow_state = 2;
+        follow_mark = cycle + 3;
+      end
+      default: if (lost) begin
+        stream_bank++;
+        follow_mark = cycle;
+      end else if (cycle > follow_mark + 4)
+        follow_state = 0;
+    endcase
   endfunction
 
   function automatic void drive_agu();
@@ -1466,6 +1491,8 @@ module vdp_tb;
     late_walk_report();
     late_walk_other_banks();
     decay_stopped_while_late();
+    walk_on_busy_banks();
+    decay_stopped_behind();
   endtask
 
   // with S1 empty no lookup holds a bank, so a training or decay read costs an instruction nothing
@@ -1724,8 +1751,8 @@ module vdp_tb;
     drain();
   endtask
 
-  // Reports on idle banks hold the walk at N = 3 until it is late, and TUNE.decay is set to 0 before they end.
-  // With the walk stopped nothing is due, so gathers on any bank lose no cycle.
+  // Reports on idle banks come back to back at N = 3, and TUNE.decay is set to 0 before they end. With the walk
+  // stopped nothing is due, so gathers on any bank lose no cycle.
   task automatic decay_stopped_while_late();
     string rule = "with TUNE.decay at 0 no visit is due and no report waits";
     bit flooding = 1;
@@ -1760,6 +1787,121 @@ module vdp_tb;
       if (lost.size() != 0)
         fail($sformatf("gathers on bank %0d lost %0d AGU cycles with decay stopped, expected none because %s", b,
                        lost.size(), rule));
+      drain();
+    end
+  endtask
+
+  // After a core reset, sets 40, 240 and 340 are trained with the walk stopped, and TUNE.decay is set to 1. Set 40's
+  // visit is found with no other traffic. Then the stream follows the walk, so that the visits find their banks
+  // busy, take lookup cycles at most every three cycles and fall behind, until three are due and the AGU port
+  // closes. Probe pairs of sets 240 and 340 must be held 40 cycles before their due times, counted from set 40's
+  // visit, and go 32 cycles after them.
+  task automatic walk_on_busy_banks();
+    bit [15:0] entry[3] = '{16'h2c28, 16'h2cf0, 16'h2d54};
+    string rule = "a visit can be late by up to 32 cycles when training or lookups hold the banks";
+    apb_op op = new();
+    tb_instr probes[$];
+    tb_instr early[3];
+    tb_instr late[3];
+    longint visit;
+    longint due;
+    @(negedge clk);
+    core_reset_low();
+    core_reset_high(0);
+    wait_agu_ready();
+    apb_write(TUNE, 32'h0000_0007);
+    foreach (entry[i])
+      report(entry[i], entry[i] ^ 16'h1e00);
+    op.write = 1;
+    op.addr = TUNE;
+    op.wdata = 32'h0000_0107;
+    op.check = 1;
+    apb_queue.push_back(op);
+    while (!op.done)
+      @(posedge clk);
+    probe_run(entry[0], op.setup_cycle + 2 * 40, op.done_cycle + 2 * 41 + 40, 2, 1, visit, probes);
+    if (visit < 0 || visit == probes[0].accepted) begin
+      fail($sformatf("decay visit of set 40 at N = 1 not found between cycles %0d and %0d", op.setup_cycle + 2 * 40,
+                     op.done_cycle + 2 * 41 + 40));
+      return;
+    end
+
+    stream_tag = 6'd25;
+    stream_taken.delete();
+    stream_lost.delete();
+    stream_follow = 1;
+    follow_state = 0;
+    stream_on = 1;
+    for (int k = 1; k < 3; k++) begin
+      due = visit + 2 * (entry[k][9:0] - 40);
+      while (cycle + 1 < due - 40)
+        @(posedge clk);
+      early[k] = probe_pair(entry[k], due - 40);
+      while (cycle + 1 < due + 32)
+        @(posedge clk);
+      late[k] = probe_pair(entry[k], due + 32);
+    end
+    wait_presented(late[2]);
+    stream_on = 0;
+    stream_follow = 0;
+    drain();
+
+    for (int k = 1; k < 3; k++) begin
+      due = visit + 2 * (entry[k][9:0] - 40);
+      if (early[k].hold != 8'h01)
+        fail($sformatf("probe of set %0d accepted %0d cycles before its due time at N = 1 held %b, expected %b, %s",
+                       entry[k][9:0], due - early[k].accepted, early[k].hold, 8'h01, "because a visit is never early"));
+      if (late[k].hold != 8'h00)
+        fail($sformatf("probe of set %0d accepted %0d cycles after its due time at N = 1 held %b, %s %s", entry[k][9:0],
+                       late[k].accepted - due, late[k].hold, "expected no held lane with the walk's banks busy because",
+                       rule));
+    end
+    expect_within_latency(stream_taken, "in gathers on the banks of the decay walk at N = 1");
+    $display("walk at N = 1 on busy banks: %0d AGU cycles lost in %0d", stream_lost.size(),
+             stream_taken.size() + stream_lost.size());
+  endtask
+
+  // At N = 1 a report on the bank of a stream holds the walk until three visits are due, and TUNE.decay is set to 0
+  // at one of 16 offsets from the report, so that some of the writes take effect while the AGU port is closed for
+  // the walk. With the walk stopped no visit is due, so from four cycles after each write's pready the stream may
+  // lose only the report's own cycles, each a single cycle.
+  task automatic decay_stopped_behind();
+    string rule = "with TUNE.decay at 0 no visit is due, and a report costs at most two single cycles";
+    for (int offset = 0; offset < 16; offset++) begin
+      apb_op op = new();
+      int lost = 0;
+      bit adjacent = 0;
+      apb_write(TUNE, 32'h0000_0104);
+      cycles(8);
+      stream_tag = 6'd26;
+      stream_bank = 3'd1;
+      stream_taken.delete();
+      stream_lost.delete();
+      stream_on = 1;
+      while (stream_lost.size() == 0)
+        @(posedge clk);
+      report({6'd27, 7'(offset), 3'd1}, {6'd28, 7'(offset + 64), 3'd1});
+      cycles(offset);
+      op.write = 1;
+      op.addr = TUNE;
+      op.wdata = 32'h0000_0004;
+      op.check = 1;
+      apb_queue.push_back(op);
+      while (!op.done)
+        @(posedge clk);
+      cycles(44);
+      stream_on = 0;
+      foreach (stream_lost[i])
+        if (stream_lost[i] > op.done_cycle + 4) begin
+          lost++;
+          if (i > 0 && stream_lost[i - 1] == stream_lost[i] - 1)
+            adjacent = 1;
+        end
+      if (lost > 2 || adjacent)
+        fail($sformatf("%0d AGU cycles lost%s from 4 to 44 cycles after TUNE.decay was set to 0 with visits due, %s %s",
+                       lost, adjacent ? ", two of them in a row," : "", "expected at most 2 single cycles because",
+                       rule));
+      expect_within_latency(stream_taken, "in gathers on the bank of a report as the walk stops");
       drain();
     end
   endtask
