@@ -137,23 +137,31 @@ Runs
    * - ``+test=workload``
      - the sustained workload, below, with no reset in it; its activity is the one used for power
    * - ``+test=latency``
-     - 700 random instructions with per element granularity by override, conflicts on recent scatters, commits 0 to
-       20 cycles after delivery and both LSU channels always ready; every instruction must be presented exactly
-       five cycles after acceptance. Then a gather on one bank, ten idle cycles and a report with both PCs on that
-       bank, followed by a gather on another bank accepted 3 to 24 cycles after the report, and the first
-       instruction after a core reset whose last gather was on set 0's bank, accepted 19 to 30 cycles after a TUNE
-       write with decay 3; each must also be presented five cycles after acceptance. Last come two streams of 64
-       back-to-back gathers on one bank, each with a report whose PCs are both on that bank. The first stream must
-       lose exactly two single cycles, none of them in the 16 cycles after the report. In the second, with
-       predictions not overridden, probe gathers of the reported gather PC, with one lane on a granule of a scatter
-       kept uncommitted, must be held from 24 cycles after the report. Four decay cases follow, each on back-to-back
-       gathers on one bank. With the walk on time at N = 5, a cycle lost to a visit must come 17 or more cycles after
-       the visit fell due. At N = 1, a report on the busy bank sent right after a late visit took a cycle must cost
-       no cycle in the 16 cycles after its acceptance. At N = 3, the same sequence on bank 4 may lose only the
-       report's two cycles in the 48 cycles after the visit, because the late visits made up after the report are to
-       sets on other banks. Last, reports on idle banks hold the walk at N = 3 until it is late, TUNE.decay is set to
-       0 before they end, and 16 gathers on each bank must then lose no cycle. In all these streams every instruction
-       must be presented within six cycles of acceptance
+     - 700 random instructions with per element granularity by override, conflicts on recent scatters, commits 0 to 20
+       cycles after delivery and both LSU channels always ready; every instruction must be presented exactly five cycles
+       after acceptance. Then a gather on one bank, ten idle cycles and a report with both PCs on that bank, followed by
+       a gather on another bank accepted 3 to 24 cycles after the report, and the first instruction after a core reset
+       whose last gather was on set 0's bank, accepted 19 to 30 cycles after a TUNE write with decay 3; each must also
+       be presented five cycles after acceptance. Last come two streams of 64 back-to-back gathers on one bank, each
+       with a report whose PCs are both on that bank. The first stream must lose exactly two single cycles, none of them
+       in the 16 cycles after the report. In the second, with predictions not overridden, probe gathers of the reported
+       gather PC, with one lane on a granule of a scatter kept uncommitted, must be held from 24 cycles after the
+       report. Decay cases follow, the first four on back-to-back gathers on one bank. With the walk on time at N = 5, a
+       cycle lost to a visit must come 17 or more cycles after the visit fell due. At N = 1, a report on the busy bank
+       sent right after a late visit took a cycle may lose at most one cycle in the 16 cycles after its acceptance, for
+       the one set on that bank that falls due in them. Once the report's reads have held the walk, ``agu_ready`` must
+       be low for two or more cycles in a row and rise again within 32. At N = 3, the same sequence on bank 4 may lose
+       only the report's two cycles in the 48 cycles after the visit, because the late visits made up after the report
+       are to sets on other banks. Then reports on idle banks come back to back at N = 3, TUNE.decay is set to 0 before
+       they end, and 16 gathers on each bank must lose no cycle. After a core reset, sets 40, 240 and 340 are trained at
+       threshold 7 with the walk stopped, and set 40's visit at N = 1 is found with probe pairs. A stream then follows
+       the bank of the set that the walk visits next, moving on one bank for each cycle a visit takes, so that the walk
+       falls three visits behind about every 40 cycles. Probe pairs of sets 240 and 340, counted from set 40's visit,
+       must be held 40 cycles before their due times and go 32 cycles after them. Last, in 16 rounds at N = 1, a report
+       on the bank of a stream holds the walk, and TUNE.decay is set to 0 at 16 offsets after it, so that in about half
+       of them the write takes effect with three visits due. From four cycles after the write's ``apb_pready`` the
+       stream may lose only the report's two single cycles. In all these streams every instruction must be presented
+       within six cycles of acceptance
    * - ``+test=apb``
      - STATUS and FLUSH read well inside the sweep after reset and inside a flush sweep; reset values of every register; every writable bit,
        read-only bits and the aliases of ``apb_paddr[1:0]``; nine addresses outside the table, read and written;
@@ -171,7 +179,13 @@ Runs
        with its scatter in every one of the six slots; an entry at none stepping up to per element; the way choice
        when both PCs fall in one set, in both directions; at the end, the decay visits of sets 40, 190, 340 and 490 at
        N = 3, found from the cycle at which probe gathers of each trained entry stop being held, must come 1,200
-       cycles apart within 40 undisturbed, across a flush and across reports every 4 to 12 cycles
+       cycles apart within 40 undisturbed, across a flush and across reports every 4 to 12 cycles. Last, after a core
+       reset, sets 40, 200 and 540 are trained at threshold 7 with the walk stopped, TUNE.decay is set to 3 and set
+       40's visit is found with probe pairs. For the 2,400 cycles from there, the AGU offers a gather on bank 5 in
+       every cycle and the LSU a report with both PCs on bank 5 every 20 cycles. Probe pairs of set 200 every 16
+       cycles must go from 32 cycles after its due time, set 540's visit must come 4,000 cycles after set 40's within
+       32, all 120 reports must be accepted, every instruction must be presented within six cycles, and the stream
+       may lose at most 277 cycles, two for each report and one for each of the 37 visits to sets on bank 5
    * - ``+test=review``
      - rows 1, 2, 3, 5 and 6 of the design review: 200 scatters in 200 cycles with commits ten cycles after issue;
        a waited-on scatter evicted and its late commit counted; a scatter held in each stage by issue back-pressure
@@ -216,6 +230,11 @@ Runs
        a squash about every 60 instructions, so that the sequencer is full for long stretches, and a last phase of
        5,000 gathers that shuffles the age order
 
+A probe pair in the decay cases is a scatter with PC 0xFFF2 on fresh granules followed by a gather of the probed PC
+with lane 0 on the scatter's lane 0. With the threshold at 7, the gather holds lane 0 while the entry has confidence
+7 and goes once a visit has lowered it, so the first pair whose gather goes marks the visit. Due times are counted
+from the visit of set 40 found in this way with no other traffic.
+
 The minimum reset lengths are applied by counting edges: ``rst_n`` is released just after both 32 ``clk`` edges and
 4 ``apb_clk`` edges have passed while it was low, and ``apb_rst_n`` after 4 ``apb_clk`` edges.
 
@@ -241,10 +260,10 @@ Results
 
 The table gives the runs on the RTL as of the window size of six slots, built by Verilator 5.046 with the flags of
 the sign-off bench check, before the idle-bank and decay walk cases of the latency and train runs and the busy-bank
-streams and decay cases of the latency run were added. With them, the sign-off bench check gives 4.8 s of
-simulation for the twelve runs, and the latency run takes 6,613 cycles with 1,641 instructions. Times are the wall
-time of each simulation, 3.1 s for all twelve. A verdict with more than one allowed outcome is one where stalls
-left the verdict cycle or a slot's departure open.
+streams and decay cases of the latency run were added. With them, the sign-off bench check gives 3.3 s of
+simulation for the twelve runs, the latency run takes 10,608 cycles with 3,962 instructions and the train run 26,381
+cycles with 4,800. Times are the wall time of each simulation, 3.1 s for all twelve. A verdict with more than one
+allowed outcome is one where stalls left the verdict cycle or a slot's departure open.
 
 .. list-table::
    :header-rows: 1
@@ -372,25 +391,26 @@ Coverage and mutants
 --------------------
 
 Sign-off's coverage and mutant checks run in CI. In the function run (``signoff run`` with ``--only
-lock,design,bench,coverage,mutants``) of the bench described here, all twelve runs together reach every one of the
-RTL's 551 lines and 279 branches, with no exclusion, and catch 30 of 30 mutants over all modules (one more was
-proved equivalent and replaced) and 19 of 20 in control logic, as release 1.3's sign-off run signoff-14 also
-found. On release 1.2's RTL (sign-off run signoff-13, before
-the idle-bank and decay walk cases were added) they reach all 549 lines and 278 of 279 branches, the one left being
-the hold of the training unit's saturated wait count, and catch 30 of 30 and 18 of 20. The second survivor there is
-``!issue`` stuck at 1 in ``steal_request``, with which a read that issues in a stolen cycle after waiting 16 cycles
-asks for a second one. The first busy-bank stream of the latency run catches it. The current ``steal_request``
-has no such term, and sign-off's draw on the current RTL holds no mutant of it, so it was also mutated by hand in
-copies of the RTL. Eight terms were stuck at 1, the wait term at 0, ``!steal``, ``!steal_last`` and the wait term
-were inverted, and the whole request was stuck at 0 and at 1. Each of these fourteen mutants fails the latency run.
-The busy-bank streams catch ``!steal_last`` stuck at 1, which lets steals come two cycles apart and presents an
-instruction seven cycles after acceptance. They also catch ``wait_count == 4'd15`` stuck at 1 or inverted and
-``!head_present && decay_late`` stuck at 1, with which a training read steals before it has waited 16 cycles. The
-decay cases catch the remaining terms stuck at 1. With ``decay_late`` an on-time visit takes its cycle 4 cycles
-after it falls due, and with ``!head_present`` a report's read takes one 5 cycles after the report once the walk is
-late. With ``bank_busy`` a late visit to a set on a free bank also takes a cycle, and the stream loses three in the
-48 cycles after the visit. With ``candidate`` the debt of a late walk still asks for lookup cycles after
-TUNE.decay is set to 0, and the gathers on bank 4 lose seven.
+lock,design,bench,coverage,mutants``) of the bench described here, all twelve runs together reach every one of the RTL's
+565 lines and 293 branches, with no exclusion, and catch 30 of 30 mutants over all modules (one more was proved
+equivalent and replaced) and 19 of 20 in control logic. Release 1.3's sign-off run signoff-14 found the same on that
+RTL's 551 lines and 279 branches. The current draw holds ``decay_late`` stuck at 1 and ``head_wait == 4'd15`` stuck at 0
+in the lookup-cycle request, both caught by the latency run, and a copy of the RTL whose ``walk_behind`` ignores
+TUNE.decay fails the latency run's last decay case. On release 1.2's RTL (sign-off run signoff-13, before the idle-bank
+and decay walk cases were added) they reach all 549 lines and 278 of 279 branches, the one left being the hold of the
+training unit's saturated wait count, and catch 30 of 30 and 18 of 20. The second survivor there is ``!issue`` stuck at
+1 in ``steal_request``, with which a read that issues in a stolen cycle after waiting 16 cycles asks for a second one.
+The first busy-bank stream of the latency run catches it. Release 1.3's ``steal_request`` has no such term, and
+sign-off's draw on that RTL held no mutant of it, so it was also mutated by hand in copies of the RTL. Eight terms were
+stuck at 1, the wait term at 0, ``!steal``, ``!steal_last`` and the wait term were inverted, and the whole request was
+stuck at 0 and at 1. Each of these fourteen mutants fails the latency run. The busy-bank streams catch ``!steal_last``
+stuck at 1, which lets steals come two cycles apart and presents an instruction seven cycles after acceptance. They also
+catch ``wait_count == 4'd15`` stuck at 1 or inverted and ``!head_present && decay_late`` stuck at 1, with which a
+training read steals before it has waited 16 cycles. The decay cases catch the remaining terms stuck at 1. With
+``decay_late`` an on-time visit takes its cycle 4 cycles after it falls due, and with ``!head_present`` a report's read
+takes one 5 cycles after the report once the walk is late. With ``bank_busy`` a late visit to a set on a free bank also
+takes a cycle, and the stream loses three in the 48 cycles after the visit. With ``candidate`` the debt of a late walk
+still asks for lookup cycles after TUNE.decay is set to 0, and the gathers on bank 4 lose seven.
 
 The older survivor, listed as ``u_csr.u_request_sync.rst_n`` stuck at 1, removes the core reset from the acknowledge
 flop of the register block (``u_csr.ack``) and leaves the synchroniser itself reset. When a core reset falls while a
@@ -430,8 +450,10 @@ Not checked
 - ``WINDOW_SCATTERS`` other than the default, since the bench does not override parameters.
 - Writes across a core reset shorter than the minimum, whose effect the interface leaves open.
 - The store-set records lost to a squash are counted, not bounded.
-- Lookup cycles taken by training and decay reads outside the latency run's directed streams. Only its busy-bank
-  streams, with the walk stopped, and its decay cases, at N = 1, 3 and 5, count the cycles lost on the AGU port.
-- The bound of 32 cycles on a late visit. In the last decay case the reports come back to back for about 60 cycles
-  and leave the walk seven visits behind at N = 3 when TUNE.decay is set to 0, and only the AGU port is checked
-  there.
+- Lookup cycles taken by training and decay reads outside the directed streams. Only the latency run's busy-bank
+  streams, with the walk stopped, its decay cases, at N = 1, 3 and 5, and the train run's stream on bank 5 count
+  the cycles lost on the AGU port.
+- The bound of 32 cycles on a late visit for sets other than the probed ones (200 and 540 in the train run, 240 and
+  340 in the latency run). No stream at the ports keeps every visited bank busy at N = 1, because a visit that
+  takes a lookup cycle holds S1 on its own bank and the next set reads at once. The latency run's stream instead
+  lets the walk fall three visits behind about every 40 cycles.
