@@ -1681,9 +1681,10 @@ module vdp_tb;
 
   // At N = 1 gathers on bank 1 lose a cycle to a late visit once in every eight visits. Right after such a cycle a
   // report with both PCs on bank 1 waits for its bank. Its own reads take their cycles only after 16 cycles of
-  // waiting, and in those cycles only the one set on bank 1 that falls due can take a cycle, at once when the walk
-  // is late. While the report's reads hold the walk, three visits fall due, and the AGU port is closed for two or
-  // more cycles in a row, which a taken lookup cycle never is, until the walk has caught up.
+  // waiting, and before that only the one set on bank 1 that falls due can take a cycle, at once when the walk is
+  // late. From the report's 12th cycle of waiting the walk gives way to it, three visits fall due and the AGU port
+  // is closed for two or more cycles in a row, which a taken lookup cycle never is. The closure can begin inside the
+  // report's first 16 cycles and take in the report's own cycle, so only single lost cycles are counted there.
   task automatic late_walk_report();
     string rule = {"a report's reads take a lookup cycle only after 16 cycles of waiting, and a visit at once only ",
                    "while two or more are due, and one set on bank 1 falls due in 16 cycles"};
@@ -1703,19 +1704,19 @@ module vdp_tb;
       fail("no decay visit took a lookup cycle in 96 gathers on one bank");
     lost = lost_cycles(stream);
     foreach (lost[i]) begin
-      if (lost[i] > visit && lost[i] <= last_vio_accept + 16)
+      bit single = (i == 0 || lost[i - 1] != lost[i] - 1) && (i == lost.size() - 1 || lost[i + 1] != lost[i] + 1);
+      if (single && lost[i] > visit && lost[i] <= last_vio_accept + 16)
         early++;
       run = (i > 0 && lost[i] == lost[i - 1] + 1) ? run + 1 : 1;
       if (lost[i] > last_vio_accept && run > closed)
         closed = run;
     end
     if (early > 1)
-      fail($sformatf("%0d AGU cycles lost in the 16 cycles after a report on a busy bank with the walk late, %s %s",
-                     early, "expected at most 1 because", rule));
+      fail($sformatf("%0d single AGU cycles lost in the 16 cycles after a report on a busy bank with the walk %s %s",
+                     early, "late, expected at most 1 because", rule));
     if (closed < 2)
-      fail($sformatf("agu_ready never low for two cycles in a row after a report held the walk at N = 1, %s %s",
-                     "expected it because while three or more visits are due agu_ready is low until the walk",
-                     "has caught up"));
+      fail($sformatf("agu_ready never low for two cycles in a row after a report held the walk at N = 1, %s",
+                     "expected it because while three or more visits are due agu_ready is low"));
     else if (closed > 32)
       fail($sformatf("agu_ready low for %0d cycles in a row after a report at N = 1, expected it to rise within 32 %s",
                      closed, "because a visit can be late by up to 32 cycles"));
