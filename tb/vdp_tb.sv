@@ -1753,10 +1753,20 @@ module vdp_tb;
   endtask
 
   // Reports on idle banks come back to back at N = 3, and TUNE.decay is set to 0 before they end. With the walk
-  // stopped nothing is due, so gathers on any bank lose no cycle.
+  // stopped nothing is due, so gathers on any bank lose no cycle. Then gathers on bank 2 at N = 4 lose a cycle to
+  // each visit of a set on bank 2, which waits 16 cycles for its bank. The write that stops the walk starts 25 cycles
+  // before the next such cycle, so that it lands within that wait. At least 48 cycles later, away from a 512-cycle
+  // boundary, TUNE.decay is set to 9, so no new visit falls due. The visit that was due must then take its cycle,
+  // which it would not do for another 4,096 cycles if it had been dropped.
   task automatic decay_stopped_while_late();
     string rule = "with TUNE.decay at 0 no visit is due and no report waits";
     bit flooding = 1;
+    apb_op stop;
+    apb_op restart;
+    longint visit;
+    int ahead = 0;
+    int stopped = 0;
+    int resumed = 0;
     apb_write(TUNE, 32'h0000_0304);
     cycles(8);
     fork
@@ -1790,6 +1800,42 @@ module vdp_tb;
                        lost.size(), rule));
       drain();
     end
+
+    // a visit due as the walk stops
+    apb_write(TUNE, 32'h0000_0404);
+    cycles(40);
+    stream_tag = 6'd19;
+    stream_bank = 3'd2;
+    stream_lost.delete();
+    stream_on = 1;
+    while (stream_lost.size() == 0)
+      @(posedge clk);
+    visit = stream_lost[0] + 128;
+    while (cycle < visit - 25)
+      @(posedge clk);
+    apb_access(1, TUNE, 32'h0000_0004, stop);
+    cycles(48);
+    while ((cycle - reset_release) % 512 >= 512 - 96)
+      @(posedge clk);
+    apb_access(1, TUNE, 32'h0000_0904, restart);
+    cycles(24);
+    stream_on = 0;
+    foreach (stream_lost[i])
+      if (stream_lost[i] > visit - 64 && stream_lost[i] <= stop.done_cycle)
+        ahead++;
+      else if (stream_lost[i] > stop.done_cycle && stream_lost[i] <= restart.setup_cycle)
+        stopped++;
+      else if (stream_lost[i] > restart.setup_cycle && stream_lost[i] <= restart.done_cycle + 24)
+        resumed++;
+    if (ahead > 0)
+      fail("the visit of a set on bank 2 took its cycle before TUNE.decay was set to 0, so none was due at the stop");
+    else if (stopped > 0)
+      fail($sformatf("gathers on bank 2 lost %0d AGU cycles with decay stopped, expected none because %s", stopped,
+                     rule));
+    else if (resumed == 0)
+      fail($sformatf("no AGU cycle lost to gathers on bank 2 in the 24 cycles after TUNE.decay was set from 0 to 9, %s",
+                     "expected one because visits that are due when the walk stops are made once it starts again"));
+    drain();
   endtask
 
   // After a core reset, sets 40, 240 and 340 are trained with the walk stopped, and TUNE.decay is set to 1. Set 40's
