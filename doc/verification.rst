@@ -148,20 +148,24 @@ Runs
        gather PC, with one lane on a granule of a scatter kept uncommitted, must be held from 24 cycles after the
        report. Decay cases follow, the first four on back-to-back gathers on one bank. With the walk on time at N = 5, a
        cycle lost to a visit must come 17 or more cycles after the visit fell due. At N = 1, a report on the busy bank
-       sent right after a late visit took a cycle may lose at most one cycle in the 16 cycles after its acceptance, for
-       the one set on that bank that falls due in them. Once the report's reads have held the walk, ``agu_ready`` must
-       be low for two or more cycles in a row and rise again within 32. At N = 3, the same sequence on bank 4 may lose
-       only the report's two cycles in the 48 cycles after the visit, because the late visits made up after the report
-       are to sets on other banks. Then reports on idle banks come back to back at N = 3, TUNE.decay is set to 0 before
-       they end, and 16 gathers on each bank must lose no cycle. After a core reset, sets 40, 240 and 340 are trained at
-       threshold 7 with the walk stopped, and set 40's visit at N = 1 is found with probe pairs. A stream then follows
-       the bank of the set that the walk visits next, moving on one bank for each cycle a visit takes, so that the walk
-       falls three visits behind about every 40 cycles. Probe pairs of sets 240 and 340, counted from set 40's visit,
-       must be held 40 cycles before their due times and go 32 cycles after them. Last, in 16 rounds at N = 1, a report
-       on the bank of a stream holds the walk, and TUNE.decay is set to 0 at 16 offsets after it, so that in about half
-       of them the write takes effect with three visits due. From four cycles after the write's ``apb_pready`` the
-       stream may lose only the report's two single cycles. In all these streams every instruction must be presented
-       within six cycles of acceptance
+       sent right after a late visit took a cycle may lose at most one single cycle in the 16 cycles after its
+       acceptance, for the one set on that bank that falls due in them. Once the walk has given way to the report,
+       ``agu_ready`` must be low for two or more cycles in a row and rise again within 32. This closure can begin
+       inside the 16 cycles and take in the report's own cycle, so runs of two or more lost cycles are not counted
+       there. At N = 3, the same sequence on bank 4 may lose only the report's two cycles in the 48 cycles after the
+       visit, because the late visits made up after the report are to sets on other banks. Then reports on idle banks
+       come back to back at N = 3, TUNE.decay is set to 0 before they end, and 16 gathers on each bank must lose no
+       cycle. Then, at N = 4 with gathers on bank 2, TUNE.decay is set to 0 while a visit to a set on bank 2 waits for
+       its bank and to 9 at least 48 cycles later, away from a 512-cycle boundary. The stream must lose no cycle while
+       the walk is stopped and one within 24 cycles of the second write's ``apb_pready``, for the visit that was due.
+       After a core reset, sets 40, 240 and 340 are trained at threshold 7 with the walk stopped, and set 40's visit at
+       N = 1 is found with probe pairs. A stream then follows the bank of the set that the walk visits next, moving on
+       one bank for each cycle a visit takes, so that the walk falls three visits behind about every 40 cycles. Probe
+       pairs of sets 240 and 340, counted from set 40's visit, must be held 40 cycles before their due times and go 32
+       cycles after them. Last, in 16 rounds at N = 1, a report on the bank of a stream holds the walk, and TUNE.decay
+       is set to 0 at 16 offsets after it, so that in about half of them the write takes effect with three visits due.
+       From four cycles after the write's ``apb_pready`` the stream may lose only the report's two single cycles. In
+       all these streams every instruction must be presented within six cycles of acceptance
    * - ``+test=apb``
      - STATUS and FLUSH read well inside the sweep after reset and inside a flush sweep; reset values of every register; every writable bit,
        read-only bits and the aliases of ``apb_paddr[1:0]``; nine addresses outside the table, read and written;
@@ -260,8 +264,8 @@ Results
 
 The table gives the runs on the RTL as of the window size of six slots, built by Verilator 5.046 with the flags of
 the sign-off bench check, before the idle-bank and decay walk cases of the latency and train runs and the busy-bank
-streams and decay cases of the latency run were added. With them, the sign-off bench check gives 3.3 s of
-simulation for the twelve runs, the latency run takes 10,608 cycles with 3,962 instructions and the train run 26,381
+streams and decay cases of the latency run were added. With them, the sign-off bench check gives 3.4 s of
+simulation for the twelve runs, the latency run takes 11,136 cycles with 4,331 instructions and the train run 26,381
 cycles with 4,800. Times are the wall time of each simulation, 3.1 s for all twelve. A verdict with more than one
 allowed outcome is one where stalls left the verdict cycle or a slot's departure open.
 
@@ -410,7 +414,8 @@ training read steals before it has waited 16 cycles. The decay cases catch the r
 ``decay_late`` an on-time visit takes its cycle 4 cycles after it falls due, and with ``!head_present`` a report's read
 takes one 5 cycles after the report once the walk is late. With ``bank_busy`` a late visit to a set on a free bank also
 takes a cycle, and the stream loses three in the 48 cycles after the visit. With ``candidate`` the debt of a late walk
-still asks for lookup cycles after TUNE.decay is set to 0, and the gathers on bank 4 lose seven.
+still asks for lookup cycles after TUNE.decay is set to 0, and the gathers on bank 4 lose seven. A copy of the RTL
+that clears the debt while TUNE.decay is 0 fails only the latency run's check of a visit due as the walk stops.
 
 The older survivor, listed as ``u_csr.u_request_sync.rst_n`` stuck at 1, removes the core reset from the acknowledge
 flop of the register block (``u_csr.ack``) and leaves the synchroniser itself reset. When a core reset falls while a
