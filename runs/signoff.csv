@@ -3,19 +3,19 @@ vdp,bench_cycles,2558
 vdp,bench_element_checks_per_cycle,8
 vdp,bench_replays_per_cycle,1
 vdp,bench_verdict_latency_cycles,5
-vdp,cell_area_um2,10352.3
+vdp,cell_area_um2,10342
 vdp,core_area_um2,36447.7
 vdp,die_area_um2,37294.5
-vdp,excepted_endpoints,1976
+vdp,excepted_endpoints,1988
 vdp,exceptions,13
-vdp,hold_slack_ns,0.009476
+vdp,hold_slack_ns,0.001296
 vdp,max_delays_ns,1.25
 vdp,period_ns,1.25
-vdp,power_mw,48.1753
-vdp,setup_slack_ns,0.076755
-vdp,synth_cells,55148
-vdp,timed_endpoints,44413
-vdp,wire_length_um,750848
+vdp,power_mw,48.2526
+vdp,setup_slack_ns,0.079843
+vdp,synth_cells,54961
+vdp,timed_endpoints,44437
+vdp,wire_length_um,756729
 vdp-eco,bench_cycles,2558
 vdp-eco,bench_element_checks_per_cycle,8
 vdp-eco,bench_replays_per_cycle,1
