@@ -4,11 +4,12 @@ Integration notes
 The VDP is delivered as a hard block for the core's floorplan. It sits next to the LSU with its notch around the
 L1 data-TLB macro, which takes the northeast corner of the block's bounding box.
 
-Release 1.3 hands over the finished database that ``make signoff`` of commit 18b9225 built (run ``build-3``), on
-which the sign-off run ``signoff-14`` was made (``runs/release_1_3.rst``). Its outline, pins and port budgets are
+Release 1.4 hands over the finished database that ``make signoff`` of commit 2398e00 built (run ``build-4``), on
+which the sign-off run ``signoff-15`` was made (``runs/release_1_4.rst``). Its outline, pins and port budgets are
 release 1.1's. Every check of the ``signoff`` command and every own check passes on it, and no clock trunk wire lies
-below M6 or above M7 outside pin stubs. Figures below name the run they come from. Those of ``build-3`` and
-``signoff-14`` are release 1.3's, those of ``build-2`` and ``signoff-13`` release 1.2's, and those of ``build-1``,
+below M6 or above M7 outside pin stubs. Figures below name the run they come from. Those of ``build-4`` and
+``signoff-15`` are release 1.4's, those of ``build-3`` and ``signoff-14`` release 1.3's, those of ``build-2`` and
+``signoff-13`` release 1.2's, and those of ``build-1``,
 ``signoff-10`` and ``route-6`` are release 1.1's and release 1.0's, which later releases have not measured again
 where no figure of their own is given. Those marked ``route-1`` come from the first routed database. Geometry that
 the frozen outline and the scripts fix is marked "fixed".
@@ -52,12 +53,12 @@ writes into ``FLOW_BUILD``.
        order in ``constraints/pins_west.txt``, ``pins_east.txt`` and ``pins_south.txt``, which the floorplan
        places
 
-The views of release 1.3 are written from build-3's finished database by the same make, those of release 1.1 from
+The views of release 1.4 are written from build-4's finished database by the same make, those of release 1.1 from
 build-1's and those of release 1.0 from route-6's. The sizes of release 1.1's and release 1.0's views and their
-comparison with the block's own timing are in ``runs/views.rst``. On release 1.3's views ``make views-compare``
-agrees on 3,438 of 3,440 arcs at each corner and leaves out the arcs from the reset ports. The two others are the
-falls of ``apb_pready`` and ``apb_pslverr`` from ``apb_clk``: the model gives 321.9 ps at SS where the block's own
-timing reaches 856.0 ps, because the block counts ``apb_rst_n``'s clear path, launched from ``apb_clk`` through the
+comparison with the block's own timing are in ``runs/views.rst``. On release 1.4's views ``make views-compare``
+agrees on 3,434 of 3,436 arcs at each corner and leaves out the arcs from the reset ports. The two others are the
+falls of ``apb_pready`` and ``apb_pslverr`` from ``apb_clk``: the model gives 328.8 ps at SS where the block's own
+timing reaches 862.1 ps, because the block counts ``apb_rst_n``'s clear path, launched from ``apb_clk`` through the
 port's 0.5 ns input budget, as clock to output (``runs/release_1_3.rst``). Take the later figure at the core's APB
 receiver, inside its 4 ns budget.
 
@@ -257,8 +258,8 @@ Clocks
 ------
 
 ``clk`` and ``apb_clk`` are asynchronous. Each is balanced inside the block from its pin on the south edge, and the
-port registers on the west and east edges lie within 34 ps (SS), 26 ps (TT) and 23 ps (FF) of the mean arrival
-of ``clk`` (signoff-14).
+port registers on the west and east edges lie within 30 ps (SS), 22 ps (TT) and 18 ps (FF) of the mean arrival
+of ``clk`` (signoff-15).
 
 .. list-table::
    :header-rows: 1
@@ -267,22 +268,22 @@ of ``clk`` (signoff-14).
    * - corner
      - ``clk`` mean, from the pin (build-1)
      - ``clk`` registers, earliest and latest; Liberty clock tree path (build-1)
-     - ``clk`` mean with the modelled driver (signoff-14)
+     - ``clk`` mean with the modelled driver (signoff-15)
      - ``apb_clk`` mean, from the pin (build-1)
    * - SS
      - 311 ps
      - 276 to 338 ps; 269 to 347 ps
-     - 325 ps
+     - 327 ps
      - 111 ps
    * - TT
      - 237 ps
      - 211 to 258 ps; 206 to 264 ps
-     - 243 ps
+     - 244 ps
      - 83 ps
    * - FF
      - 195 ps
      - 172 to 213 ps; 169 to 217 ps
-     - 196 ps
+     - 197 ps
      - 67 ps
 
 The clock trunk ECO of release 1.1 made each mean 2 to 3 ps later than release 1.0's (308, 235 and 193 ps from the
@@ -312,26 +313,26 @@ Power and IR drop
      - value
      - source
    * - power on the sustained workload (``test=workload``), TT, func mode
-     - 48.18 mW
-     - signoff-14
+     - 48.25 mW
+     - signoff-15
    * - of which clock tree, sequential and combinational cells
-     - 6.75, 5.05 and 13.91 mW
-     - signoff-14
+     - 6.65, 5.09 and 14.04 mW
+     - signoff-15
    * - of which the register files
-     - 22.46 mW (2.0 mW per 128x64 and 0.8 mW per 32x46 macro, the specification's figures)
-     - signoff-14
+     - 22.47 mW (2.0 mW per 128x64 and 0.8 mW per 32x46 macro, the specification's figures)
+     - signoff-15
    * - of which leakage
      - 0.11 mW
-     - signoff-14
+     - signoff-15
    * - static drop on VDD
-     - 1.00% (6.97 mV at 0.70 V), worst at ``clkbuf_leaf_62_clk`` (150.44 µm, 53.19 µm)
-     - signoff-14
+     - 0.94% (6.61 mV at 0.70 V), worst at ``clkbuf_leaf_61_clk`` (150.39 µm, 52.65 µm)
+     - signoff-15
    * - static drop on VSS
-     - 0.94% (6.57 mV), worst at ``u_seq.lane[2].u_lane.u_ram`` (178.05 µm, 68.26 µm)
-     - signoff-14
+     - 0.94% (6.58 mV), worst at ``u_seq.lane[2].u_lane.u_ram`` (178.05 µm, 68.26 µm)
+     - signoff-15
    * - left to the core's grid down to the block's pins
-     - 1.50% (10.5 mV) on VDD, 1.56% (10.9 mV) on VSS
-     - signoff-14
+     - 1.56% (10.9 mV) on VDD, 1.56% (10.9 mV) on VSS
+     - signoff-15
 
 The drop inside the block and the drop in the core's grid above it add, and the 2.5% limit covers both, so the
 core's grid has to hold its own drop, from the supply to the block's M9 straps, within the share above. The
@@ -371,8 +372,8 @@ period, the reset port's budget, before a ``clk`` edge: every core ready and val
 that edge. ``apb_rst_n`` is bounded to one core period into the APB registers, and to ``apb_pready`` and
 ``apb_pslverr`` it is timed as an input of ``apb_clk`` with a 0.5 ns budget, so a fall at least 9.5 ns before an
 ``apb_clk`` edge has both low at the receiver at that edge. A reset that falls closer to an edge than its bound is
-not covered, and a transfer at that edge may complete. In release 1.3 the slowest of these paths is 433.1 ps at SS,
-from ``rst_n`` to ``lsu_vio_ready`` (signoff-14).
+not covered, and a transfer at that edge may complete. In release 1.4 the slowest of these paths is 474.3 ps at SS,
+from ``rst_n`` to ``lsu_cmt_ready`` (signoff-15).
 
 Test
 ----

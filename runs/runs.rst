@@ -491,6 +491,51 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 0
      - 0
      - 10,352
+   * - ``build-4a``
+     - 4402d01, a fresh clone, ``make signoff``
+     - stopped by hand in the trunk stages once a reading of the RTL had shown three faults of the decay walk's
+       turn-taking, repaired in 2398e00; global route +49.2 ps (``lsu_vio_valid`` to the training read row)
+     - not measured
+     - +49.2 (global route)
+     - 0
+     - +10.1 (fast, global route)
+     - 0
+     - not routed
+     - not measured
+   * - ``build-4``
+     - 2398e00, a fresh clone, ``make signoff`` with ``--record``, eight threads and twelve for routing; clone moved
+       to 5581fdf (bench and documents) before the sign-off run
+     - release 1.4, one start, exit status 0 after 2 h 52 min; every own check passes, ``check_clock_layers``
+       0.0 µm after two settling rounds, ``check_skew`` 65.5 ps
+     - 66,134 (``check_vt``)
+     - see signoff-15
+     - see signoff-15
+     - see signoff-15
+     - 0
+     - 0 router, 0 deck
+     - 10,342
+   * - ``signoff-15``
+     - build-4's database, 5581fdf
+     - the make's own ``signoff run signoff/vdp.toml --record``, ``SIGNOFF PASS`` (27 passed; figures written to
+       ``signoff.csv``)
+     - as build-4
+     - +79.8
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0
+     - 10,342
+   * - ``release-7``
+     - build-4's database, commit 8801c2b
+     - ``signoff run signoff/vdp.toml --release``: ``SIGNOFF PASS`` (28 passed, record 19 of 19 within 2%,
+       nothing open), 18 min 6 s at eight threads
+     - as build-4
+     - +79.8
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0
+     - 10,342
 
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 
@@ -524,6 +569,9 @@ Records
 - ``release_1_3.rst``: release 1.3's repair of the training under a busy bank, the hold repair at global route, the
   trunk nets after the round after routing, the release make (``build-3``), its sign-off runs, the views comparison,
   figures before and after, and wall time by stage.
-- ``signoff.csv``: the main figures of run ``signoff-14`` on build-3's database (``vdp``) and of ``signoff-11`` on
+- ``release_1_4.rst``: release 1.4's repair of the decay walk behind waiting reports and the faults that a reading
+  of its first version showed, the release make (``build-4``), its sign-off runs, figures before and after, and
+  wall time by stage.
+- ``signoff.csv``: the main figures of run ``signoff-15`` on build-4's database (``vdp``) and of ``signoff-11`` on
   build-1's database (``vdp-eco``), written by ``signoff run --record``, against which the ``record`` check holds
   later runs.
