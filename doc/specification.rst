@@ -165,15 +165,17 @@ A lookup reads one bank, so a training read can use any other bank's read port i
 only while S1 holds an instruction on it. A training read that finds its bank busy waits, and after 16 cycles of
 waiting it takes one lookup cycle (S1 holds for that cycle). The wait is counted once for a report, so its second
 read, if it finds its bank busy, takes a lookup cycle without waiting again. A read that waits for any other reason
-takes no lookup cycle. A due decay visit reads ahead of a report that has not started. The two take turns while the
-visit's bank is busy, fewer than two visits are due and the visit has waited less than 8 cycles, so at most one
-report starts ahead of a visit. A visit never reads between the two reads of a report, which share the capture
-registers. It gives way to a report that has waited 12 cycles, so that its lookup cycles and writes are clear of
-the report's reads and the report keeps its 24-cycle bound. While three or more visits are due the AGU port is
-closed. This keeps every visit within 32 cycles of its due time even at ``N`` = 1 with every visited bank busy,
-where lookup cycles taken three cycles apart could not keep up. Two lookup cycles are taken at least three cycles apart. A taken cycle delays by one cycle
+takes no lookup cycle. Two lookup cycles are taken at least three cycles apart. A taken cycle delays by one cycle
 both the instruction held in S1 and the one accepted in that cycle into the skid register, and a second one within
 the next two cycles would delay one of them again, to a latency of 7.
+
+A due decay visit reads ahead of a report that has not started. The two take turns while the visit's bank is busy,
+fewer than two visits are due and the visit has waited less than 8 cycles, so at most one report starts ahead of a
+visit. A visit never reads between the two reads of a report, which share the capture registers. It gives way to a
+report that has waited 12 cycles, so that its lookup cycles and writes are clear of the report's reads and the
+report keeps its 24-cycle bound. While three or more visits are due the AGU port is closed, so the walk catches up
+even at ``N`` = 1 with every visited bank busy, where lookup cycles taken three cycles apart could not keep up.
+
 A training read of a row that a training write is updating in the same cycle takes the written word by forwarding.
 Only the 12-bit prediction (granularity, set valid, set ID and two status bits) crosses from the predictor through
 the corner of the L, registered at S2.
