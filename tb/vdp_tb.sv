@@ -1493,6 +1493,8 @@ module vdp_tb;
     decay_stopped_while_late();
     walk_on_busy_banks();
     decay_stopped_behind();
+    report_beside_visit();
+    report_on_visited_set();
   endtask
 
   // with S1 empty no lookup holds a bank, so a training or decay read costs an instruction nothing
@@ -1951,6 +1953,117 @@ module vdp_tb;
       expect_within_latency(stream_taken, "in gathers on the bank of a report as the walk stops");
       drain();
     end
+  endtask
+
+  // At N = 5 gathers keep S1 on bank 3, so a visit to a set on bank 3 waits 16 cycles and takes its lookup cycle 17
+  // cycles after it falls due. A report with both PCs on bank 3 is accepted 0 to 4 cycles after the next such visit
+  // falls due, and the two wait side by side. With the override at whole granularity, a scatter of the report's
+  // scatter PC accepted 24 cycles after the report must find the store-set ID that the report gives both entries, so
+  // the gather of the report's gather PC that follows waits on it.
+  task automatic report_beside_visit();
+    string rule = "a report accepted while the training queue is empty takes effect 24 or more cycles later";
+    longint visit;
+    apb_write(TUNE, 32'h0000_0504);
+    apb_write(CTRL, 32'h57);
+    cycles(8);
+    stream_tag = 6'd29;
+    stream_bank = 3'd3;
+    stream_lost.delete();
+    stream_on = 1;
+    while (stream_lost.size() == 0)
+      @(posedge clk);
+    visit = stream_lost[0] - 17;
+    for (int offset = 0; offset < 5; offset++) begin
+      bit [15:0] gather_pc = {6'd30, 7'(2 * offset), 3'd3};
+      bit [15:0] scatter_pc = {6'd30, 7'(2 * offset + 1), 3'd3};
+      tb_instr s = make(1, scatter_pc, 8'hff);
+      tb_instr g = make(0, gather_pc, 8'hff);
+      longint accepted;
+      visit += 256;
+      while (cycle + 2 < visit + offset)
+        @(posedge clk);
+      vio_queue_gather.push_back(gather_pc);
+      vio_queue_scatter.push_back(scatter_pc);
+      while (vio_queue_gather.size() > 0 || vio_busy)
+        @(posedge clk);
+      accepted = last_vio_accept;
+      while (cycle + 3 < accepted + 24)
+        @(posedge clk);
+      s.commit_hold = 1;
+      s.not_before = accepted + 23;
+      g.not_before = accepted + 23;
+      push(s);
+      push(g);
+      wait_presented(g);
+      if (s.accepted >= accepted + 24 && g.hold != 8'hff)
+        fail($sformatf("%s %0d cycles after a report accepted %0d cycles after a visit on its bank fell due: %s %b, %s %s",
+                       "gather of the reported gather PC behind a scatter of the reported scatter PC accepted",
+                       s.accepted - accepted, accepted - visit, "hold", g.hold,
+                       "expected 11111111 on the store set that the report gives both entries, because", rule));
+      s.commit_hold = 0;
+    end
+    stream_on = 0;
+    drain();
+    apb_write(CTRL, 32'h37);
+  endtask
+
+  // At N = 2 gathers keep S1 on bank 3, so each visit to a set on bank 3 is late and takes a lookup cycle at once.
+  // A report whose gather PC is in the next set on bank 3 that the walk visits, and whose scatter PC is 16 sets on,
+  // is accepted 1 to 16 cycles before that set's due time, counted from set 40's visit. Probe gathers of the report's
+  // gather PC, with lane 2 on a granule of a held scatter, must be held from 24 cycles after the report.
+  task automatic report_on_visited_set();
+    bit [15:0] entry[$] = {16'h2c28};
+    string rule = "a report accepted while the training queue is empty takes effect 24 or more cycles later";
+    longint visit;
+    find_set_40(2, entry, visit);
+    if (visit < 0)
+      return;
+    apb_write(TUNE, 32'h0000_0204);
+    apb_write(CTRL, 32'h07);
+    stream_tag = 6'd32;
+    stream_bank = 3'd3;
+    stream_lost.delete();
+    stream_on = 1;
+    for (int round = 0; round < 16; round++) begin
+      int set = 107 + 64 * round;
+      bit [15:0] gather_pc = {6'd33, 10'(set)};
+      longint due = visit + 4 * (set - 40);
+      longint accepted;
+      tb_instr s = make(1, {6'd31, 7'(round), 3'd3}, 8'hff);
+      tb_instr probes[$];
+      int missed = 0;
+      while (cycle + 2 < due - 16 + round)
+        @(posedge clk);
+      vio_queue_gather.push_back(gather_pc);
+      vio_queue_scatter.push_back({6'd34, 10'(set + 16)});
+      while (vio_queue_gather.size() > 0 || vio_busy)
+        @(posedge clk);
+      accepted = last_vio_accept;
+      s.commit_hold = 1;
+      push(s);
+      for (int at = 20; at <= 30; at++) begin
+        tb_instr g = make(0, gather_pc, 8'hff);
+        set_lane(g, 2, granule_of(s, 5), 0);
+        while (cycle + 2 < accepted + at)
+          @(posedge clk);
+        g.not_before = accepted + at;
+        push(g);
+        probes.push_back(g);
+      end
+      wait_presented(probes[probes.size() - 1]);
+      s.commit_hold = 0;
+      cycles(8);
+      foreach (probes[i])
+        if (probes[i].accepted >= accepted + 24 && probes[i].hold != 8'h04)
+          missed++;
+      if (missed > 0)
+        fail($sformatf("%0d probe gathers of set %0d accepted 24 to 30 cycles after a report on that set, %s %s",
+                       missed, set, "which the walk visits next on bank 3, not held, expected lane 2 held because",
+                       rule));
+    end
+    stream_on = 0;
+    drain();
+    apb_write(CTRL, 32'h37);
   endtask
 
   // The last lookup before each core reset is on bank 0, which holds set 0, the first set the decay walk visits
@@ -2506,6 +2619,7 @@ module vdp_tb;
     check_counters();
     decay_walk();
     decay_walk_busy();
+    decay_behind_reports();
   endtask
 
   // With a threshold of 7, an entry trained to confidence 7 is in force until the decay visit of its set. Probes
@@ -2750,6 +2864,90 @@ module vdp_tb;
     drain();
     $display("decay visits of sets 40, 200 and 540 in cycles %0d, %0d and %0d, %0d AGU cycles lost on bank 5", visit_40,
              visit_200, visit_540, stream_lost.size());
+  endtask
+
+  // After a core reset the entries are trained at threshold 7 with the walk stopped, and TUNE.decay is set to n.
+  // visit is the acceptance of the first probe gather of entry[0], in set 40, that goes, else -1.
+  task automatic find_set_40(int n, bit [15:0] entry[$], output longint visit);
+    longint period = longint'(1) << n;
+    apb_op op = new();
+    tb_instr probes[$];
+    @(negedge clk);
+    core_reset_low();
+    core_reset_high(0);
+    wait_agu_ready();
+    apb_write(TUNE, 32'h0000_0007);
+    foreach (entry[i])
+      report(entry[i], entry[i] ^ 16'h1e00);
+    op.write = 1;
+    op.addr = TUNE;
+    op.wdata = 32'h0000_0007 | (n << 8);
+    op.check = 1;
+    apb_queue.push_back(op);
+    while (!op.done)
+      @(posedge clk);
+    probe_run(entry[0], op.setup_cycle + period * 40, op.done_cycle + period * 41 + 40, 2, 1, visit, probes);
+    if (visit < 0 || visit == probes[0].accepted) begin
+      fail($sformatf("decay visit of set 40 at N = %0d not found between cycles %0d and %0d", n,
+                     op.setup_cycle + period * 40, op.done_cycle + period * 41 + 40));
+      visit = -1;
+    end
+  endtask
+
+  // At N = 5 gathers keep S1 on bank 3 while the LSU sends reports as fast as lsu_vio_ready allows, each with its
+  // gather PC on bank 0 and its scatter PC on bank 3. Each report's gather read starts at once and its scatter read
+  // holds the walk for 16 cycles, so a visit to a set on bank 3 that lets the next report start ahead of it can wait
+  // for as long as reports keep coming. A probe pair of set 43, counted from set 40's visit, must be held 40 cycles
+  // before its due time and go 32 cycles after it.
+  task automatic decay_behind_reports();
+    bit [15:0] entry[$] = {16'h2c28, 16'h2c2b};
+    string rule = "a visit can be late by up to 32 cycles when training or lookups hold the banks";
+    bit flooding = 1;
+    tb_instr early;
+    tb_instr late;
+    longint visit;
+    longint due;
+    find_set_40(5, entry, visit);
+    if (visit < 0)
+      return;
+    due = visit + 32 * 3;
+    stream_tag = 6'd35;
+    stream_bank = 3'd3;
+    stream_taken.delete();
+    stream_on = 1;
+    fork
+      for (int i = 0; flooding; ) begin
+        if (vio_queue_gather.size() < 2) begin
+          vio_queue_gather.push_back({6'd36, 7'(i), 3'd0});
+          vio_queue_scatter.push_back({6'd37, 7'(i + 64), 3'd3});
+          i++;
+        end
+        @(posedge clk);
+      end
+      begin
+        while (cycle + 1 < due - 40)
+          @(posedge clk);
+        early = probe_pair(entry[1], due - 40);
+        while (cycle + 1 < due + 32)
+          @(posedge clk);
+        late = probe_pair(entry[1], due + 32);
+        wait_presented(late);
+        flooding = 0;
+      end
+    join
+    stream_on = 0;
+    while (vio_queue_gather.size() > 0 || vio_busy)
+      @(posedge clk);
+    drain();
+
+    if (early.hold != 8'h01)
+      fail($sformatf("probe of set 43 accepted %0d cycles before its due time at N = 5 held %b, expected %b, %s",
+                     due - early.accepted, early.hold, 8'h01, "because a visit is never early"));
+    if (late.hold != 8'h00)
+      fail($sformatf("probe of set 43 accepted %0d cycles after its due time at N = 5 held %b, %s %s",
+                     late.accepted - due, late.hold, "expected no held lane with reports holding bank 3 back to back because",
+                     rule));
+    expect_within_latency(stream_taken, "in gathers on bank 3 behind back-to-back reports");
   endtask
 
   task automatic store_set_step(tb_instr t);
