@@ -2009,11 +2009,14 @@ module vdp_tb;
 
   // At N = 2 gathers keep S1 on bank 3, so each visit to a set on bank 3 is late and takes a lookup cycle at once.
   // A report whose gather PC is in the next set on bank 3 that the walk visits, and whose scatter PC is 16 sets on,
-  // is accepted 1 to 16 cycles before that set's due time, counted from set 40's visit. Probe gathers of the report's
+  // is accepted 1 to 16 cycles before that set's due time, counted from set 40's visit. In the 32 cycles after the
+  // report the stream may lose only the visit's cycle and the report's two as single cycles. The port is also closed
+  // while three visits are due, so runs of two or more lost cycles are not counted. Probe gathers of the report's
   // gather PC, with lane 2 on a granule of a held scatter, must be held from 24 cycles after the report.
   task automatic report_on_visited_set();
     bit [15:0] entry[$] = {16'h2c28};
     string rule = "a report accepted while the training queue is empty takes effect 24 or more cycles later";
+    string cost = "a report costs at most two single cycles, and the visit of its set on the busy bank one";
     longint visit;
     find_set_40(2, entry, visit);
     if (visit < 0)
@@ -2032,6 +2035,7 @@ module vdp_tb;
       tb_instr s = make(1, {6'd31, 7'(round), 3'd3}, 8'hff);
       tb_instr probes[$];
       int missed = 0;
+      int lost = 0;
       while (cycle + 2 < due - 16 + round)
         @(posedge clk);
       vio_queue_gather.push_back(gather_pc);
@@ -2056,6 +2060,15 @@ module vdp_tb;
       foreach (probes[i])
         if (probes[i].accepted >= accepted + 24 && probes[i].hold != 8'h04)
           missed++;
+      foreach (stream_lost[i]) begin
+        bit single = (i == 0 || stream_lost[i - 1] != stream_lost[i] - 1) &&
+                     (i == stream_lost.size() - 1 || stream_lost[i + 1] != stream_lost[i] + 1);
+        if (single && stream_lost[i] > accepted && stream_lost[i] <= accepted + 32)
+          lost++;
+      end
+      if (lost > 3)
+        fail($sformatf("%0d single AGU cycles lost in the 32 cycles after a report on set %0d, %0d cycles before %s %s",
+                       lost, set, due - accepted, "its due time, expected at most 3 because", cost));
       if (missed > 0)
         fail($sformatf("%0d probe gathers of set %0d accepted 24 to 30 cycles after a report on that set, %s %s",
                        missed, set, "which the walk visits next on bank 3, not held, expected lane 2 held because",
