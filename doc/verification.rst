@@ -164,8 +164,17 @@ Runs
        pairs of sets 240 and 340, counted from set 40's visit, must be held 40 cycles before their due times and go 32
        cycles after them. Last, in 16 rounds at N = 1, a report on the bank of a stream holds the walk, and TUNE.decay
        is set to 0 at 16 offsets after it, so that in about half of them the write takes effect with three visits due.
-       From four cycles after the write's ``apb_pready`` the stream may lose only the report's two single cycles. In
-       all these streams every instruction must be presented within six cycles of acceptance
+       From four cycles after the write's ``apb_pready`` the stream may lose only the report's two single cycles.
+       Then, at N = 5 with gathers on bank 3, five reports with both PCs on bank 3 are accepted 0 to 4 cycles after a
+       visit to a set on bank 3 falls due, found from the cycle that visit takes 17 cycles later. With the override at
+       whole granularity, a scatter of the reported scatter PC accepted 24 cycles after each report must find the
+       store-set ID that the report gives both entries, so the gather of the reported gather PC behind it is held.
+       Last, after a core reset, set 40's visit at N = 2 is found with probe pairs, and in 16 rounds on bank 3 a report
+       whose gather PC is in the next set on bank 3 that the walk visits is accepted 1 to 16 cycles before that set's
+       due time. In the 32 cycles after each report the stream may lose at most three single cycles, one for the visit
+       of that set and two for the report, and probe gathers of the gather PC must be held from 24 cycles after the
+       report. Runs of two or more lost cycles are not counted there, because the port is also closed while three
+       visits are due. In all these streams every instruction must be presented within six cycles of acceptance
    * - ``+test=apb``
      - STATUS and FLUSH read well inside the sweep after reset and inside a flush sweep; reset values of every register; every writable bit,
        read-only bits and the aliases of ``apb_paddr[1:0]``; nine addresses outside the table, read and written;
@@ -189,7 +198,10 @@ Runs
        every cycle and the LSU a report with both PCs on bank 5 every 20 cycles. Probe pairs of set 200 every 16
        cycles must go from 32 cycles after its due time, set 540's visit must come 4,000 cycles after set 40's within
        32, all 120 reports must be accepted, every instruction must be presented within six cycles, and the stream
-       may lose at most 277 cycles, two for each report and one for each of the 37 visits to sets on bank 5
+       may lose at most 277 cycles, two for each report and one for each of the 37 visits to sets on bank 5. Then,
+       after another core reset and set 40's visit at N = 5, gathers on bank 3 run while the LSU sends reports as fast
+       as ``lsu_vio_ready`` allows, each with its gather PC on bank 0 and its scatter PC on bank 3. A probe pair of
+       set 43 must be held 40 cycles before its due time and go 32 cycles after it
    * - ``+test=review``
      - rows 1, 2, 3, 5 and 6 of the design review: 200 scatters in 200 cycles with commits ten cycles after issue;
        a waited-on scatter evicted and its late commit counted; a scatter held in each stage by issue back-pressure
@@ -264,9 +276,9 @@ Results
 
 The table gives the runs on the RTL as of the window size of six slots, built by Verilator 5.046 with the flags of
 the sign-off bench check, before the idle-bank and decay walk cases of the latency and train runs and the busy-bank
-streams and decay cases of the latency run were added. With them, the sign-off bench check gives 3.4 s of
-simulation for the twelve runs, the latency run takes 11,136 cycles with 4,331 instructions and the train run 26,381
-cycles with 4,800. Times are the wall time of each simulation, 3.1 s for all twelve. A verdict with more than one
+streams and decay cases of the latency run were added. With them, the sign-off bench check gives 3.8 s of
+simulation for the twelve runs, the latency run takes 17,389 cycles with 9,662 instructions and the train run 28,082
+cycles with 4,971. Times are the wall time of each simulation, 3.1 s for all twelve. A verdict with more than one
 allowed outcome is one where stalls left the verdict cycle or a slot's departure open.
 
 .. list-table::
