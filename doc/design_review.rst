@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began. Each ro
 review showed, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench
 runs are named by their plusargs (chapter Verification). A second reading of the plan added row 13, and rows 14 to 17
 come from a review of the squash change made in the same way. None of rows 14 to 17 needed an RTL change, since the
-design as frozen passes every test that covers them.
+design as frozen passes every test that covers them. Rows 18 to 20 come from a review of release 1.4's change to
+the decay walk's read selection (commit 4402d01), worked through the RTL cycle by cycle with a scratch bench, and
+each needed an RTL change (commit 2398e00).
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +154,32 @@ design as frozen passes every test that covers them.
      - ``test=squash``, scatters Y and X of one set, the squash of X and gathers of the set with and without an
        address conflict on Y, checked against the reference model; every run prints the count (random runs: none
        certain, 1, 3 and 39 possible)
+   * - 18
+     - At ``N`` = 12, with gathers on bank 3 and reports (gather PC on bank 0, scatter PC on bank 3) as fast as
+       ``lsu_vio_ready`` allows, a visit blocked in the gap after each pop gave its turn to the next report, whose
+       gather read on the free bank started it, and the scatter read then held the visit for 16 cycles. The visit
+       to set 3 came 4,100 cycles late, and 52 cycles late at ``N`` = 5.
+     - high
+     - A visit that has waited 8 cycles keeps its turn, so at most one report starts ahead of it (Specification,
+       section Predictor).
+     - ``test=train``, reports as fast as the port allows at ``N`` = 5 with the walk's set 43 probed within 32
+       cycles of its due time
+   * - 19
+     - At ``N`` = 5 a visit took a lookup cycle one cycle before a waiting report's 16th cycle, so the report's
+       two cycles came three and six cycles later and a probe 24 cycles after the report missed the training.
+     - medium
+     - A visit gives way to a report from the report's 12th cycle of waiting, so its lookup cycles are clear of the
+       report's.
+     - ``test=latency``, five reports on the bank of a visit, accepted 0 to 4 cycles after it falls due, each
+       checked 24 cycles later through the store-set ID that it gives
+   * - 20
+     - At ``N`` = 2 a late visit to the set that a waiting report reads next, and the visit after it, were still
+       being written when the report's stolen cycle came, so the read waited on the hazard and the report cost
+       three AGU cycles and took 27 cycles.
+     - medium
+     - Same fix as row 19: the visits' writes end before the report's reads at 16.
+     - ``test=latency``, 16 reports on the set the walk visits next at ``N`` = 2, each with probes from 24 cycles
+       and at most three single AGU cycles lost in the 32 cycles after it
 
 Lesser findings
 ---------------
