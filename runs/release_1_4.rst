@@ -43,7 +43,13 @@ A cycle-by-cycle reading of 4402d01 with a scratch bench then showed three fault
 
 A visit now keeps its turn once it has waited 8 cycles, so at most one report starts ahead of it, and it gives way
 to a report from the report's 12th cycle of waiting, so that its lookup cycles and writes are clear of the report's
-reads at 16.
+reads at 16. After the release run the train and latency runs gained a case for each of the three (design review,
+rows 18 to 20). Each fails on 4402d01 and passes on 2398e00, for example:
+
+.. code-block:: text
+
+   probe of set 43 accepted 34 cycles after its due time at N = 5 held 00000001, expected no held lane ...
+   4 single AGU cycles lost in the 32 cycles after a report on set 235 ... expected at most 3 ...
 
 The bench holds the case of the first paragraph in its train run, and in its latency run a stream at ``N`` = 1
 that keeps the walk three visits behind, the port's closure after a report, and ``TUNE.decay`` set to 0 with

@@ -26,7 +26,9 @@ Release 1.4 repairs the decay walk and is laid out afresh:
   it (section Registers).
 
 The bench's train run holds the busy-bank case above, and its latency run cases at `N` = 1 for the port's closure
-and for a walk that is stopped and started again (`doc/verification.rst`).
+and for a walk that is stopped and started again (`doc/verification.rst`). A review of the change's first version
+showed three faults of its turn-taking, which 2398e00 repairs; the bench holds a case for each, added after the
+release run (`doc/design_review.rst`, rows 18 to 20).
 
 Release 1.4 is the database that `make signoff` built in a fresh clone of commit 2398e00 (run `build-4`,
 `runs/release_1_4.rst`), in one start with exit status 0 after 2 h 52 min. The clone was moved to 5581fdf, which
