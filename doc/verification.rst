@@ -477,5 +477,5 @@ Not checked
 - The latency run's check of a visit due as the walk stops rests on this design applying a ``TUNE`` write about 11
   cycles after its setup phase, inside the 40 cycles that the Interface allows up to ``apb_pready``. A design that
   applies it much sooner would fail the check without a fault.
-- The W2 and W3 cases of the design review (rows 19 and 20) do not run the six-cycle latency check on their own
-  streams, and W3 counts only single lost cycles, so a report's cost inside a closure of the port is not seen.
+- The cases for design review rows 19 and 20 do not run the six-cycle latency check on their own
+  streams, and the second counts only single lost cycles, so a report's cost inside a closure of the port is not seen.
