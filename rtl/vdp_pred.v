@@ -71,8 +71,9 @@ module vdp_pred (
     end
   end
 
-  // The debt is kept through a sweep, so the walk stays on time, and visits due then find their rows cleared. With
-  // three visits due the AGU port is closed until the walk catches up, which bounds the debt well below 31.
+  // The debt is kept through a sweep, so the walk stays on time, and visits due then find their rows cleared. The AGU
+  // port is closed only once the oldest due visit is 16 cycles late, which is 9, 5 or 3 visits due at N = 1, 2 or
+  // above. Lookup cycles three cycles apart cannot keep up with N = 1 on busy banks, and the closure bounds the debt.
   always @(posedge clk) begin
     if (!rst_n) begin
       debt <= 5'd0;
@@ -81,7 +82,9 @@ module vdp_pred (
     end
   end
 
-  assign walk_behind = decay_on && debt >= 5'd3;
+  wire [4:0] behind_limit = (tune_decay == 4'd1) ? 5'd9 : (tune_decay == 4'd2) ? 5'd5 : 5'd3;
+
+  assign walk_behind = decay_on && debt >= behind_limit;
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -187,13 +187,18 @@ module vdp_train (
 
   // A due visit reads ahead of a report that has not started, and takes turns with it while the visit's bank is
   // busy, the walk is on time and the visit has waited less than 8 cycles, so at most one report starts ahead of
-  // it. It never reads between a report's two reads, which share the capture registers. It gives way to a report
-  // that has waited 12 cycles, so that its last lookup cycle and its writes are clear of the report's reads at 16
-  // and the report keeps its 24-cycle bound. A read that asked for a lookup cycle keeps the port in that cycle.
+  // it. Visits capture into the scatter word, so they also read between a report's two reads. The report has the
+  // read port to itself only in a cycle in which it can ask for its lookup cycle after 16 cycles of waiting, and
+  // in the cycle that it is given, so that it keeps its 24-cycle bound. A visit to a set of the report waits for it
+  // while the report is between its reads or has waited 12 cycles, because the report would miss the visit's write
+  // to its gather set or lose a lookup cycle to the hazard.
+  wire head_hold = head_valid_next && head_wait_next == 4'd15 && !steal_request && !steal;
+  wire head_late_next = gather_done_next || head_wait_next >= 4'd12;
+  wire next_on_head = decay_set_next == head_gather[9:0] || decay_set_next == head_scatter[9:0];
+  wire visit_on_head = head_valid_next && head_late_next && next_on_head;
   wire decay_blocked = read_decay && bank_busy && !steal;
-  wire head_urgent = head_valid_next && head_wait_next >= 4'd12;
   wire decay_turn = steal_request ? read_decay : !head_valid_next || !decay_blocked || decay_late || decay_wait >= 4'd8;
-  wire read_decay_next = decay_pending_next && !gather_done_next && !head_urgent && decay_turn;
+  wire read_decay_next = decay_pending_next && !head_hold && !visit_on_head && decay_turn;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -216,14 +221,20 @@ module vdp_train (
   // A read that finds the lookup on its bank steals one lookup cycle after sixteen cycles of waiting, or at once
   // for a late visit. A report's second read on a busy bank needs no second wait, and a read held only by a hazard
   // or the gap after a pop steals nothing. Steals stand at least three cycles apart, because an instruction delayed
-  // by one steal would otherwise be held by the next and miss the six-cycle verdict latency.
+  // by one steal would otherwise be held by the next and miss the six-cycle verdict latency. A visit steals nothing
+  // from a report's 13th cycle of waiting, to keep the report's own steal at 16 clear, and a report that holds up a
+  // visit to one of its sets steals at once.
   reg steal_last;
 
   always @(posedge clk) begin
     steal_last <= steal;
   end
 
-  wire wait_over = read_decay ? decay_wait == 4'd15 || decay_late : head_wait == 4'd15;
+  wire head_late = gather_done || head_wait >= 4'd12;
+  wire set_on_head = decay_set == head_gather[9:0] || decay_set == head_scatter[9:0];
+  wire visit_held = decay_request && head_present && head_late && set_on_head;
+  wire decay_wait_over = (decay_wait == 4'd15 || decay_late) && head_wait < 4'd13;
+  wire wait_over = read_decay ? decay_wait_over : head_wait == 4'd15 || visit_held;
 
   assign steal_request = candidate && bank_busy && !steal && !steal_last && wait_over;
 
@@ -250,7 +261,7 @@ module vdp_train (
   end
 
   always @(posedge clk) begin
-    capture_scatter <= !read_decay && !want_gather;
+    capture_scatter <= read_decay || !want_gather;
     capture_both <= !read_decay && head_same_set;
     capture_gather_tag <= head_gather[15:10];
     capture_scatter_tag <= head_scatter[15:10];
@@ -391,12 +402,12 @@ module vdp_train (
   wire [19:0] trained1 = g_way ? g_new : (shared_set && s_way) ? s_new : g1;
   wire [39:0] scatter_trained = s_way ? {s_new, s0} : {s1, s_new};
 
-  // decay lowers both confidences, floor zero
-  wire [2:0] conf0 = g0[11:9];
-  wire [2:0] conf1 = g1[11:9];
+  // decay lowers both confidences of the scatter word, floor zero
+  wire [2:0] conf0 = s0[11:9];
+  wire [2:0] conf1 = s1[11:9];
   wire [2:0] lowered0 = (conf0 == 3'd0) ? 3'd0 : conf0 - 3'd1;
   wire [2:0] lowered1 = (conf1 == 3'd0) ? 3'd0 : conf1 - 3'd1;
-  wire [39:0] decayed = {g1[19:12], lowered1, g1[8:0], g0[19:12], lowered0, g0[8:0]};
+  wire [39:0] decayed = {s1[19:12], lowered1, s1[8:0], s0[19:12], lowered0, s0[8:0]};
 
   wire [39:0] first_data = x_decay ? decayed : {trained1, trained0};
 
