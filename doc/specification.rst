@@ -171,10 +171,18 @@ the next two cycles would delay one of them again, to a latency of 7.
 
 A due decay visit reads ahead of a report that has not started. The two take turns while the visit's bank is busy,
 fewer than two visits are due and the visit has waited less than 8 cycles, so at most one report starts ahead of a
-visit. A visit never reads between the two reads of a report, which share the capture registers. It gives way to a
-report that has waited 12 cycles, so that its lookup cycles and writes are clear of the report's reads and the
-report keeps its 24-cycle bound. While three or more visits are due the AGU port is closed, so the walk catches up
-even at ``N`` = 1 with every visited bank busy, where lookup cycles taken three cycles apart could not keep up.
+visit. A visit captures its word into the scatter register, which a report fills only at its last read, so visits
+also read between the two reads of a report. The report keeps the read port only in a cycle in which it may ask for
+its lookup cycle after 16 cycles of waiting, and in the cycle that it is given. From the report's 13th cycle of
+waiting a visit takes no lookup cycle, so that the three-cycle spacing never delays the report's own, and the report
+keeps its 24-cycle bound. A visit to one of the report's sets waits while the report is between its reads or has
+waited 12 cycles, because the report would miss its write to the gather set or lose its lookup cycle to the write
+hazard. Such a report takes its lookup cycles at once, so the visit waits only for the report's reads.
+
+The AGU port is closed only when the oldest due visit is 16 cycles late (9 visits due at ``N`` = 1, 5 at ``N`` = 2
+and 3 at a larger ``N``). At ``N`` = 1 with every visited bank busy, lookup cycles taken three cycles apart cannot
+keep up with a visit every two cycles, and the closure lets the walk catch up. A single report delays the walk by a
+few visits, which it makes up on free banks without closing the port.
 
 A training read of a row that a training write is updating in the same cycle takes the written word by forwarding.
 Only the 12-bit prediction (granularity, set valid, set ID and two status bits) crosses from the predictor through
