@@ -72,8 +72,9 @@ module vdp_pred (
   end
 
   // The debt is kept through a sweep, so the walk stays on time, and visits due then find their rows cleared. The AGU
-  // port is closed only once the oldest due visit is 16 cycles late, which is 9, 5 or 3 visits due at N = 1, 2 or
-  // above. Lookup cycles three cycles apart cannot keep up with N = 1 on busy banks, and the closure bounds the debt.
+  // port is closed only while 9, 5, 4 or 3 visits are due at N = 1, 2, 3 or above, late enough that one report on a
+  // busy bank never closes it. Lookup cycles three cycles apart cannot keep up with N = 1 on busy banks, and the
+  // closure bounds the debt there.
   always @(posedge clk) begin
     if (!rst_n) begin
       debt <= 5'd0;
@@ -82,7 +83,16 @@ module vdp_pred (
     end
   end
 
-  wire [4:0] behind_limit = (tune_decay == 4'd1) ? 5'd9 : (tune_decay == 4'd2) ? 5'd5 : 5'd3;
+  reg [4:0] behind_limit;
+
+  always @(*) begin
+    case (tune_decay)
+      4'd1: behind_limit = 5'd9;
+      4'd2: behind_limit = 5'd5;
+      4'd3: behind_limit = 5'd4;
+      default: behind_limit = 5'd3;
+    endcase
+  end
 
   assign walk_behind = decay_on && debt >= behind_limit;
 
