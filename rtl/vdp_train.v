@@ -175,12 +175,11 @@ module vdp_train (
     end
   end
 
+  // The visit's wait stands still while the walk is stopped, so a visit that was due then keeps its lateness.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || decay_taken) begin
       decay_wait <= 4'd0;
-    end else if (!decay_request || decay_taken) begin
-      decay_wait <= 4'd0;
-    end else if (decay_wait != 4'd15) begin
+    end else if (decay_request && decay_wait != 4'd15) begin
       decay_wait <= decay_wait + 4'd1;
     end
   end
