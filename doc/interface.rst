@@ -357,15 +357,16 @@ low while it is full.
 Decay
 ~~~~~
 
-When ``TUNE.decay`` is ``N`` (1 to 15), one set is due every ``2^N`` cycles, in order of set index from set 0 after a
-core reset and wrapping after set 1,023, and the confidence of both its entries is lowered by one (not below 0). The
-``2^N``-cycle period is counted from the core reset, so after a write that changes ``N`` the next visit is due within
-``2^N`` cycles. A visit can be late by up to 32 cycles when training or lookups hold the banks, and late visits are
-made up. ``agu_ready`` is low while 9 or more visits are due at ``N`` = 1, 5 or more at ``N`` = 2, 4 or more at
-``N`` = 3 and 3 or more at a larger ``N``. A violation report and a decay visit of one set are applied one after the
-other, in either order. A flush does not move the walk, and a visit that falls due during the
-sweep has no effect, because the sweep clears its set. ``N`` = 0 stops the walk. Visits that are due when the walk
-stops are made once it starts again. Decay never changes a granularity, a tag or a store-set ID.
+When ``TUNE.decay`` is ``N`` (1 to 15), one set is due every ``2^N`` cycles, in order of set index from set 0 after
+a core reset and wrapping after set 1,023, and the confidence of both its entries is lowered by one (not below 0).
+The ``2^N``-cycle period is counted from the core reset, so after a write that changes ``N`` the next visit is due
+within ``2^N`` cycles. A visit can be late by up to 32 cycles when training or lookups hold the banks, and late
+visits are made up. ``agu_ready`` is low while 9 or more visits are due at ``N`` = 1, 5 or more at ``N`` = 2, 4 or
+more at ``N`` = 3 and 3 or more at a larger ``N``. A violation report and a decay visit of one set are applied one
+after the other, in either order. A flush does not move the walk, and a visit that falls due during the sweep has no
+effect, because the sweep clears its set. ``N`` = 0 stops the walk. Visits that are due when the walk stops are made
+once it starts again, and the cycles in which it is stopped do not count toward their lateness. Decay never changes
+a granularity, a tag or a store-set ID.
 
 Sweep
 ~~~~~
@@ -586,15 +587,16 @@ Throughput and latency
        ready and a sequencer entry free; 5 in this implementation, 6 for the instructions delayed by a cycle that
        training or decay takes from the AGU port
 
-The AGU port accepts one instruction per cycle as long as the issue channel is ready, no sweep is running, the
-decay walk is not closing it (section Decay) and, for an instruction with a held lane, one of the 32 sequencer
-entries is free. A training or decay read that finds an instruction in S1 on its bank takes one cycle from the AGU
-port after waiting 16 cycles. A decay visit takes it at once while two or more visits are due. A report that has
-made its first read or waited 12 cycles takes it at once while the walk's next due visit is to one of its sets,
-because that visit waits for the report. The wait is counted once for a report, and for a
-visit from the cycle it falls due or the visit before it is made, whichever is later. Such cycles are at least
-three cycles apart, so every instruction still meets the verdict latency. A violation report takes at most two of
-them for its own reads. With the AGU offering lookups on one bank in every cycle, a report costs the AGU port at most
-two single cycles more than the same traffic costs without it, with the walk running at any ``N``. In other traffic
-the report's reads can delay the walk's next visits by a few cycles, so that these visits take lookup cycles that
-they would not take without the report, or the reverse. The replay channel delivers one replay per cycle while it is ready and releasable lanes exist.
+The AGU port accepts one instruction per cycle as long as the issue channel is ready, no sweep is running, the decay
+walk is not closing it (section Decay) and, for an instruction with a held lane, one of the 32 sequencer entries is
+free. A training or decay read that finds an instruction in S1 on its bank takes one cycle from the AGU port after
+waiting 16 cycles. A decay visit takes it at once while two or more visits are due. A report that has made its first
+read or waited 12 cycles takes it at once while the walk's next due visit is to one of its sets, because that visit
+waits for the report. The wait is counted once for a report, and for a visit from the cycle it falls due or the visit
+before it is made, whichever is later, without the cycles in which the walk is stopped. Such cycles are at least three
+cycles apart, so every instruction still meets the verdict latency. A violation report takes at most two of them for
+its own reads. With the AGU offering lookups on one bank in every cycle, a report costs the AGU port at most two
+single cycles more than the same traffic costs without it, with the walk running at any ``N``. In other traffic the
+report's reads can delay the walk's next visits by a few cycles, so that these visits take lookup cycles that they
+would not take without the report, or the reverse. The replay channel delivers one replay per cycle while it is ready
+and releasable lanes exist.
