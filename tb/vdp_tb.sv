@@ -1495,6 +1495,7 @@ module vdp_tb;
     decay_stopped_behind();
     report_beside_visit();
     report_on_visited_set();
+    report_cost_on_walk();
   endtask
 
   // with S1 empty no lookup holds a bank, so a training or decay read costs an instruction nothing
@@ -1631,6 +1632,13 @@ module vdp_tb;
       for (longint c = stream[i - 1].accepted + 1; c < stream[i].accepted; c++)
         lost.push_back(c);
     return lost;
+  endfunction
+
+  function automatic bit listed(cycle_list list, longint c);
+    foreach (list[i])
+      if (list[i] == c)
+        return 1;
+    return 0;
   endfunction
 
   // last cycle at or before c in which a visit fell due, counted from the core reset's release
@@ -2077,6 +2085,102 @@ module vdp_tb;
     stream_on = 0;
     drain();
     apb_write(CTRL, 32'h37);
+  endtask
+
+  // The core reset is released at one phase of apb_clk and TUNE.decay is set to n at a fixed cycle after it, so the
+  // walk keeps one phase from one reset to the next. Gathers on bank 5, each with one lane on a fresh granule, are
+  // offered in every cycle from a fixed cycle. Unless delay is negative, a report on sets 141 and 725 of bank 5 is
+  // offered delay cycles after the 600th, and at becomes its acceptance. at and the cycles that the stream lost are
+  // counted from the release.
+  task automatic bank_5_stream(int n, int delay, output longint at, output cycle_list lost);
+    tb_instr stream[$];
+    cycle_list taken;
+    drain();
+    @(posedge apb_clk);
+    core_reset_low();
+    repeat (5) @(posedge apb_clk);
+    @(negedge clk);
+    rst_n = 1;
+    wait_agu_ready();
+    while (cycle < reset_release + 256)
+      @(posedge clk);
+    apb_write(TUNE, 32'h0000_0007 | (n << 8));
+    for (int i = 0; i < 800; i++) begin
+      tb_instr g = make(0, {6'd38, 7'(i), 3'd5}, 8'h01);
+      g.not_before = reset_release + 383;
+      stream.push_back(g);
+      push(g);
+    end
+    at = -1;
+    if (delay >= 0) begin
+      while (cycle + 2 < reset_release + 984 + delay)
+        @(posedge clk);
+      vio_queue_gather.push_back(16'ha48d);
+      vio_queue_scatter.push_back(16'hd2d5);
+      while (vio_queue_gather.size() > 0 || vio_busy)
+        @(posedge clk);
+      at = last_vio_accept - reset_release;
+    end
+    wait_presented(stream[799]);
+    taken = lost_cycles(stream);
+    foreach (taken[i])
+      lost.push_back(taken[i] - reset_release);
+    expect_within_latency(stream, $sformatf("in gathers on bank 5 at N = %0d%s", n,
+                                            delay >= 0 ? " around a report on bank 5" : ""));
+    drain();
+  endtask
+
+  // At N = 1 and 2 a report on two sets of bank 5, amid gathers on bank 5 in every cycle, is set against the same
+  // stream from another core reset without it. The report comes at eight offsets one visit apart, so that it meets
+  // every position of the walk's visits to bank 5. Every cycle that the stream loses in the 100 cycles from the
+  // report is counted, a closure of the port included, and the report may add at most two. Before the report both
+  // streams must lose the same cycles, or the control is no control.
+  task automatic report_cost_on_walk();
+    string rule = "a report costs the AGU port at most two single cycles more than the same traffic without it";
+    apb_write(CTRL, 32'h07);
+    apb_write(TUNE, 32'h0000_0007);
+    offer_limit = 0;
+    for (int n = 1; n <= 2; n++) begin
+      cycle_list control;
+      longint unused;
+      bank_5_stream(n, -1, unused, control);
+      for (int step = 0; step < 8; step++) begin
+        cycle_list lost;
+        longint at;
+        int count = 0;
+        int without = 0;
+        int longest = 0;
+        int run = 0;
+        int mismatch = 0;
+        bank_5_stream(n, step << n, at, lost);
+        foreach (lost[i])
+          if (lost[i] < at)
+            mismatch += !listed(control, lost[i]);
+          else if (lost[i] < at + 100) begin
+            count++;
+            run = (i > 0 && lost[i - 1] == lost[i] - 1 && lost[i - 1] >= at) ? run + 1 : 1;
+            if (run > longest)
+              longest = run;
+          end
+        foreach (control[j])
+          if (control[j] < at)
+            mismatch += !listed(lost, control[j]);
+          else if (control[j] < at + 100)
+            without++;
+        $display("report at N = %0d, %0d cycles into gathers on bank 5: %0d AGU cycles lost in the 100 from it %s %0d, %0d %s",
+                 n, 600 + (step << n), count, "with a longest run of", longest, without, "without it");
+        if (mismatch != 0)
+          fail($sformatf("gathers on bank 5 at N = %0d lost different cycles before a report and in its control, %s", n,
+                         "counted from the core reset"));
+        if (count > without + 2)
+          fail($sformatf("%s at N = %0d lost %0d AGU cycles in the 100 from its acceptance%s, against %0d %s, %s %s",
+                         "gathers on bank 5 around a report with both PCs on bank 5", n, count,
+                         longest > 1 ? $sformatf(", %0d of them in a row", longest) : "", without,
+                         "in the same stream without it", "expected at most 2 more because", rule));
+      end
+    end
+    apb_write(CTRL, 32'h37);
+    offer_limit = 20;
   endtask
 
   // The last lookup before each core reset is on bank 0, which holds set 0, the first set the decay walk visits
