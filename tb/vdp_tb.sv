@@ -1692,46 +1692,80 @@ module vdp_tb;
   // At N = 1 gathers on bank 1 lose a cycle to a late visit once in every eight visits. Right after such a cycle a
   // report with both PCs on bank 1 waits for its bank. Its own reads take their cycles only after 16 cycles of
   // waiting, and before that only the one set on bank 1 that falls due can take a cycle, at once when the walk is
-  // late. From the report's 12th cycle of waiting the walk gives way to it, three visits fall due and the AGU port
-  // is closed for two or more cycles in a row, which a taken lookup cycle never is. The closure can begin inside the
-  // report's first 16 cycles and take in the report's own cycle, so only single lost cycles are counted there.
+  // late. The same stream then runs without the report a whole number of walks later, 2,048 cycles each, so that
+  // the walk meets it at the same sets. In the 100 cycles from the report the stream may lose at most two cycles
+  // more than that control. The port closes only while nine visits are due, and a report's lookup cycles are
+  // single cycles, so two or more lost cycles in a row are allowed only where the control has as long a run.
   task automatic late_walk_report();
     string rule = {"a report's reads take a lookup cycle only after 16 cycles of waiting, and a visit at once only ",
                    "while two or more are due, and one set on bank 1 falls due in 16 cycles"};
+    string cost = "a report costs the AGU port at most two single cycles more than the same traffic without it";
     tb_instr stream[$];
+    tb_instr control[$];
     cycle_list lost;
+    cycle_list without;
     longint visit;
+    longint start;
+    longint at;
     int early = 0;
-    int run = 0;
-    int closed = 0;
+    int count[2] = '{0, 0};
+    int longest[2] = '{0, 0};
     apb_write(TUNE, 32'h0000_0104);
     cycles(8);
-    bank_stream(stream, 6'd10, 3'd1, 96);
+    start = cycle + 2;
+    bank_stream(stream, 6'd10, 3'd1, 144);
+    stream[0].not_before = start;
     wait_lost(stream, visit);
     report({6'd11, 7'd1, 3'd1}, {6'd12, 7'd2, 3'd1});
-    wait_presented(stream[95]);
+    at = last_vio_accept - start;
+    wait_presented(stream[143]);
     if (visit < 0)
-      fail("no decay visit took a lookup cycle in 96 gathers on one bank");
+      fail("no decay visit took a lookup cycle in 144 gathers on one bank");
     lost = lost_cycles(stream);
     foreach (lost[i]) begin
       bit single = (i == 0 || lost[i - 1] != lost[i] - 1) && (i == lost.size() - 1 || lost[i + 1] != lost[i] + 1);
       if (single && lost[i] > visit && lost[i] <= last_vio_accept + 16)
         early++;
-      run = (i > 0 && lost[i] == lost[i - 1] + 1) ? run + 1 : 1;
-      if (lost[i] > last_vio_accept && run > closed)
-        closed = run;
     end
     if (early > 1)
       fail($sformatf("%0d single AGU cycles lost in the 16 cycles after a report on a busy bank with the walk %s %s",
                      early, "late, expected at most 1 because", rule));
-    if (closed < 2)
-      fail($sformatf("agu_ready never low for two cycles in a row after a report held the walk at N = 1, %s",
-                     "expected it because while three or more visits are due agu_ready is low"));
-    else if (closed > 32)
-      fail($sformatf("agu_ready low for %0d cycles in a row after a report at N = 1, expected it to rise within 32 %s",
-                     closed, "because a visit can be late by up to 32 cycles"));
     expect_within_latency(stream, "in gathers on the bank of a report");
     drain();
+
+    // control
+    while (start < cycle + 8)
+      start += 2048;
+    bank_stream(control, 6'd10, 3'd1, 144);
+    control[0].not_before = start;
+    wait_presented(control[143]);
+    without = lost_cycles(control);
+    expect_within_latency(control, "in gathers on bank 1 at N = 1");
+    drain();
+
+    for (int k = 0; k < 2; k++) begin
+      cycle_list list = (k == 0) ? lost : without;
+      longint first = (k == 0) ? last_vio_accept : start + at;
+      int run = 0;
+      foreach (list[i])
+        if (list[i] >= first && list[i] < first + 100) begin
+          count[k]++;
+          run = (i > 0 && list[i - 1] == list[i] - 1 && list[i - 1] >= first) ? run + 1 : 1;
+          if (run > longest[k])
+            longest[k] = run;
+        end
+    end
+    $display("report at N = 1 after a late visit on bank 1: %0d AGU cycles lost in the 100 from it %s %0d, %0d %s %0d",
+             count[0], "with a longest run of", longest[0], count[1], "without it with", longest[1]);
+    if (count[0] > count[1] + 2)
+      fail($sformatf("%0d AGU cycles lost in the 100 after a report at N = 1 on a busy bank, against %0d %s, %s %s",
+                     count[0], count[1], "in the same stream without it", "expected at most 2 more because", cost));
+    if (longest[0] > 1 && longest[0] > longest[1])
+      fail($sformatf("agu_ready low for %0d cycles in a row after a report at N = 1, %0d %s, %s %s", longest[0],
+                     longest[1], "in the same stream without it", "expected no longer run because", cost));
+    if (longest[0] > 32)
+      fail($sformatf("agu_ready low for %0d cycles in a row after a report at N = 1, expected it to rise within 32 %s",
+                     longest[0], "because a visit can be late by up to 32 cycles"));
   endtask
 
   // At N = 3 a report on bank 4 right after a visit to a set on bank 4 leaves the walk late. The visits it makes up
