@@ -1496,6 +1496,7 @@ module vdp_tb;
     report_beside_visit();
     report_on_visited_set();
     report_cost_on_walk();
+    report_on_due_set();
   endtask
 
   // with S1 empty no lookup holds a bank, so a training or decay read costs an instruction nothing
@@ -2121,6 +2122,17 @@ module vdp_tb;
     apb_write(CTRL, 32'h37);
   endtask
 
+  // a core reset released at one phase of apb_clk, so that cycles counted from the release repeat from reset to reset
+  task automatic phase_reset();
+    drain();
+    @(posedge apb_clk);
+    core_reset_low();
+    repeat (5) @(posedge apb_clk);
+    @(negedge clk);
+    rst_n = 1;
+    wait_agu_ready();
+  endtask
+
   // The core reset is released at one phase of apb_clk and TUNE.decay is set to n at a fixed cycle after it, so the
   // walk keeps one phase from one reset to the next. Gathers on bank 5, each with one lane on a fresh granule, are
   // offered in every cycle from a fixed cycle. Unless delay is negative, a report on sets 141 and 725 of bank 5 is
@@ -2129,13 +2141,7 @@ module vdp_tb;
   task automatic bank_5_stream(int n, int delay, output longint at, output cycle_list lost);
     tb_instr stream[$];
     cycle_list taken;
-    drain();
-    @(posedge apb_clk);
-    core_reset_low();
-    repeat (5) @(posedge apb_clk);
-    @(negedge clk);
-    rst_n = 1;
-    wait_agu_ready();
+    phase_reset();
     while (cycle < reset_release + 256)
       @(posedge clk);
     apb_write(TUNE, 32'h0000_0007 | (n << 8));
@@ -2201,8 +2207,8 @@ module vdp_tb;
             mismatch += !listed(lost, control[j]);
           else if (control[j] < at + 100)
             without++;
-        $display("report at N = %0d, %0d cycles into gathers on bank 5: %0d AGU cycles lost in the 100 from it %s %0d, %0d %s",
-                 n, 600 + (step << n), count, "with a longest run of", longest, without, "without it");
+        $display("report at N = %0d, %0d cycles into gathers on bank 5: %0d AGU cycles lost in the 100 from it %s",
+                 n, 600 + (step << n), count, $sformatf("with a longest run of %0d, %0d without it", longest, without));
         if (mismatch != 0)
           fail($sformatf("gathers on bank 5 at N = %0d lost different cycles before a report and in its control, %s", n,
                          "counted from the core reset"));
@@ -2212,6 +2218,143 @@ module vdp_tb;
                          longest > 1 ? $sformatf(", %0d of them in a row", longest) : "", without,
                          "in the same stream without it", "expected at most 2 more because", rule));
       end
+    end
+    apb_write(CTRL, 32'h37);
+    offer_limit = 20;
+  endtask
+
+  // With TUNE.decay set to 2 at a fixed cycle after a phase_reset, gathers on bank 5 from before the write lose
+  // their first cycle to the visit of set 5, which waits 16 cycles and takes its lookup cycle 17 cycles after it
+  // falls due. Unless report_at is negative, a report whose gather PC is on bank 2 and whose scatter PC is in set
+  // due_set is offered at report_at. A scatter kept uncommitted and probe gathers of the gather PC follow at the
+  // same cycles with or without the report. Cycles are counted from the release.
+  task automatic due_set_stream(int due_set, int round, longint report_at, output longint first_lost,
+                                output cycle_list lost, output tb_instr probes[$]);
+    bit [15:0] gather_pc = {6'd40, 7'(round), 3'd2};
+    tb_instr s = make(1, {6'd41, 7'(round), 3'd5}, 8'hff);
+    phase_reset();
+    while (cycle < reset_release + 200)
+      @(posedge clk);
+    stream_tag = 6'd39;
+    stream_bank = 3'd5;
+    stream_made = 0;
+    stream_lost.delete();
+    stream_taken.delete();
+    stream_on = 1;
+    while (cycle < reset_release + 256)
+      @(posedge clk);
+    apb_write(TUNE, 32'h0000_0204);
+    while (stream_lost.size() == 0)
+      @(posedge clk);
+    first_lost = stream_lost[0] - reset_release;
+    probes.delete();
+    if (report_at >= 0) begin
+      while (cycle < reset_release + report_at - 10)
+        @(posedge clk);
+      s.commit_hold = 1;
+      push(s);
+      while (cycle + 2 < reset_release + report_at)
+        @(posedge clk);
+      if (due_set >= 0) begin
+        vio_queue_gather.push_back(gather_pc);
+        vio_queue_scatter.push_back({6'd42, 10'(due_set)});
+      end
+      for (int at = 20; at <= 30; at++) begin
+        tb_instr g = make(0, gather_pc, 8'hff);
+        set_lane(g, 2, granule_of(s, 5), 0);
+        while (cycle < reset_release + report_at + at - 1)
+          @(posedge clk);
+        push(g);
+        probes.push_back(g);
+      end
+      wait_presented(probes[probes.size() - 1]);
+    end
+    while (cycle < reset_release + report_at + 120)
+      @(posedge clk);
+    stream_on = 0;
+    s.commit_hold = 0;
+    lost.delete();
+    foreach (stream_lost[i])
+      lost.push_back(stream_lost[i] - reset_release);
+    expect_within_latency(stream_taken, "in gathers on bank 5 at N = 2 around the due time of a set on bank 5");
+    drain();
+  endtask
+
+  // At N = 2 a visit to a set on bank 5 amid gathers on bank 5 waits 16 cycles for its bank. A report whose gather
+  // PC is on idle bank 2 and whose scatter PC is in that set is accepted 2, 5 or 8 cycles after the set falls due,
+  // and set against the same traffic from another core reset without it. Once the report has made its first read,
+  // or waited 12 cycles, it takes its lookup cycle for the scatter read at once, so the stream must lose a cycle in
+  // the 16 after the report that it does not lose without it. In the 100 cycles from the report it may lose at most
+  // two more, the visit must still take its cycle within 32 cycles of its due time, and probe gathers of the gather
+  // PC must be held from 24 cycles after the report. The scatter that the probes wait on is on bank 5 and comes
+  // shortly before the report, because a scatter kept uncommitted from the start would hold its tag when the tags
+  // wrap, and one on another bank would give the report's read a free cycle.
+  task automatic report_on_due_set();
+    string rule = {"a report that has made its first read takes its lookup cycle at once while the walk's next due ",
+                   "visit is to one of its sets"};
+    string cost = "a report costs the AGU port at most two single cycles more than the same traffic without it";
+    string bound = "a visit can be late by up to 32 cycles when training or lookups hold the banks";
+    string train = "a report accepted while the training queue is empty takes effect 24 or more cycles later";
+    cycle_list lost;
+    tb_instr probes[$];
+    longint first_lost;
+    longint due;
+    int due_set;
+    apb_write(CTRL, 32'h07);
+    apb_write(TUNE, 32'h0000_0004);
+    offer_limit = 0;
+    due_set_stream(-1, 0, -1, first_lost, lost, probes);
+    due_set = 5 + 8 * ((900 - (first_lost - 17)) / 32);
+    due = first_lost - 17 + 4 * (due_set - 5);
+    for (int round = 0; round < 3; round++) begin
+      cycle_list without;
+      longint control_first;
+      longint at = due + 2 + 3 * round;
+      int count = 0;
+      int count_without = 0;
+      int early = 0;
+      int visit_window = 0;
+      int missed = 0;
+      due_set_stream(-1, round, at, control_first, without, probes);
+      due_set_stream(due_set, round, at, first_lost, lost, probes);
+      if (last_vio_accept - reset_release != at)
+        fail($sformatf("report on set %0d accepted %0d cycles after it was offered", due_set,
+                       last_vio_accept - reset_release - at));
+      foreach (lost[i]) begin
+        if (lost[i] >= at && lost[i] < at + 100)
+          count++;
+        if (lost[i] > at && lost[i] <= at + 16 && !listed(without, lost[i]))
+          early++;
+        if (lost[i] > due && lost[i] <= due + 32)
+          visit_window++;
+      end
+      foreach (without[i])
+        if (without[i] >= at && without[i] < at + 100)
+          count_without++;
+      foreach (probes[i])
+        if (probes[i].accepted >= last_vio_accept + 24 && probes[i].hold != 8'h04)
+          missed++;
+      $display("report on set %0d, %0d cycles after its due time at N = 2: %0d AGU cycles lost in the 100 from it, %s",
+               due_set, at - due, count, $sformatf("%0d without it, %0d %s, %0d in the 32 after the due time",
+               count_without, early, "of them in its first 16 and not without it", visit_window));
+      if (control_first != first_lost)
+        fail($sformatf("gathers on bank 5 lost their first cycle at %0d and %0d cycles from the core reset, %s",
+                       first_lost, control_first, "with and without a report"));
+      if (early == 0)
+        fail($sformatf("%s %0d, accepted %0d cycles after its due time, other than those lost without it, %s %s",
+                       "no AGU cycle lost in the 16 cycles after a report on set", due_set, at - due,
+                       "expected the report's own because", rule));
+      if (count > count_without + 2)
+        fail($sformatf("%0d AGU cycles lost in the 100 after a report on set %0d, against %0d %s, %s %s", count,
+                       due_set, count_without, "in the same stream without it", "expected at most 2 more because",
+                       cost));
+      if (visit_window < 2)
+        fail($sformatf("%0d AGU cycles lost in the 32 cycles after set %0d fell due on a busy bank with a %s %s",
+                       visit_window, due_set, "report on that set, expected 2, one for the report and one for the",
+                       {"visit, because ", bound}));
+      if (missed > 0)
+        fail($sformatf("%0d probe gathers accepted 24 to 30 cycles after a report on set %0d not held, %s %s", missed,
+                       due_set, "expected lane 2 held because", train));
     end
     apb_write(CTRL, 32'h37);
     offer_limit = 20;
