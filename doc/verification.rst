@@ -149,11 +149,12 @@ Runs
        report. Decay cases follow, the first four on back-to-back gathers on one bank. With the walk on time at N = 5, a
        cycle lost to a visit must come 17 or more cycles after the visit fell due. At N = 1, a report on the busy bank
        sent right after a late visit took a cycle may lose at most one single cycle in the 16 cycles after its
-       acceptance, for the one set on that bank that falls due in them. Once the walk has given way to the report,
-       ``agu_ready`` must be low for two or more cycles in a row and rise again within 32. This closure can begin
-       inside the 16 cycles and take in the report's own cycle, so runs of two or more lost cycles are not counted
-       there. At N = 3, the same sequence on bank 4 may lose only the report's two cycles in the 48 cycles after the
-       visit, because the late visits made up after the report are to sets on other banks. Then reports on idle banks
+       acceptance, for the one set on that bank that falls due in them. The same stream then runs without the report
+       a whole number of 2,048-cycle walks later, so that the walk meets it at the same sets. In the 100 cycles from
+       the report the stream may lose at most two cycles more than this control, may be low for two or more cycles
+       in a row only where the control is low as long, and never for more than 32. At N = 3, the same sequence on
+       bank 4 may lose only the report's two cycles in the 48 cycles after the visit, because the late visits made up
+       after the report are to sets on other banks. Then reports on idle banks
        come back to back at N = 3, TUNE.decay is set to 0 before they end, and 16 gathers on each bank must lose no
        cycle. Then, at N = 4 with gathers on bank 2, TUNE.decay is set to 0 while a visit to a set on bank 2 waits for
        its bank and to 9 at least 48 cycles later, away from a 512-cycle boundary. The stream must lose no cycle while
@@ -174,7 +175,19 @@ Runs
        due time. In the 32 cycles after each report the stream may lose at most three single cycles, one for the visit
        of that set and two for the report, and probe gathers of the gather PC must be held from 24 cycles after the
        report. Runs of two or more lost cycles are not counted there, because the port is also closed while three
-       visits are due. In all these streams every instruction must be presented within six cycles of acceptance
+       visits are due. Then, at N = 1 and 2 with the threshold at 7, each stream follows a core reset released at one
+       phase of ``apb_clk``, with TUNE.decay written at a fixed cycle after it, and offers a gather on bank 5 with one
+       lane on a fresh granule in every cycle. A report with gather PC 0xA48D and scatter PC 0xD2D5 (sets 141 and 725,
+       both on bank 5) is accepted 600 cycles into the stream and at seven later offsets one visit apart, each from
+       its own reset. Counting every lost cycle, closures included, the stream may lose at most two more in the 100
+       cycles from the report than the same stream without it, and both must lose the same cycles before it. Last, at
+       N = 2 with the threshold at 4 and the stream on bank 5 running from before the TUNE write, the first lost cycle
+       is set 5's visit and gives the due time of set 157. A report with its gather PC on bank 2 and its scatter PC in
+       set 157 is accepted 2, 5 or 8 cycles after that set falls due. Against the same traffic without it, the report
+       must cost a cycle in its first 16 cycles and at most two in the 100 from it, the stream must lose two cycles
+       in the 32 after the due time, for the report and the visit, and probe gathers of the gather PC must be held
+       from 24 cycles after the report. In all these streams every instruction must be presented within six cycles
+       of acceptance
    * - ``+test=apb``
      - STATUS and FLUSH read well inside the sweep after reset and inside a flush sweep; reset values of every register; every writable bit,
        read-only bits and the aliases of ``apb_paddr[1:0]``; nine addresses outside the table, read and written;
@@ -276,10 +289,11 @@ Results
 
 The table gives the runs on the RTL as of the window size of six slots, built by Verilator 5.046 with the flags of
 the sign-off bench check, before the idle-bank and decay walk cases of the latency and train runs and the busy-bank
-streams and decay cases of the latency run were added. With them, the sign-off bench check gives 3.8 s of
-simulation for the twelve runs, the latency run takes 17,389 cycles with 9,662 instructions and the train run 28,082
-cycles with 4,971. Times are the wall time of each simulation, 3.1 s for all twelve. A verdict with more than one
-allowed outcome is one where stalls left the verdict cycle or a slot's departure open.
+streams and decay cases of the latency run were added. With them and the latency run's cases with control streams,
+the sign-off bench check gives 4.7 s of simulation for the twelve runs, the latency run takes 49,885 cycles with
+29,180 instructions and the train run 28,082 cycles with 4,953. Times are the wall time of each simulation, 3.1 s
+for all twelve. A verdict with more than one allowed outcome is one where stalls left the verdict cycle or a slot's
+departure open.
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +482,7 @@ Not checked
 - Writes across a core reset shorter than the minimum, whose effect the interface leaves open.
 - The store-set records lost to a squash are counted, not bounded.
 - Lookup cycles taken by training and decay reads outside the directed streams. Only the latency run's busy-bank
-  streams, with the walk stopped, its decay cases, at N = 1, 3 and 5, and the train run's stream on bank 5 count
+  streams, with the walk stopped, its decay cases, at N = 1 to 5, and the train run's stream on bank 5 count
   the cycles lost on the AGU port.
 - The bound of 32 cycles on a late visit for sets other than the probed ones (200 and 540 in the train run, 240 and
   340 in the latency run). No stream at the ports keeps every visited bank busy at N = 1, because a visit that
@@ -478,4 +492,8 @@ Not checked
   cycles after its setup phase, inside the 40 cycles that the Interface allows up to ``apb_pready``. A design that
   applies it much sooner would fail the check without a fault.
 - The cases for design review rows 19 and 20 do not run the six-cycle latency check on their own
-  streams, and the second counts only single lost cycles, so a report's cost inside a closure of the port is not seen.
+  streams, and the second counts only single lost cycles, so a report's cost inside a closure of the port is not seen
+  there. The latency run's cases with a control stream count it, at N = 1 and 2 only.
+- The control streams rest on this design losing the same cycles for the same traffic after a core reset released
+  at one phase of ``apb_clk``, or a whole number of walks later. A design whose lookup cycles also depend on other
+  state, such as the predictor's content, would fail these cases without a fault.
