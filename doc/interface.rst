@@ -362,11 +362,11 @@ a core reset and wrapping after set 1,023, and the confidence of both its entrie
 The ``2^N``-cycle period is counted from the core reset, so after a write that changes ``N`` the next visit is due
 within ``2^N`` cycles. A visit can be late by up to 32 cycles when training or lookups hold the banks, and late
 visits are made up. ``agu_ready`` is low while 9 or more visits are due at ``N`` = 1, 5 or more at ``N`` = 2, 4 or
-more at ``N`` = 3 and 3 or more at a larger ``N``. A violation report and a decay visit of one set are applied one
-after the other, in either order. A flush does not move the walk, and a visit that falls due during the sweep has no
-effect, because the sweep clears its set. ``N`` = 0 stops the walk. Visits that are due when the walk stops are made
-once it starts again, and the cycles in which it is stopped do not count toward their lateness. Decay never changes
-a granularity, a tag or a store-set ID.
+more at ``N`` = 3 and 3 or more at a larger ``N``. Visits already due when ``N`` changes count at the new ``N``. A
+violation report and a decay visit of one set are applied one after the other, in either order. A flush does not
+move the walk, and a visit that falls due during the sweep has no effect, because the sweep clears its set. ``N`` =
+0 stops the walk. Visits that are due when the walk stops are made once it starts again, and the cycles in which it
+is stopped do not count toward their lateness. Decay never changes a granularity, a tag or a store-set ID.
 
 Sweep
 ~~~~~
@@ -596,7 +596,7 @@ waits for the report. The wait is counted once for a report, and for a visit fro
 before it is made, whichever is later, without the cycles in which the walk is stopped. Such cycles are at least three
 cycles apart, so every instruction still meets the verdict latency. A violation report takes at most two of them for
 its own reads. With the AGU offering lookups on one bank in every cycle, a report costs the AGU port at most two
-single cycles more than the same traffic costs without it, with the walk running at any ``N``. In other traffic the
-report's reads can delay the walk's next visits by a few cycles, so that these visits take lookup cycles that they
-would not take without the report, or the reverse. The replay channel delivers one replay per cycle while it is ready
-and releasable lanes exist.
+single cycles more than the same traffic costs without it, with the walk running at any ``N`` that is not changed
+meanwhile. In other traffic the report's reads can delay the walk's next visits by a few cycles, so that these visits
+take lookup cycles that they would not take without the report, or the reverse. The replay channel delivers one replay
+per cycle while it is ready and releasable lanes exist.

@@ -179,11 +179,11 @@ keeps its 24-cycle bound. A visit to one of the report's sets waits while the re
 waited 12 cycles, because the report would miss its write to the gather set or lose its lookup cycle to the write
 hazard. Such a report takes its lookup cycles at once, so the visit waits only for the report's reads.
 
-The AGU port is closed while 9, 5, 4 or 3 visits are due at ``N`` = 1, 2, 3 or larger, when the oldest due visit is
-at least 16, 16, 24 or 32 cycles late. One report on a busy bank can leave the oldest due visit about 16 cycles late,
-and these counts keep such a report from closing the port, because the walk makes up the visits on free banks. At
-``N`` = 1 with every visited bank busy, lookup cycles taken three cycles apart cannot keep up with a visit every two
-cycles, and the closure lets the walk catch up.
+The AGU port is closed while 9, 5, 4 or 3 visits are due at ``N`` = 1, 2, 3 or larger, when the oldest due visit is at
+least 16, 16, 24 or 32 cycles late as long as ``N`` is not changed. One report on a busy bank can leave the oldest due
+visit about 16 cycles late, and these counts keep such a report from closing the port, because the walk makes up the
+visits on free banks. At ``N`` = 1 with every visited bank busy, lookup cycles taken three cycles apart cannot keep up
+with a visit every two cycles, and the closure lets the walk catch up.
 
 A training read of a row that a training write is updating in the same cycle takes the written word by forwarding.
 Only the 12-bit prediction (granularity, set valid, set ID and two status bits) crosses from the predictor through
