@@ -675,8 +675,10 @@ module vdp_tb;
   // With stream_follow the stream keeps to the bank of the set that the walk at N = 1 visits next. It holds its bank
   // until a visit takes a lookup cycle, seen as the cycle lost at L. The next set on that bank takes its cycle at
   // L + 16, asking for it at L + 14, and the instruction accepted in that cycle is the one that S1 holds when the
-  // set after it falls due, so the stream moves on one bank from the offer in L + 14. From then on every lost cycle
-  // is one visit and moves it on one bank, until no cycle has been lost for four cycles and the walk has run ahead.
+  // set after it falls due, so the stream moves on one bank from the offer in L + 14. From then on the late visits
+  // take a cycle every three cycles, and the instruction offered in each lost cycle is held in S1 while the next
+  // visit asks for its cycle, so the stream moves on one bank from the offer in L + 16 and in every third cycle
+  // after a lost one. It stops following once no cycle has been lost for four cycles and the walk has run ahead.
   function automatic void watch_stream();
     bit lost = agu_valid && !agu_ready;
     if (!stream_on)
@@ -693,12 +695,13 @@ module vdp_tb;
       1: if (cycle == follow_mark + 13) begin
         stream_bank++;
         follow_state = 2;
-        follow_mark = cycle + 3;
-      end
-      default: if (lost) begin
-        stream_bank++;
         follow_mark = cycle;
-      end else if (cycle > follow_mark + 4)
+      end
+      default: if (lost)
+        follow_mark = cycle;
+      else if (cycle == follow_mark + 2)
+        stream_bank++;
+      else if (cycle > follow_mark + 4)
         follow_state = 0;
     endcase
   endfunction
@@ -1497,6 +1500,7 @@ module vdp_tb;
     report_on_visited_set();
     report_cost_on_walk();
     report_on_due_set();
+    decay_restart_wait();
   endtask
 
   // with S1 empty no lookup holds a bank, so a training or decay read costs an instruction nothing
@@ -1885,9 +1889,9 @@ module vdp_tb;
 
   // After a core reset, sets 40, 240 and 340 are trained with the walk stopped, and TUNE.decay is set to 1. Set 40's
   // visit is found with no other traffic. Then the stream follows the walk, so that the visits find their banks
-  // busy, take lookup cycles at most every three cycles and fall behind, until three are due and the AGU port
-  // closes. Probe pairs of sets 240 and 340 must be held 40 cycles before their due times, counted from set 40's
-  // visit, and go 32 cycles after them.
+  // busy, take lookup cycles at most every three cycles and fall behind until nine are due and the AGU port closes,
+  // about every 100 cycles. Probe pairs of sets 240 and 340 must be held 40 cycles before their due times, counted
+  // from set 40's visit, and go 32 cycles after them.
   task automatic walk_on_busy_banks();
     bit [15:0] entry[3] = '{16'h2c28, 16'h2cf0, 16'h2d54};
     string rule = "a visit can be late by up to 32 cycles when training or lookups hold the banks";
@@ -1897,6 +1901,7 @@ module vdp_tb;
     tb_instr late[3];
     longint visit;
     longint due;
+    int closures = 0;
     @(negedge clk);
     core_reset_low();
     core_reset_high(0);
@@ -1949,31 +1954,54 @@ module vdp_tb;
                        rule));
     end
     expect_within_latency(stream_taken, "in gathers on the banks of the decay walk at N = 1");
-    $display("walk at N = 1 on busy banks: %0d AGU cycles lost in %0d", stream_lost.size(),
-             stream_taken.size() + stream_lost.size());
+    foreach (stream_lost[i])
+      if (i > 0 && stream_lost[i - 1] == stream_lost[i] - 1)
+        closures += (i == 1 || stream_lost[i - 2] != stream_lost[i] - 2);
+    $display("walk at N = 1 on busy banks: %0d AGU cycles lost in %0d, %0d closures of the port", stream_lost.size(),
+             stream_taken.size() + stream_lost.size(), closures);
+    if (closures == 0)
+      fail($sformatf("agu_ready never low for two cycles in a row with gathers following the walk's banks at N = 1, %s",
+                     "expected the walk to fall nine visits behind and close the port"));
   endtask
 
-  // At N = 1 a report on the bank of a stream holds the walk until three visits are due, and TUNE.decay is set to 0
-  // at one of 16 offsets from the report, so that some of the writes take effect while the AGU port is closed for
-  // the walk. With the walk stopped no visit is due, so from four cycles after each write's pready the stream may
-  // lose only the report's own cycles, each a single cycle.
+  // At N = 1 the stream follows the walk's banks, as in walk_on_busy_banks, until nine visits are due and the AGU
+  // port closes. Closures then recur every 100 cycles, and TUNE.decay is set to 0 so that it takes effect around
+  // the next one. The stream starts on a different bank in each round, which moves the closures against apb_clk,
+  // so that some of the writes take effect while the port is closed. With the walk stopped no visit is due, so from
+  // four cycles after each write's pready the stream may lose no cycle.
   task automatic decay_stopped_behind();
-    string rule = "with TUNE.decay at 0 no visit is due, and a report costs at most two single cycles";
-    for (int offset = 0; offset < 16; offset++) begin
+    string rule = "with TUNE.decay at 0 no visit is due, and the port is closed for the walk only while visits are due";
+    for (int round = 0; round < 16; round++) begin
       apb_op op = new();
+      longint closed = -1;
+      longint start;
       int lost = 0;
-      bit adjacent = 0;
       apb_write(TUNE, 32'h0000_0104);
       cycles(8);
+      start = cycle;
       stream_tag = 6'd26;
-      stream_bank = 3'd1;
+      stream_bank = 3'(round);
       stream_taken.delete();
       stream_lost.delete();
+      stream_follow = 1;
+      follow_state = 0;
       stream_on = 1;
-      while (stream_lost.size() == 0)
+      while (closed < 0 && cycle < start + 1000) begin
         @(posedge clk);
-      report({6'd27, 7'(offset), 3'd1}, {6'd28, 7'(offset + 64), 3'd1});
-      cycles(offset);
+        for (int i = 1; i < stream_lost.size() && closed < 0; i++)
+          if (stream_lost[i] == stream_lost[i - 1] + 1)
+            closed = stream_lost[i - 1];
+      end
+      if (closed < 0) begin
+        fail("the AGU port did not close in 1,000 cycles of gathers following the walk's banks at N = 1");
+        stream_on = 0;
+        stream_follow = 0;
+        drain();
+        continue;
+      end
+
+      while (cycle < closed + 84 + 4 * (round / 8))
+        @(posedge clk);
       op.write = 1;
       op.addr = TUNE;
       op.wdata = 32'h0000_0004;
@@ -1983,19 +2011,20 @@ module vdp_tb;
         @(posedge clk);
       cycles(44);
       stream_on = 0;
+      stream_follow = 0;
       foreach (stream_lost[i])
-        if (stream_lost[i] > op.done_cycle + 4) begin
+        if (stream_lost[i] > op.done_cycle + 4)
           lost++;
-          if (i > 0 && stream_lost[i - 1] == stream_lost[i] - 1)
-            adjacent = 1;
-        end
-      if (lost > 2 || adjacent)
-        fail($sformatf("%0d AGU cycles lost%s from 4 to 44 cycles after TUNE.decay was set to 0 with visits due, %s %s",
-                       lost, adjacent ? ", two of them in a row," : "", "expected at most 2 single cycles because",
-                       rule));
-      expect_within_latency(stream_taken, "in gathers on the bank of a report as the walk stops");
+      if (lost > 0)
+        fail($sformatf("%0d AGU cycles lost from 4 to 44 cycles after TUNE.decay was set to 0 %s, %s %s", lost,
+                       "with the walk nine visits behind about every 100 cycles", "expected none because", rule));
+      expect_within_latency(stream_taken, "in gathers on the banks of the walk as it stops");
       drain();
     end
+
+    // visits left due
+    apb_write(TUNE, 32'h0000_0104);
+    cycles(32);
   endtask
 
   // At N = 5 gathers keep S1 on bank 3, so a visit to a set on bank 3 waits 16 cycles and takes its lookup cycle 17
@@ -2053,8 +2082,8 @@ module vdp_tb;
   // At N = 2 gathers keep S1 on bank 3, so each visit to a set on bank 3 is late and takes a lookup cycle at once.
   // A report whose gather PC is in the next set on bank 3 that the walk visits, and whose scatter PC is 16 sets on,
   // is accepted 1 to 16 cycles before that set's due time, counted from set 40's visit. In the 32 cycles after the
-  // report the stream may lose only the visit's cycle and the report's two as single cycles. The port is also closed
-  // while three visits are due, so runs of two or more lost cycles are not counted. Probe gathers of the report's
+  // report the stream may lose only the visit's cycle and the report's two. The walk stays short of the five due
+  // visits that close the port at N = 2, so every lost cycle is counted. Probe gathers of the report's
   // gather PC, with lane 2 on a granule of a held scatter, must be held from 24 cycles after the report.
   task automatic report_on_visited_set();
     bit [15:0] entry[$] = {16'h2c28};
@@ -2103,14 +2132,11 @@ module vdp_tb;
       foreach (probes[i])
         if (probes[i].accepted >= accepted + 24 && probes[i].hold != 8'h04)
           missed++;
-      foreach (stream_lost[i]) begin
-        bit single = (i == 0 || stream_lost[i - 1] != stream_lost[i] - 1) &&
-                     (i == stream_lost.size() - 1 || stream_lost[i + 1] != stream_lost[i] + 1);
-        if (single && stream_lost[i] > accepted && stream_lost[i] <= accepted + 32)
+      foreach (stream_lost[i])
+        if (stream_lost[i] > accepted && stream_lost[i] <= accepted + 32)
           lost++;
-      end
       if (lost > 3)
-        fail($sformatf("%0d single AGU cycles lost in the 32 cycles after a report on set %0d, %0d cycles before %s %s",
+        fail($sformatf("%0d AGU cycles lost in the 32 cycles after a report on set %0d, %0d cycles before %s %s",
                        lost, set, due - accepted, "its due time, expected at most 3 because", cost));
       if (missed > 0)
         fail($sformatf("%0d probe gathers of set %0d accepted 24 to 30 cycles after a report on that set, %s %s",
@@ -2123,12 +2149,12 @@ module vdp_tb;
   endtask
 
   // a core reset released at one phase of apb_clk, so that cycles counted from the release repeat from reset to reset
-  task automatic phase_reset();
+  task automatic phase_reset(int shift = 0);
     drain();
     @(posedge apb_clk);
     core_reset_low();
     repeat (5) @(posedge apb_clk);
-    @(negedge clk);
+    repeat (shift + 1) @(negedge clk);
     rst_n = 1;
     wait_agu_ready();
   endtask
@@ -2170,21 +2196,24 @@ module vdp_tb;
     drain();
   endtask
 
-  // At N = 1 and 2 a report on two sets of bank 5, amid gathers on bank 5 in every cycle, is set against the same
-  // stream from another core reset without it. The report comes at eight offsets one visit apart, so that it meets
-  // every position of the walk's visits to bank 5. Every cycle that the stream loses in the 100 cycles from the
-  // report is counted, a closure of the port included, and the report may add at most two. Before the report both
-  // streams must lose the same cycles, or the control is no control.
+  // At N = 1, 2 and 3 a report on two sets of bank 5, amid gathers on bank 5 in every cycle, is set against the
+  // same stream from another core reset without it. At N = 1 and 2 the report comes at eight offsets one visit
+  // apart, so that it meets every position of the walk's visits to bank 5. At N = 3 it comes at 16 offsets four
+  // cycles apart, because there the cost depends on the cycle within the visit as well. Every cycle that the stream
+  // loses in the 100 cycles from the report is counted, a closure of the port included, and the report may add at
+  // most two. Before the report both streams must lose the same cycles, or the control is no control.
   task automatic report_cost_on_walk();
     string rule = "a report costs the AGU port at most two single cycles more than the same traffic without it";
     apb_write(CTRL, 32'h07);
     apb_write(TUNE, 32'h0000_0007);
     offer_limit = 0;
-    for (int n = 1; n <= 2; n++) begin
+    for (int n = 1; n <= 3; n++) begin
       cycle_list control;
       longint unused;
+      int spacing = (n == 3) ? 2 : n;
+      int offsets = (n == 3) ? 16 : 8;
       bank_5_stream(n, -1, unused, control);
-      for (int step = 0; step < 8; step++) begin
+      for (int step = 0; step < offsets; step++) begin
         cycle_list lost;
         longint at;
         int count = 0;
@@ -2192,7 +2221,7 @@ module vdp_tb;
         int longest = 0;
         int run = 0;
         int mismatch = 0;
-        bank_5_stream(n, step << n, at, lost);
+        bank_5_stream(n, step << spacing, at, lost);
         foreach (lost[i])
           if (lost[i] < at)
             mismatch += !listed(control, lost[i]);
@@ -2208,7 +2237,8 @@ module vdp_tb;
           else if (control[j] < at + 100)
             without++;
         $display("report at N = %0d, %0d cycles into gathers on bank 5: %0d AGU cycles lost in the 100 from it %s",
-                 n, 600 + (step << n), count, $sformatf("with a longest run of %0d, %0d without it", longest, without));
+                 n, 600 + (step << spacing), count,
+                 $sformatf("with a longest run of %0d, %0d without it", longest, without));
         if (mismatch != 0)
           fail($sformatf("gathers on bank 5 at N = %0d lost different cycles before a report and in its control, %s", n,
                          "counted from the core reset"));
@@ -2355,6 +2385,109 @@ module vdp_tb;
       if (missed > 0)
         fail($sformatf("%0d probe gathers accepted 24 to 30 cycles after a report on set %0d not held, %s %s", missed,
                        due_set, "expected lane 2 held because", train));
+    end
+    apb_write(CTRL, 32'h37);
+    offer_limit = 20;
+  endtask
+
+  // At N = 7 gathers on bank 1 keep the visit of set 1 waiting 16 cycles for its bank, and it takes its lookup cycle
+  // 17 cycles after it falls due. TUNE.decay is set to 0 while the visit waits and back to 7 about 70 cycles later,
+  // long before set 2 falls due. The core reset is released at eight phases of apb_clk and the stop starts at two
+  // apb_clk edges, so that it lands after 1 to 16 cycles of the wait. The visit's wait stands still while the walk
+  // is stopped, so its first lookup cycle must still come 17 cycles after its due time, not counting the stopped
+  // cycles, which are taken as the time between the two writes' pready. The last cycle lost for it must come within
+  // 32 cycles on the same count, and no cycle may be lost while the walk is stopped.
+  task automatic decay_restart_wait();
+    string rule = {"a visit's wait is counted from the cycle it falls due without the cycles in which the walk is ",
+                   "stopped, and a visit that is not late takes a lookup cycle after waiting 16 cycles"};
+    string bound = "a visit can be late by up to 32 cycles, and the cycles in which the walk is stopped do not count";
+    longint due = -1;
+    apb_write(CTRL, 32'h07);
+    offer_limit = 0;
+    for (int round = -1; round < 16; round++) begin
+      apb_op stop = new();
+      apb_op restart = new();
+      longint first = -1;
+      longint last = -1;
+      longint stopped_for;
+      int stopped = 0;
+      phase_reset(round < 0 ? 0 : round % 8);
+      while (cycle < reset_release + 200)
+        @(posedge clk);
+      stream_tag = 6'd43;
+      stream_bank = 3'd1;
+      stream_made = 0;
+      stream_lost.delete();
+      stream_taken.delete();
+      stream_on = 1;
+      while (cycle < reset_release + 256)
+        @(posedge clk);
+      apb_write(TUNE, 32'h0000_0704);
+
+      // due time from a round without the stop
+      if (round < 0) begin
+        while (stream_lost.size() == 0)
+          @(posedge clk);
+        due = stream_lost[0] - 17 - reset_release;
+        stream_on = 0;
+        drain();
+        continue;
+      end
+
+      while (cycle < reset_release + due - 12 + 8 * (round / 8))
+        @(posedge clk);
+      stop.write = 1;
+      stop.addr = TUNE;
+      stop.wdata = 32'h0000_0004;
+      stop.check = 1;
+      apb_queue.push_back(stop);
+      while (!stop.done)
+        @(posedge clk);
+      cycles(24);
+      restart.write = 1;
+      restart.addr = TUNE;
+      restart.wdata = 32'h0000_0704;
+      restart.check = 1;
+      apb_queue.push_back(restart);
+      while (!restart.done)
+        @(posedge clk);
+      cycles(40);
+      stream_on = 0;
+      stopped_for = restart.done_cycle - stop.done_cycle;
+      foreach (stream_lost[i])
+        if (stream_lost[i] > stop.done_cycle && stream_lost[i] <= restart.setup_cycle)
+          stopped++;
+        else begin
+          longint wait_cycles = stream_lost[i] - reset_release - due;
+          if (stream_lost[i] > stop.done_cycle)
+            wait_cycles -= stopped_for;
+          if (first < 0)
+            first = wait_cycles;
+          last = wait_cycles;
+        end
+      if (stopped > 0)
+        fail($sformatf("gathers on bank 1 lost %0d AGU cycles with decay stopped, expected none because %s", stopped,
+                       "with TUNE.decay at 0 no visit is due"));
+      if (first < 0)
+        fail($sformatf("no AGU cycle lost to gathers on bank 1 in the 40 cycles after %s, %s",
+                       "TUNE.decay was set back to 7 with a visit due",
+                       "expected one because visits that are due when the walk stops are made once it starts again"));
+      else begin
+        if (first < 16 || first > 18)
+          fail($sformatf("%s %0d cycles after its due time, not counting the %0d of a stop %0d cycles after it, %s %s",
+                         "first AGU cycle lost to the visit of set 1 on a busy bank", first, stopped_for,
+                         stop.done_cycle - reset_release - due, "expected 17 within 1 because", rule));
+        if (last > 32)
+          fail($sformatf("%s %0d cycles after its due time, not counting the %0d of a stop %0d cycles after it, %s %s",
+                         "last AGU cycle lost to the visit of set 1 on a busy bank", last, stopped_for,
+                         stop.done_cycle - reset_release - due, "expected at most 32 because", bound));
+      end
+      $display("visit of set 1 at N = 7 with the walk stopped from %0d to %0d cycles after its due time: %s",
+               stop.done_cycle - reset_release - due, restart.done_cycle - reset_release - due,
+               $sformatf("first lookup cycle %0d and last %0d cycles after it %s", first, last,
+                         "without the stopped cycles"));
+      expect_within_latency(stream_taken, "in gathers on bank 1 at N = 7 around a stop of the walk");
+      drain();
     end
     apb_write(CTRL, 32'h37);
     offer_limit = 20;
