@@ -161,33 +161,38 @@ Runs
        the walk is stopped and one within 24 cycles of the second write's ``apb_pready``, for the visit that was due.
        After a core reset, sets 40, 240 and 340 are trained at threshold 7 with the walk stopped, and set 40's visit at
        N = 1 is found with probe pairs. A stream then follows the bank of the set that the walk visits next, moving on
-       one bank for each cycle a visit takes, so that the walk falls three visits behind about every 40 cycles. Probe
-       pairs of sets 240 and 340, counted from set 40's visit, must be held 40 cycles before their due times and go 32
-       cycles after them. Last, in 16 rounds at N = 1, a report on the bank of a stream holds the walk, and TUNE.decay
-       is set to 0 at 16 offsets after it, so that in about half of them the write takes effect with three visits due.
-       From four cycles after the write's ``apb_pready`` the stream may lose only the report's two single cycles.
+       one bank every third cycle in step with the late visits' lookup cycles, so that the walk falls nine visits
+       behind and the port closes about every 100 cycles. The port must close at least once. Probe pairs of sets 240
+       and 340, counted from set 40's visit, must be held 40 cycles before their due times and go 32 cycles after
+       them. Last, in 16 rounds at N = 1, the same stream starts on a different bank, and TUNE.decay is set to 0 about
+       100 cycles after the port first closes, so that some of the writes take effect while it is closed. From four
+       cycles after the write's ``apb_pready`` the stream may lose no cycle.
        Then, at N = 5 with gathers on bank 3, five reports with both PCs on bank 3 are accepted 0 to 4 cycles after a
        visit to a set on bank 3 falls due, found from the cycle that visit takes 17 cycles later. With the override at
        whole granularity, a scatter of the reported scatter PC accepted 24 cycles after each report must find the
        store-set ID that the report gives both entries, so the gather of the reported gather PC behind it is held.
        Last, after a core reset, set 40's visit at N = 2 is found with probe pairs, and in 16 rounds on bank 3 a report
        whose gather PC is in the next set on bank 3 that the walk visits is accepted 1 to 16 cycles before that set's
-       due time. In the 32 cycles after each report the stream may lose at most three single cycles, one for the visit
-       of that set and two for the report, and probe gathers of the gather PC must be held from 24 cycles after the
-       report. Runs of two or more lost cycles are not counted there, because the port is also closed while three
-       visits are due. Then, at N = 1 and 2 with the threshold at 7, each stream follows a core reset released at one
-       phase of ``apb_clk``, with TUNE.decay written at a fixed cycle after it, and offers a gather on bank 5 with one
-       lane on a fresh granule in every cycle. A report with gather PC 0xA48D and scatter PC 0xD2D5 (sets 141 and 725,
-       both on bank 5) is accepted 600 cycles into the stream and at seven later offsets one visit apart, each from
-       its own reset. Counting every lost cycle, closures included, the stream may lose at most two more in the 100
-       cycles from the report than the same stream without it, and both must lose the same cycles before it. Last, at
+       due time. In the 32 cycles after each report the stream may lose at most three cycles, one for the visit of
+       that set and two for the report, and probe gathers of the gather PC must be held from 24 cycles after the
+       report. Then, at N = 1, 2 and 3 with the threshold at 7, each stream follows a core reset released at one phase
+       of ``apb_clk``, with TUNE.decay written at a fixed cycle after it, and offers a gather on bank 5 with one lane
+       on a fresh granule in every cycle. A report with gather PC 0xA48D and scatter PC 0xD2D5 (sets 141 and 725, both
+       on bank 5) is accepted 600 cycles into the stream and, each from its own reset, at seven later offsets one
+       visit apart at N = 1 and 2 and at 15 offsets four cycles apart at N = 3. Counting every lost cycle, closures
+       included, the stream may lose at most two more in the 100 cycles from the report than the same stream without
+       it, and both must lose the same cycles before it. Last, at
        N = 2 with the threshold at 4 and the stream on bank 5 running from before the TUNE write, the first lost cycle
        is set 5's visit and gives the due time of set 157. A report with its gather PC on bank 2 and its scatter PC in
        set 157 is accepted 2, 5 or 8 cycles after that set falls due. Against the same traffic without it, the report
        must cost a cycle in its first 16 cycles and at most two in the 100 from it, the stream must lose two cycles
        in the 32 after the due time, for the report and the visit, and probe gathers of the gather PC must be held
-       from 24 cycles after the report. In all these streams every instruction must be presented within six cycles
-       of acceptance
+       from 24 cycles after the report. Last, at N = 7 with gathers on bank 1, the visit of set 1 waits for its bank,
+       and TUNE.decay is set to 0 after 1 to 16 cycles of that wait, with the core reset released at eight phases of
+       ``apb_clk``, and back to 7 about 70 cycles later. Not counting the cycles between the two writes'
+       ``apb_pready``, the visit's first lookup cycle must come 17 cycles after its due time, within one, and its
+       last within 32, and the stream may lose no cycle while the walk is stopped. In all these streams every
+       instruction must be presented within six cycles of acceptance
    * - ``+test=apb``
      - STATUS and FLUSH read well inside the sweep after reset and inside a flush sweep; reset values of every register; every writable bit,
        read-only bits and the aliases of ``apb_paddr[1:0]``; nine addresses outside the table, read and written;
@@ -289,11 +294,11 @@ Results
 
 The table gives the runs on the RTL as of the window size of six slots, built by Verilator 5.046 with the flags of
 the sign-off bench check, before the idle-bank and decay walk cases of the latency and train runs and the busy-bank
-streams and decay cases of the latency run were added. With them and the latency run's cases with control streams,
-the sign-off bench check gives 4.7 s of simulation for the twelve runs, the latency run takes 49,885 cycles with
-29,180 instructions and the train run 28,082 cycles with 4,953. Times are the wall time of each simulation, 3.1 s
-for all twelve. A verdict with more than one allowed outcome is one where stalls left the verdict cycle or a slot's
-departure open.
+streams and decay cases of the latency run were added. With them, the latency run's cases with control streams and
+its case of a visit's wait across a stop of the walk, the sign-off bench check gives 4.6 s of simulation for the
+twelve runs, the latency run takes 85,925 cycles with 51,897 instructions and the train run 28,082 cycles with
+4,953. Times are the wall time of each simulation, 3.1 s for all twelve. A verdict with more than one allowed
+outcome is one where stalls left the verdict cycle or a slot's departure open.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +427,7 @@ Coverage and mutants
 
 Sign-off's coverage and mutant checks run in CI. In the function run (``signoff run`` with ``--only
 lock,design,bench,coverage,mutants``) of the bench described here, all twelve runs together reach every one of the RTL's
-565 lines and 293 branches, with no exclusion, and catch 30 of 30 mutants over all modules (one more was proved
+569 lines and 296 branches, with no exclusion, and catch 30 of 30 mutants over all modules (one more was proved
 equivalent and replaced) and 19 of 20 in control logic. Release 1.3's sign-off run signoff-14 found the same on that
 RTL's 551 lines and 279 branches. The current draw holds ``decay_late`` stuck at 1 and ``head_wait == 4'd15`` stuck at 0
 in the lookup-cycle request, both caught by the latency run, and a copy of the RTL whose ``walk_behind`` ignores
@@ -482,18 +487,19 @@ Not checked
 - Writes across a core reset shorter than the minimum, whose effect the interface leaves open.
 - The store-set records lost to a squash are counted, not bounded.
 - Lookup cycles taken by training and decay reads outside the directed streams. Only the latency run's busy-bank
-  streams, with the walk stopped, its decay cases, at N = 1 to 5, and the train run's stream on bank 5 count
+  streams, with the walk stopped, its decay cases, at N = 1 to 7, and the train run's stream on bank 5 count
   the cycles lost on the AGU port.
 - The bound of 32 cycles on a late visit for sets other than the probed ones (200 and 540 in the train run, 240 and
-  340 in the latency run). No stream at the ports keeps every visited bank busy at N = 1, because a visit that
-  takes a lookup cycle holds S1 on its own bank and the next set reads at once. The latency run's stream instead
-  lets the walk fall three visits behind about every 40 cycles.
+  340 in the latency run). The latency run's stream at N = 1 keeps every visited bank busy only once it has caught
+  the walk, and loses it at each closure of the port.
 - The latency run's check of a visit due as the walk stops rests on this design applying a ``TUNE`` write about 11
   cycles after its setup phase, inside the 40 cycles that the Interface allows up to ``apb_pready``. A design that
   applies it much sooner would fail the check without a fault.
-- The cases for design review rows 19 and 20 do not run the six-cycle latency check on their own
-  streams, and the second counts only single lost cycles, so a report's cost inside a closure of the port is not seen
-  there. The latency run's cases with a control stream count it, at N = 1 and 2 only.
+- The cases for design review rows 19 and 20 do not run the six-cycle latency check on their own streams, and the
+  walk stays short of a closure in both. The latency run's cases with a control stream count a report's cost inside
+  a closure of the port, at N = 1 to 3 only.
+- The check of a visit's wait across a stop of the walk takes the stopped cycles as the time between the two
+  writes' ``apb_pready``, so it rests on both writes taking effect at the same distance from it, as in this design.
 - The control streams rest on this design losing the same cycles for the same traffic after a core reset released
   at one phase of ``apb_clk``, or a whole number of walks later. A design whose lookup cycles also depend on other
   state, such as the predictor's content, would fail these cases without a fault.
