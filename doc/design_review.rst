@@ -3,11 +3,14 @@ Design review
 
 The plan was reviewed against the requirements before design work began. Each row gives the failing case that the
 review showed, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench
-runs are named by their plusargs (chapter Verification). A second reading of the plan added row 13, and rows 14 to 17
-come from a review of the squash change made in the same way. None of rows 14 to 17 needed an RTL change, since the
-design as frozen passes every test that covers them. Rows 18 to 20 come from a review of release 1.4's change to
+runs are named by their plusargs (chapter Verification). A second reading of the plan added row 13, and rows 14 to
+17 come from a review of the squash change made in the same way. None of rows 14 to 17 needed an RTL change, since
+the design as frozen passes every test that covers them. Rows 18 to 20 come from a review of release 1.4's change to
 the decay walk's read selection (commit 4402d01), worked through the RTL cycle by cycle with a scratch bench, and
-each needed an RTL change (commit 2398e00).
+each needed an RTL change (commit 2398e00). Row 21 is a fault of release 1.4, shown after its release by a
+port-level case and repaired in commit d373d96. Rows 22 and 23 come from a cycle-by-cycle reading of that repair
+with a scratch bench that runs a report stream and its control from one reset, and were repaired in commits e3289fb
+and e1afe19.
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +171,8 @@ each needed an RTL change (commit 2398e00).
      - At ``N`` = 5 a visit took a lookup cycle one cycle before a waiting report's 16th cycle, so the report's
        two cycles came three and six cycles later and a probe 24 cycles after the report missed the training.
      - medium
-     - A visit gives way to a report from the report's 12th cycle of waiting, so its lookup cycles are clear of the
-       report's.
+     - A visit takes no lookup cycle from a report's 13th cycle of waiting, so its lookup cycles are clear of the
+       report's (Specification, section Predictor).
      - ``test=latency``, five reports on the bank of a visit, accepted 0 to 4 cycles after it falls due, each
        checked 24 cycles later through the store-set ID that it gives
    * - 20
@@ -177,9 +180,38 @@ each needed an RTL change (commit 2398e00).
        being written when the report's stolen cycle came, so the read waited on the hazard and the report cost
        three AGU cycles and took 27 cycles.
      - medium
-     - Same fix as row 19: the visits' writes end before the report's reads at 16.
+     - A visit to one of a report's sets waits while the report has waited 12 cycles or is between its reads, and
+       the report then takes its lookup cycles at once.
      - ``test=latency``, 16 reports on the set the walk visits next at ``N`` = 2, each with probes from 24 cycles
        and at most three single AGU cycles lost in the 32 cycles after it
+   * - 21
+     - At ``N`` = 1, with gathers on bank 5 in every cycle, one report with both PCs on bank 5 stopped every visit
+       from its 12th cycle of waiting until it left the queue, although it could read only at its lookup cycles.
+       Three visits fell due, ``agu_ready`` was low for 10 cycles in a row, and the report cost 15 to 17 AGU cycles
+       in the 100 after it against 6 or 7 without it (4 more at ``N`` = 2).
+     - medium
+     - Visits capture into the scatter register and read between a report's reads, the report keeps the read port
+       only in the cycles in which it can take its lookup cycle, and the port closes at 9, 5, 4 or 3 due visits
+       for ``N`` = 1, 2, 3 or larger (Specification, section Predictor).
+     - ``test=latency``, the report at eight offsets at ``N`` = 1 and 2, each against the same stream without it
+       from its own core reset, every lost AGU cycle counted, closures included
+   * - 22
+     - In the first repair the port closed at three due visits at ``N`` = 3. A report with both PCs on bank 5 at
+       some phases left three visits due, and ``agu_ready`` closed for two cycles, so the report cost three cycles
+       more than the same stream without it.
+     - low
+     - Four due visits close the port at ``N`` = 3, which one report on a busy bank does not reach.
+     - ``test=latency``, the same report at 16 offsets four cycles apart at ``N`` = 3, against the same stream
+       without it
+   * - 23
+     - A visit 17 cycles late on a busy bank when ``TUNE.decay`` was written to 0 waited another 16 cycles for its
+       lookup cycle once the walk started again, 33 cycles late without the stopped cycles. The releases before
+       this one behave the same.
+     - low
+     - A visit's wait stands still while the walk is stopped (Interface, section Throughput and latency).
+     - ``test=latency``, ``TUNE.decay`` set to 0 after 1 to 16 cycles of a visit's wait for its bank at ``N`` = 7 and
+       back about 70 cycles later; the visit's lookup cycle 17 cycles after its due time and within 32, without the
+       stopped cycles
 
 Lesser findings
 ---------------

@@ -503,3 +503,10 @@ Not checked
 - The control streams rest on this design losing the same cycles for the same traffic after a core reset released
   at one phase of ``apb_clk``, or a whole number of walks later. A design whose lookup cycles also depend on other
   state, such as the predictor's content, would fail these cases without a fault.
+- A report's cost against its control is measured with every lookup on one bank. A scratch bench whose AGU banks
+  follow the walk at ``N`` = 1 lost 3 cycles in the 48 after a report against none in its control, because the
+  report's reads moved the walk's next visits onto busy banks. The Interface states that such traffic can differ.
+- A ``TUNE.decay`` write of 0 that takes effect in the cycle after a visit asks for its lookup cycle leaves that cycle
+  taken and unused, and the visit takes a second one once the walk starts again (two AGU cycles for one visit, seen
+  in the latency run's stop case and a scratch bench). The bench does not fail on it, because the first cycle falls
+  inside the time that the write may take to apply.
