@@ -431,7 +431,9 @@ lock,design,bench,coverage,mutants``) of the bench described here, all twelve ru
 equivalent and replaced) and 19 of 20 in control logic. Release 1.3's sign-off run signoff-14 found the same on that
 RTL's 551 lines and 279 branches. The current draw holds ``decay_late`` stuck at 1 and ``head_wait == 4'd15`` stuck at 0
 in the lookup-cycle request, both caught by the latency run, and a copy of the RTL whose ``walk_behind`` ignores
-TUNE.decay fails the latency run's last decay case. On release 1.2's RTL (sign-off run signoff-13, before the idle-bank
+TUNE.decay being 0 fails the latency run's case of a stop with nine visits due (40 cycles lost after the stop), and
+one that closes the port at three due visits at every N fails its cases of reports on the walk's sets and against a
+control stream (5 to 10 cycles lost where at most 3 or the control's two more are allowed). On release 1.2's RTL (sign-off run signoff-13, before the idle-bank
 and decay walk cases were added) they reach all 549 lines and 278 of 279 branches, the one left being the hold of the
 training unit's saturated wait count, and catch 30 of 30 and 18 of 20. The second survivor there is ``!issue`` stuck at
 1 in ``steal_request``, with which a read that issues in a stolen cycle after waiting 16 cycles asks for a second one.
