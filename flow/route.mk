@@ -4,7 +4,7 @@ FINAL = $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_fina
 CHECK_DB ?= $(FLOW_BUILD)/6_final.odb
 export CHECK_DB
 
-.PHONY: cts global_route trunk_alone detail_route route_eco route_trunk finish eco route-checks route-check-cases
+.PHONY: cts global_route trunk_alone detail_route route_eco route_trunk clock_skew finish eco route-checks route-check-cases
 
 cts: place
 	$(STAGE) cts "$(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/scan_chains_cts.txt" \
@@ -192,9 +192,23 @@ route_trunk: route_eco
 	$(TRUNK_FLOW_LOG)/trunk_after_eco_apply.log
 	grep -h "^clock_trunk:" $(FLOW_BUILD)/logs/trunk_after_eco_apply.log
 
-finish: route_trunk
+# The latest sinks of clk are brought forward when the skew after routing is over the stage's target, by
+# SLVT masters on clock buffers above them (flow/scripts/clock_skew.tcl). Extraction runs in a session of its own.
+clock_skew: route_trunk
+	$(STAGE) clock_skew_extract "$(FLOW_BUILD)/5_3_route.spef" \
+		"$(FLOW_BUILD)/5_3_route.odb $(CONFIG) flow/scripts/extract.tcl" \
+		env EXTRACT_DB=$(FLOW_BUILD)/5_3_route.odb EXTRACT_SPEF=$(FLOW_BUILD)/5_3_route.spef \
+		$(OPENROAD) flow/scripts/extract.tcl
+	$(STAGE) clock_skew "$(FLOW_BUILD)/5_4_route.odb $(FLOW_BUILD)/reports/clock_skew.txt" \
+		"$(FLOW_BUILD)/5_3_route.odb $(FLOW_BUILD)/5_3_route.spef $(ROUTE_SCRIPTS) flow/scripts/clock_skew.tcl" \
+		env SKEW_DB=$(FLOW_BUILD)/5_3_route.odb SKEW_SPEF=$(FLOW_BUILD)/5_3_route.spef \
+		SKEW_OUT=$(FLOW_BUILD)/5_4_route.odb $(OPENROAD) flow/scripts/clock_skew.tcl
+	scripts/check_flow_log.sh $(FLOW_BUILD)/logs/clock_skew.log
+	grep -h "^clock_skew:" $(FLOW_BUILD)/logs/clock_skew.log
+
+finish: clock_skew
 	$(STAGE) finish "$(FINAL)" \
-		"$(FLOW_BUILD)/5_3_route.odb $(ROUTE_SCRIPTS) flow/scripts/finish.tcl" \
+		"$(FLOW_BUILD)/5_4_route.odb $(ROUTE_SCRIPTS) flow/scripts/finish.tcl" \
 		env FINISH_STEP=database $(OPENROAD) flow/scripts/finish.tcl
 	scripts/check_flow_log.sh $(FLOW_BUILD)/logs/finish.log
 	$(STAGE) gds "$(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/layout.png" \

@@ -78,7 +78,7 @@ print(f"gds: wrote {png_out}")
     exit
 }
 
-read_db $build_dir/5_3_route.odb
+read_db $build_dir/5_4_route.odb
 set block [ord::get_db_block]
 
 # fill
