@@ -3,19 +3,19 @@ vdp,bench_cycles,2558
 vdp,bench_element_checks_per_cycle,8
 vdp,bench_replays_per_cycle,1
 vdp,bench_verdict_latency_cycles,5
-vdp,cell_area_um2,10342
+vdp,cell_area_um2,10367.4
 vdp,core_area_um2,36447.7
 vdp,die_area_um2,37294.5
 vdp,excepted_endpoints,1988
 vdp,exceptions,13
-vdp,hold_slack_ns,0.001296
+vdp,hold_slack_ns,0.008569
 vdp,max_delays_ns,1.25
 vdp,period_ns,1.25
-vdp,power_mw,48.2526
-vdp,setup_slack_ns,0.079843
-vdp,synth_cells,54961
+vdp,power_mw,48.3565
+vdp,setup_slack_ns,0.070887
+vdp,synth_cells,55385
 vdp,timed_endpoints,44437
-vdp,wire_length_um,756729
+vdp,wire_length_um,755600
 vdp-eco,bench_cycles,2558
 vdp-eco,bench_element_checks_per_cycle,8
 vdp-eco,bench_replays_per_cycle,1
