@@ -4,15 +4,16 @@ Integration notes
 The VDP is delivered as a hard block for the core's floorplan. It sits next to the LSU with its notch around the
 L1 data-TLB macro, which takes the northeast corner of the block's bounding box.
 
-Release 1.4 hands over the finished database that ``make signoff`` of commit 2398e00 built (run ``build-4``), on
-which the sign-off run ``signoff-15`` was made (``runs/release_1_4.rst``). Its outline, pins and port budgets are
-release 1.1's. Every check of the ``signoff`` command and every own check passes on it, and no clock trunk wire lies
-below M6 or above M7 outside pin stubs. Figures below name the run they come from. Those of ``build-4`` and
-``signoff-15`` are release 1.4's, those of ``build-3`` and ``signoff-14`` release 1.3's, those of ``build-2`` and
-``signoff-13`` release 1.2's, and those of ``build-1``,
-``signoff-10`` and ``route-6`` are release 1.1's and release 1.0's, which later releases have not measured again
-where no figure of their own is given. Those marked ``route-1`` come from the first routed database. Geometry that
-the frozen outline and the scripts fix is marked "fixed".
+Release 1.5 hands over the finished database that ``make signoff`` of commit e1afe19, with the clock skew stage of
+commit 6b666d4, built (run ``build-5``), on which the sign-off run ``signoff-17`` was made
+(``runs/release_1_5.rst``). Its outline, pins and port budgets are release 1.1's. Every check of the ``signoff``
+command and every own check passes on it, and no clock trunk wire lies below M6 or above M7 outside pin stubs.
+Figures below name the run they come from. Those of ``build-5`` and ``signoff-17`` are release 1.5's, those of
+``build-4`` and ``signoff-15`` release 1.4's, those of ``build-3`` and ``signoff-14`` release 1.3's, those of
+``build-2`` and ``signoff-13`` release 1.2's, and those of ``build-1``, ``signoff-10`` and ``route-6`` are release
+1.1's and release 1.0's, which later releases have not measured again where no figure of their own is given. Those
+marked ``route-1`` come from the first routed database. Geometry that the frozen outline and the scripts fix is
+marked "fixed".
 
 Views
 -----
@@ -53,12 +54,12 @@ writes into ``FLOW_BUILD``.
        order in ``constraints/pins_west.txt``, ``pins_east.txt`` and ``pins_south.txt``, which the floorplan
        places
 
-The views of release 1.4 are written from build-4's finished database by the same make, those of release 1.1 from
+The views of release 1.5 are written from build-5's finished database by the same make, those of release 1.1 from
 build-1's and those of release 1.0 from route-6's. The sizes of release 1.1's and release 1.0's views and their
-comparison with the block's own timing are in ``runs/views.rst``. On release 1.4's views ``make views-compare``
+comparison with the block's own timing are in ``runs/views.rst``. On release 1.5's views ``make views-compare``
 agrees on 3,434 of 3,436 arcs at each corner and leaves out the arcs from the reset ports. The two others are the
 falls of ``apb_pready`` and ``apb_pslverr`` from ``apb_clk``: the model gives 328.8 ps at SS where the block's own
-timing reaches 862.1 ps, because the block counts ``apb_rst_n``'s clear path, launched from ``apb_clk`` through the
+timing reaches 862.7 ps, because the block counts ``apb_rst_n``'s clear path, launched from ``apb_clk`` through the
 port's 0.5 ns input budget, as clock to output (``runs/release_1_3.rst``). Take the later figure at the core's APB
 receiver, inside its 4 ns budget.
 
@@ -258,8 +259,8 @@ Clocks
 ------
 
 ``clk`` and ``apb_clk`` are asynchronous. Each is balanced inside the block from its pin on the south edge, and the
-port registers on the west and east edges lie within 30 ps (SS), 22 ps (TT) and 18 ps (FF) of the mean arrival
-of ``clk`` (signoff-15).
+port registers on the west and east edges lie within 40 ps (SS), 29 ps (TT) and 24 ps (FF) of the mean arrival
+of ``clk`` (signoff-17).
 
 .. list-table::
    :header-rows: 1
@@ -268,22 +269,22 @@ of ``clk`` (signoff-15).
    * - corner
      - ``clk`` mean, from the pin (build-1)
      - ``clk`` registers, earliest and latest; Liberty clock tree path (build-1)
-     - ``clk`` mean with the modelled driver (signoff-15)
+     - ``clk`` mean with the modelled driver (signoff-17)
      - ``apb_clk`` mean, from the pin (build-1)
    * - SS
      - 311 ps
      - 276 to 338 ps; 269 to 347 ps
-     - 327 ps
+     - 302 ps
      - 111 ps
    * - TT
      - 237 ps
      - 211 to 258 ps; 206 to 264 ps
-     - 244 ps
+     - 228 ps
      - 83 ps
    * - FF
      - 195 ps
      - 172 to 213 ps; 169 to 217 ps
-     - 197 ps
+     - 187 ps
      - 67 ps
 
 The clock trunk ECO of release 1.1 made each mean 2 to 3 ps later than release 1.0's (308, 235 and 193 ps from the
@@ -372,8 +373,8 @@ period, the reset port's budget, before a ``clk`` edge: every core ready and val
 that edge. ``apb_rst_n`` is bounded to one core period into the APB registers, and to ``apb_pready`` and
 ``apb_pslverr`` it is timed as an input of ``apb_clk`` with a 0.5 ns budget, so a fall at least 9.5 ns before an
 ``apb_clk`` edge has both low at the receiver at that edge. A reset that falls closer to an edge than its bound is
-not covered, and a transfer at that edge may complete. In release 1.4 the slowest of these paths is 474.3 ps at SS,
-from ``rst_n`` to ``lsu_cmt_ready`` (signoff-15).
+not covered, and a transfer at that edge may complete. In release 1.5 the slowest of these paths is 497.3 ps at SS,
+from ``rst_n`` to ``lsu_iss_valid`` (signoff-17).
 
 Test
 ----

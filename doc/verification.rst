@@ -426,29 +426,31 @@ Coverage and mutants
 --------------------
 
 Sign-off's coverage and mutant checks run in CI. In the function run (``signoff run`` with ``--only
-lock,design,bench,coverage,mutants``) of the bench described here, all twelve runs together reach every one of the RTL's
-569 lines and 296 branches, with no exclusion, and catch 30 of 30 mutants over all modules (one more was proved
-equivalent and replaced) and 19 of 20 in control logic. Release 1.3's sign-off run signoff-14 found the same on that
-RTL's 551 lines and 279 branches. The current draw holds ``decay_late`` stuck at 1 and ``head_wait == 4'd15`` stuck at 0
-in the lookup-cycle request, both caught by the latency run, and a copy of the RTL whose ``walk_behind`` ignores
-TUNE.decay being 0 fails the latency run's case of a stop with nine visits due (40 cycles lost after the stop), and
-one that closes the port at three due visits at every N fails its cases of reports on the walk's sets and against a
-control stream (5 to 10 cycles lost where at most 3 or the control's two more are allowed). On release 1.2's RTL (sign-off run signoff-13, before the idle-bank
-and decay walk cases were added) they reach all 549 lines and 278 of 279 branches, the one left being the hold of the
-training unit's saturated wait count, and catch 30 of 30 and 18 of 20. The second survivor there is ``!issue`` stuck at
-1 in ``steal_request``, with which a read that issues in a stolen cycle after waiting 16 cycles asks for a second one.
+lock,design,bench,coverage,mutants``) of the bench described here, all twelve runs together reach every one of the
+RTL's 569 lines and 296 branches, with no exclusion, and catch 30 of 30 mutants over all modules (one more was
+proved equivalent and replaced) and 19 of 20 in control logic. Release 1.3's sign-off run signoff-14 found the same
+on that RTL's 551 lines and 279 branches. In release 1.5's sign-off run signoff-17 the draw holds ``decay_late``
+stuck at 1, caught by the latency run, and ``head_wait == 4'd15`` stuck at 0 in ``wait_over``, caught by the train
+run. A copy of the RTL whose ``walk_behind`` ignores TUNE.decay being 0 fails the latency run's case of a stop with
+nine visits due (40 cycles lost after the stop), and one that closes the port at three due visits at every N fails
+its cases of reports on the walk's sets and against a control stream (5 to 10 cycles lost where at most 3 or the
+control's two more are allowed). On release 1.2's RTL (sign-off run signoff-13, before the idle-bank and decay walk
+cases were added) they reach all 549 lines and 278 of 279 branches, the one left being the hold of the training
+unit's saturated wait count, and catch 30 of 30 and 18 of 20. The second survivor there is ``!issue`` stuck at 1 in
+``steal_request``, with which a read that issues in a stolen cycle after waiting 16 cycles asks for a second one.
 The first busy-bank stream of the latency run catches it. Release 1.3's ``steal_request`` has no such term, and
-sign-off's draw on that RTL held no mutant of it, so it was also mutated by hand in copies of the RTL. Eight terms were
-stuck at 1, the wait term at 0, ``!steal``, ``!steal_last`` and the wait term were inverted, and the whole request was
-stuck at 0 and at 1. Each of these fourteen mutants fails the latency run. The busy-bank streams catch ``!steal_last``
-stuck at 1, which lets steals come two cycles apart and presents an instruction seven cycles after acceptance. They also
-catch ``wait_count == 4'd15`` stuck at 1 or inverted and ``!head_present && decay_late`` stuck at 1, with which a
-training read steals before it has waited 16 cycles. The decay cases catch the remaining terms stuck at 1. With
-``decay_late`` an on-time visit takes its cycle 4 cycles after it falls due, and with ``!head_present`` a report's read
-takes one 5 cycles after the report once the walk is late. With ``bank_busy`` a late visit to a set on a free bank also
-takes a cycle, and the stream loses three in the 48 cycles after the visit. With ``candidate`` the debt of a late walk
-still asks for lookup cycles after TUNE.decay is set to 0, and the gathers on bank 4 lose seven. A copy of the RTL
-that clears the debt while TUNE.decay is 0 fails only the latency run's check of a visit due as the walk stops.
+sign-off's draw on that RTL held no mutant of it, so it was also mutated by hand in copies of the RTL. Eight terms
+were stuck at 1, the wait term at 0, ``!steal``, ``!steal_last`` and the wait term were inverted, and the whole
+request was stuck at 0 and at 1. Each of these fourteen mutants fails the latency run. The busy-bank streams catch
+``!steal_last`` stuck at 1, which lets steals come two cycles apart and presents an instruction seven cycles after
+acceptance. They also catch ``wait_count == 4'd15`` stuck at 1 or inverted and ``!head_present && decay_late`` stuck
+at 1, with which a training read steals before it has waited 16 cycles. The decay cases catch the remaining terms
+stuck at 1. With ``decay_late`` an on-time visit takes its cycle 4 cycles after it falls due, and with
+``!head_present`` a report's read takes one 5 cycles after the report once the walk is late. With ``bank_busy`` a
+late visit to a set on a free bank also takes a cycle, and the stream loses three in the 48 cycles after the visit.
+With ``candidate`` the debt of a late walk still asks for lookup cycles after TUNE.decay is set to 0, and the
+gathers on bank 4 lose seven. A copy of the RTL that clears the debt while TUNE.decay is 0 fails only the latency
+run's check of a visit due as the walk stops.
 
 The older survivor, listed as ``u_csr.u_request_sync.rst_n`` stuck at 1, removes the core reset from the acknowledge
 flop of the register block (``u_csr.ack``) and leaves the synchroniser itself reset. When a core reset falls while a
@@ -505,9 +507,10 @@ Not checked
 - The control streams rest on this design losing the same cycles for the same traffic after a core reset released
   at one phase of ``apb_clk``, or a whole number of walks later. A design whose lookup cycles also depend on other
   state, such as the predictor's content, would fail these cases without a fault.
-- A report's cost against its control is measured with every lookup on one bank. A scratch bench whose AGU banks
-  follow the walk at ``N`` = 1 lost 3 cycles in the 48 after a report against none in its control, because the
-  report's reads moved the walk's next visits onto busy banks. The Interface states that such traffic can differ.
+- A report's cost against its control is measured with every lookup on one bank. A scratch bench whose AGU stream
+  takes pseudo-random banks at ``N`` = 1 lost 3 cycles in the 48 after a report against none in its control,
+  because the report's reads moved the walk's next visits onto busy banks. The Interface states that such traffic
+  can differ.
 - A ``TUNE.decay`` write of 0 that takes effect in the cycle after a visit asks for its lookup cycle leaves that cycle
   taken and unused, and the visit takes a second one once the walk starts again (two AGU cycles for one visit, seen
   in the latency run's stop case and a scratch bench). The bench does not fail on it, because the first cycle falls

@@ -536,6 +536,74 @@ One row for each run that decided something. Slack is at SS with 5% OCV and 40 p
      - 0
      - 0
      - 10,342
+   * - ``build-5a``
+     - d373d96, a fresh clone, ``make signoff``
+     - stopped by hand at global route once a reading of the RTL had shown a report that still closed the port at
+       ``N`` = 3, repaired in e3289fb
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not measured
+   * - ``build-5b``
+     - e3289fb, a fresh clone, ``make signoff``
+     - stopped by hand in placement once a scratch bench had shown a visit 33 cycles late across a stop of the walk,
+       repaired in e1afe19
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not measured
+   * - ``build-5``
+     - e1afe19, a fresh clone, ``make signoff`` with ``--record``, eight threads and twelve for routing; clone moved
+       to 78c39dd (bench and documents) before the sign-off run
+     - first start: every stage, exit status 2 after 2 h 58 min on ``check_skew`` 84.9 ps; second start at 6b666d4
+       with the new ``clock_skew`` stage, every earlier stage kept, exit status 0 after 38 min; every own check
+       passes, ``check_skew`` 73.8 ps
+     - 66,615 (``check_vt``)
+     - see signoff-17
+     - see signoff-17
+     - see signoff-17
+     - 0
+     - 0 router, 0 deck
+     - 10,367
+   * - ``signoff-16``
+     - build-5's database before the ``clock_skew`` stage, 78c39dd
+     - the make's own ``signoff run signoff/vdp.toml --record`` in the first start, ``SIGNOFF PASS`` (27 passed);
+       its ``signoff.csv`` was not kept, because the own check ``check_skew`` failed on that database
+     - 66,615
+     - not kept
+     - 0
+     - not kept
+     - 0
+     - 0
+     - not kept
+   * - ``signoff-17``
+     - build-5's database, 6b666d4
+     - the make's own ``signoff run signoff/vdp.toml --record``, ``SIGNOFF PASS`` (27 passed; figures written to
+       ``signoff.csv``)
+     - as build-5
+     - +70.9
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 10,367
+   * - ``release-8``
+     - build-5's database, commit fe4c92d
+     - ``signoff run signoff/vdp.toml --release``: ``SIGNOFF PASS`` (28 passed, record 19 of 19 within 2%,
+       nothing open), 18 min 53 s at eight threads
+     - as build-5
+     - +70.9
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 10,367
 
 The ``route-1`` row is sign-off's, on extracted parasitics with propagated clocks, before the hold repair round.
 
@@ -572,6 +640,9 @@ Records
 - ``release_1_4.rst``: release 1.4's repair of the decay walk behind waiting reports and the faults that a reading
   of its first version showed, the release make (``build-4``), its sign-off runs, figures before and after, and
   wall time by stage.
-- ``signoff.csv``: the main figures of run ``signoff-15`` on build-4's database (``vdp``) and of ``signoff-11`` on
+- ``release_1_5.rst``: release 1.5's repair of the decay walk's turn-taking with reports and the two faults that a
+  reading of its first version showed, the release make (``build-5``), the clock skew stage after routing, its
+  sign-off runs, figures before and after, and wall time by stage.
+- ``signoff.csv``: the main figures of run ``signoff-17`` on build-5's database (``vdp``) and of ``signoff-11`` on
   build-1's database (``vdp-eco``), written by ``signoff run --record``, against which the ``record`` check holds
   later runs.
